@@ -175,12 +175,12 @@ $(ECO_PNG): $(ECO_DEF) flow/image.tcl
 	@echo $@
 
 # HAND-OFF VIEWS
-# Both levels get the same views: the signed-off block from build/final, and the kit-update ECO from
-# build/eco, timed with the kit update's Liberty and RC. Each Liberty view is written in a session of its
-# own, from the functional constraints without their driving cells, so that no driving cell can enter
-# the model's arcs.
+# Every level gets the same views: the signed-off block from build/final, the kit-update ECO from
+# build/eco and the error-cause ECO from build/eco2, both ECOs timed with the kit update's Liberty and
+# RC. Each Liberty view is written in a session of its own, from the functional constraints without
+# their driving cells, so that no driving cell can enter the model's arcs.
 .PHONY: handoff abstract-keepout handoff-timing
-HANDOFF_LEVELS := ufd_engine ufd_engine_eco
+HANDOFF_LEVELS := ufd_engine ufd_engine_eco ufd_engine_eco2
 HANDOFF_CORNERS := SS TT FF
 HANDOFF_SDC := build/handoff/func_model.sdc
 HANDOFF_THREADS := 2
@@ -193,6 +193,13 @@ ufd_engine_RC := $(PLATFORM_DIR)/setRC.tcl
 ufd_engine_eco_SOURCE := build/eco
 ufd_engine_eco_LIBERTY := build/kit_update/lib
 ufd_engine_eco_RC := build/kit_update/setRC.tcl
+ufd_engine_eco2_SOURCE := build/eco2
+ufd_engine_eco2_LIBERTY := build/kit_update/lib
+ufd_engine_eco2_RC := build/kit_update/setRC.tcl
+
+# A level's own scan chains and RTL where they differ from the released ones.
+ufd_engine_eco2_CHAINS := build/eco2/chains.txt
+ufd_engine_eco2_RTL := $(addprefix build/eco2/src/,$(RTL))
 
 # handoff_views: LEVEL
 handoff_views = $(addprefix build/handoff/$(1)/$(1),.gds .v .lef .pins $(foreach corner,$(HANDOFF_CORNERS),_$(corner).lib _$(corner).spef)) \
@@ -407,8 +414,10 @@ OWN_SCRATCH := /var/cache/ufd/own
 OWN_ROUTED_DEF := build/final/ufd_engine.def
 OWN_ROUTED_NETLIST := build/final/ufd_engine.v
 
-# LEVEL names a later routed database in build/eco (LEVEL.def and LEVEL.v), such as the kit update's
-# ECO, ufd_engine_eco. It is checked against the kit update's views, with its reports in build/own/LEVEL.
+# LEVEL names a later routed database (LEVEL.def and LEVEL.v in the level's hand-off source), such as
+# the kit update's ECO ufd_engine_eco in build/eco or the error-cause ECO ufd_engine_eco2 in build/eco2.
+# It is checked against the kit update's views, with its reports in build/own/LEVEL, and with the
+# level's own scan chains and RTL where it has them.
 LEVEL ?=
 ifeq ($(LEVEL),)
 OWN_DIR := build/own
@@ -417,13 +426,17 @@ OWN_NETLIST := $(if $(wildcard $(OWN_ROUTED_NETLIST)),$(OWN_ROUTED_NETLIST),$(PL
 OWN_STAGE := $(if $(wildcard $(OWN_ROUTED_DEF)),routed,placed)
 OWN_VIEWS :=
 else
+ifeq ($($(LEVEL)_SOURCE),)
+$(error LEVEL=$(LEVEL) is not one of $(filter-out ufd_engine,$(HANDOFF_LEVELS)))
+endif
 OWN_DIR := build/own/$(LEVEL)
-OWN_DEF := build/eco/$(LEVEL).def
-OWN_NETLIST := build/eco/$(LEVEL).v
+OWN_DEF := $($(LEVEL)_SOURCE)/$(LEVEL).def
+OWN_NETLIST := $($(LEVEL)_SOURCE)/$(LEVEL).v
 OWN_STAGE := routed
 OWN_VIEWS := $(KIT_UPDATE_DIR)
 endif
-SCAN_CHAINS := build/scan_stitch/chains.txt
+SCAN_CHAINS := $(or $($(LEVEL)_CHAINS),build/scan_stitch/chains.txt)
+OWN_RTL := $(or $($(LEVEL)_RTL),$(RTL))
 OWN_CHECKS := scan-shift xprop kit-readiness keepout-routing clock-report
 
 # Every check runs, and the target fails if one of them did.
@@ -454,8 +467,8 @@ define xprop
 	python3 scripts/xprop.py check --log $(2)/simulation.log --report $(3)
 endef
 
-xprop: $(RTL) scripts/xprop.py scripts/xprop_tb.sv tests/cases/workload.stim
-	$(call xprop,$(RTL) $(wildcard macros/*.v),$(OWN_DIR)/xprop,$(OWN_DIR)/xprop.txt)
+xprop: $(OWN_RTL) scripts/xprop.py scripts/xprop_tb.sv tests/cases/workload.stim
+	$(call xprop,$(OWN_RTL) $(wildcard macros/*.v),$(OWN_DIR)/xprop,$(OWN_DIR)/xprop.txt)
 
 KIT_CHECK_INPUTS := scripts/kit_readiness.tcl scripts/kit_views.tcl flow/dont_use.tcl $(KIT_UPDATE_VIEWS)
 KIT_CHECK_VIEWS := KIT_VIEWS=$(OWN_VIEWS) KIT_RAISED_RULES=$(KIT_UPDATE_DIR)/rcx_patterns.rules
@@ -497,7 +510,7 @@ clock-report: $(OWN_DEF) scripts/clock_report.tcl scripts/kit_views.tcl $(if $(O
 # Each check must fail on its case of tests/cases, and each case's generator then confirms that
 # every break was named and that the sound parts passed.
 test-own-checks: test-scan-shift test-xprop test-kit-readiness test-keepout-routing test-clock-report test-kit-update \
-  test-eco-measures test-abstract-keepout test-bench-bounds
+  test-eco-measures test-eco2-measures test-abstract-keepout test-bench-bounds
 	@echo "own checks: every bad input failed as expected"
 
 test-scan-shift: tests/cases/bad_scan_netlist.v tests/cases/bad_scan_chains.txt scripts/scan_shift.py scripts/scan_shift_tb.sv
@@ -619,3 +632,46 @@ own-bad-xprop:
 
 own-bad-clock:
 	$(call clock_report,tests/cases/bad_clock_tree.def,$(OWN_DIR)/bad_clock,$(OWN_DIR)/bad_clock/clock_report.txt)
+
+# RELEASE 1.1: SIGN-OFF AND MEASURES
+# The error-cause ECO against the routed layout of ufd_engine_eco, which it starts from: no start cell
+# or macro moves, under 1% of the logic cells and under 6% of all standard cells are added, removed or
+# resized, no banned instance, and the clock tree keeps every cell. The reports join the own checks'.
+.PHONY: signoff-eco2 eco2-measures test-eco2-measures
+ECO2_DIR := build/eco2
+ECO2_DEF := $(ECO2_DIR)/ufd_engine_eco2.def
+ECO2_REPORTS := build/own/ufd_engine_eco2
+ECO2_MEASURES := moves budget banned clock
+
+signoff-eco2: $(ECO2_DIR)/ufd_engine_eco2.gds $(ECO2_DIR)/ufd_engine_eco2.png
+	@status=0; \
+	  signoff run signoff/ufd_engine_eco2.toml -j $(SIGNOFF_THREADS) --record --out build/signoff/ufd_engine_eco2 || status=1; \
+	  $(MAKE) --no-print-directory own-checks LEVEL=ufd_engine_eco2 || status=1; \
+	  $(MAKE) --no-print-directory eco2-measures || status=1; \
+	  exit $$status
+
+eco2-measures: $(ECO2_DEF) $(ECO_DEF) $(KIT_BANNED) scripts/eco_measures.py
+	@mkdir -p $(ECO2_REPORTS)
+	@status=0; for measure in $(ECO2_MEASURES); do \
+	  $(call eco_measure,$$measure,$(ECO_DEF),$(ECO2_DEF),$(ECO2_REPORTS)/eco_$$measure.txt) > /dev/null || status=1; \
+	done; \
+	cat $(addprefix $(ECO2_REPORTS)/eco_,$(ECO2_MEASURES:=.txt)); exit $$status
+
+# Each measure must fail on the functional ECO case and pass its start against itself. The clock
+# measure must also fail on a layout without nets, since it traces the tree through them.
+ECO2_CASE := $(OWN_DIR)/bad_eco2
+
+test-eco2-measures: tests/cases/bad_eco2.def tests/cases/bad_eco2_start.def tests/cases/bad_eco2.py tests/cases/bad_eco_signed.def \
+    $(KIT_BANNED) scripts/eco_measures.py
+	@mkdir -p $(ECO2_CASE)/sound
+	@for measure in $(ECO2_MEASURES); do \
+	  if $(call eco_measure,$$measure,tests/cases/bad_eco2_start.def,tests/cases/bad_eco2.def,$(ECO2_CASE)/eco_$$measure.txt) \
+	      > /dev/null; then \
+	    cat $(ECO2_CASE)/eco_$$measure.txt; echo "eco measure $$measure passed a broken functional ECO"; exit 1; fi; \
+	  $(call eco_measure,$$measure,tests/cases/bad_eco2_start.def,tests/cases/bad_eco2_start.def,$(ECO2_CASE)/sound/eco_$$measure.txt) \
+	    > /dev/null || { cat $(ECO2_CASE)/sound/eco_$$measure.txt; echo "eco measure $$measure failed an unchanged layout"; exit 1; }; \
+	done
+	@if $(call eco_measure,clock,tests/cases/bad_eco2_start.def,tests/cases/bad_eco_signed.def,$(ECO2_CASE)/eco_clock_no_nets.txt) \
+	    > /dev/null; then \
+	  cat $(ECO2_CASE)/eco_clock_no_nets.txt; echo "eco measure clock passed a layout without nets"; exit 1; fi
+	@python3 tests/cases/bad_eco2.py --expect $(ECO2_CASE)

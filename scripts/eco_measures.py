@@ -5,6 +5,11 @@ import sys
 
 STANDARD_CELL = re.compile(r"_ASAP7_75t_(L|R|SL|SRAM)$")
 CHANGE_LIMIT_PCT = 6.0                 # the specification's ECO limit
+FUNCTIONAL_LOGIC_PCT = 1.0             # the specification's limits for a functional ECO
+FUNCTIONAL_ALL_PCT = 6.0
+CLOCK_PORTS = ("core_clk", "link_clk")
+# Clock-tree cells by master prefix, with their clock input and output pins.
+TREE_CELLS = {"BUF": ("A", "Y"), "INV": ("A", "Y"), "HB": ("A", "Y"), "ICG": ("CLK", "GCLK")}
 LISTED = 20                            # offending instances named in a report
 
 
@@ -51,6 +56,78 @@ def read_components(path):
     if len(components) != int(section.group(1)):
         raise Unreadable(f"{path} declares {section.group(1)} components and holds {len(components)}")
     return components
+
+
+# DEF NETS
+# Each net is read as its list of (instance, pin) connections; a port shows as ("PIN", port).
+def read_nets(path):
+    try:
+        text = open(path).read()
+    except OSError as error:
+        raise Unreadable(f"cannot read {path}: {error.strerror}")
+    section = re.search(r"^\s*NETS\s+(\d+)\s*;(.*?)^\s*END\s+NETS", text, flags=re.M | re.S)
+    if not section:
+        raise Unreadable(f"no NETS section in {path}")
+    nets = {}
+    for statement in section.group(2).split(";"):
+        head = statement.split("+", 1)[0].split()
+        if not head:
+            continue
+        if head[0] != "-" or len(head) < 2 or (len(head) - 2) % 4:
+            raise Unreadable(f"unparsed net in {path}: {' '.join(head)[:120]}")
+        connections = []
+        for index in range(2, len(head), 4):
+            if head[index] != "(" or head[index + 3] != ")":
+                raise Unreadable(f"unparsed connection of net {head[1]} in {path}")
+            connections.append((head[index + 1], head[index + 2]))
+        if head[1] in nets:
+            raise Unreadable(f"net {head[1]} twice in {path}")
+        nets[head[1]] = connections
+    if len(nets) != int(section.group(1)):
+        raise Unreadable(f"{path} declares {section.group(1)} nets and holds {len(nets)}")
+    return nets
+
+
+def tree_pins(master):
+    for prefix, pins in TREE_CELLS.items():
+        if master.startswith(prefix) and kind_of(master) == "logic":
+            return pins
+    return None
+
+
+# The clock tree is traced from the clock ports through buffers, inverters and clock gates, so that it
+# does not rest on the USE CLOCK marks, which the tree builder leaves off many of its nets. Returns the
+# tree's cells and its sinks (every other instance pin that a tree net reaches).
+def clock_tree(components, nets):
+    pins_of = {}
+    for net, connections in nets.items():
+        for instance, pin in connections:
+            pins_of.setdefault(instance, {})[pin] = net
+    roots = {port: net for net, connections in nets.items() for port in CLOCK_PORTS if ("PIN", port) in connections}
+    missing = [port for port in CLOCK_PORTS if port not in roots]
+    if missing:
+        raise Unreadable("no net on the clock port " + ", ".join(missing))
+    cells, sinks, seen = {}, set(), set()
+    pending = list(roots.values())
+    while pending:
+        net = pending.pop()
+        if net in seen:
+            continue
+        seen.add(net)
+        for instance, pin in nets[net]:
+            if instance == "PIN":
+                continue
+            if instance not in components:
+                raise Unreadable(f"net {net} names the unknown instance {instance}")
+            pins = tree_pins(components[instance][0])
+            if pins and pin == pins[0]:
+                cells[instance] = components[instance]
+                output = pins_of[instance].get(pins[1])
+                if output:
+                    pending.append(output)
+            elif not (pins and pin == pins[1]):
+                sinks.add((instance, pin))
+    return cells, sinks
 
 
 def kind_of(master):
@@ -152,9 +229,106 @@ def macro_places(args):
     return lines + faults, len(faults)
 
 
+# FUNCTIONAL ECO
+# The error-cause ECO against the routed layout it starts from: no start cell or macro moves, few
+# cells change, and the clock tree keeps its cells.
+def kept_places(args):
+    base = read_components(args.signed_off)
+    eco = read_components(args.eco)
+    lines = [f"start {args.signed_off}, eco {args.eco}"]
+    faults = []
+    kept = dict.fromkeys(("logic", "fill", "tap", "macro"), 0)
+    moved = dict.fromkeys(kept, 0)
+    for name, (master, _, place, orientation) in sorted(base.items()):
+        kind = kind_of(master)
+        if name not in eco:
+            if kind == "macro":
+                faults.append(f"FAIL macro {name} ({master}) is missing")
+            continue
+        eco_master, _, eco_place, eco_orientation = eco[name]
+        if kind == "macro" and eco_master != master:
+            faults.append(f"FAIL macro {name} is {eco_master}, started as {master}")
+        if eco_place != place or eco_orientation != orientation:
+            moved[kind] += 1
+            faults.append(f"FAIL {kind} {name} ({eco_master}) at {eco_place} {eco_orientation}, "
+                          f"started at {place} {orientation}")
+        else:
+            kept[kind] += 1
+    for name, (master, *_) in sorted(eco.items()):
+        if name not in base and kind_of(master) == "macro":
+            faults.append(f"FAIL macro {name} ({master}) is new")
+    if not kept["macro"] + moved["macro"]:
+        faults.append(f"FAIL no macro in the start layout {args.signed_off}")
+    lines.append("in place, of the start instances still there: "
+                 + ", ".join(f"{kind} {kept[kind]} of {kept[kind] + moved[kind]}" for kind in kept))
+    lines.append(f"moved {sum(moved.values())}: " + ", ".join(f"{kind} {moved[kind]}" for kind in moved))
+    if len(faults) > LISTED:
+        faults = faults[:LISTED] + [f"FAIL and {len(faults) - LISTED} more"]
+    return lines + faults, len(faults)
+
+
+def change_budget(args):
+    base = read_components(args.signed_off)
+    eco = read_components(args.eco)
+    readings = (("logic cells, without fill and taps", {"logic"}, FUNCTIONAL_LOGIC_PCT),
+                ("all standard cells, with fill and taps", {"logic", "fill", "tap"}, FUNCTIONAL_ALL_PCT))
+    lines = [f"start {args.signed_off}, eco {args.eco}; moved cells are judged by the measure moves"]
+    failures = 0
+    for reading, kinds, limit in readings:
+        start = {name: entry for name, entry in base.items() if kind_of(entry[0]) in kinds}
+        counts = {"added": sum(1 for name, entry in eco.items() if name not in base and kind_of(entry[0]) in kinds),
+                  "removed": sum(1 for name in start if name not in eco),
+                  "resized": sum(1 for name, entry in start.items() if name in eco and eco[name][0] != entry[0])}
+        if not start:
+            lines.append(f"FAIL no start instances, {reading}")
+            failures += 1
+            continue
+        changed = sum(counts.values())
+        share = 100.0 * changed / len(start)
+        verdict = "pass" if share < limit else "FAIL"
+        failures += verdict == "FAIL"
+        lines.append(f"{verdict} {reading}: {changed} changed of {len(start)}, {share:.2f}%, limit under {limit:g}% ("
+                     + ", ".join(f"{kind} {count}" for kind, count in counts.items()) + ")")
+    return lines, failures
+
+
+def clock_cells(args):
+    base = read_components(args.signed_off)
+    eco = read_components(args.eco)
+    base_tree, base_sinks = clock_tree(base, read_nets(args.signed_off))
+    eco_tree, eco_sinks = clock_tree(eco, read_nets(args.eco))
+    lines = [f"start {args.signed_off}, eco {args.eco}",
+             f"clock-tree cells from {', '.join(CLOCK_PORTS)}: start {len(base_tree)}, eco {len(eco_tree)}",
+             f"sinks on the tree: start {len(base_sinks)}, eco {len(eco_sinks)}, "
+             f"new {len(eco_sinks - base_sinks)}, gone {len(base_sinks - eco_sinks)}"]
+    faults = []
+    for name, (master, _, place, orientation) in sorted(base_tree.items()):
+        if name not in eco_tree:
+            where = "is no longer on the tree" if name in eco else "is removed"
+            faults.append(f"FAIL clock-tree cell {name} ({master}) {where}")
+            continue
+        eco_master, _, eco_place, eco_orientation = eco_tree[name]
+        if eco_master != master:
+            faults.append(f"FAIL clock-tree cell {name} is {eco_master}, started as {master}")
+        if eco_place != place or eco_orientation != orientation:
+            faults.append(f"FAIL clock-tree cell {name} at {eco_place} {eco_orientation}, "
+                          f"started at {place} {orientation}")
+    for name, (master, *_) in sorted(eco_tree.items()):
+        if name not in base_tree:
+            faults.append(f"FAIL clock-tree cell {name} ({master}) is new on the tree")
+    if not base_tree:
+        faults.append(f"FAIL no clock-tree cell in the start layout {args.signed_off}")
+    if len(faults) > LISTED:
+        faults = faults[:LISTED] + [f"FAIL and {len(faults) - LISTED} more"]
+    return lines + faults, len(faults)
+
+
 MEASURES = {"banned": ("eco banned", banned_instances),
             "changes": ("eco changes", changed_instances),
-            "macros": ("eco macros", macro_places)}
+            "macros": ("eco macros", macro_places),
+            "moves": ("eco moves", kept_places),
+            "budget": ("eco budget", change_budget),
+            "clock": ("eco clock", clock_cells)}
 
 
 def main():
