@@ -361,6 +361,8 @@ Each record is 64 bits, and bits 63:62 give its kind. Unused bits are 0.
      - rounds in the window, R
    * - 6
      - past edge
+   * - 5:2
+     - error causes
    * - 1
      - overflow
    * - 0
@@ -385,6 +387,44 @@ window after it starts with both flags clear. The error flag is set by a
 restart, a dropped CONFIG, an unknown kind and a payload beat discarded while a
 header was expected. The overflow flag is set when a defect is dropped because
 the spatial index holds nothing but the window being filled.
+
+Bits 5:2 of WINDOW_END give the causes of the error flag, one bit each, and
+bit 0 is the OR of them. ``ufd_engine_eco2`` sends the causes, while
+``ufd_engine`` and ``ufd_engine_eco`` send bits 5:2 as 0.
+
+.. list-table:: Error causes in WINDOW_END
+   :header-rows: 1
+
+   * - bit
+     - cause
+   * - 2
+     - a SYNDROME whose round number is not the one expected (restart)
+   * - 3
+     - a SYNDROME packet cut short, by a link reset or by a header in place of
+       a payload beat
+   * - 4
+     - a CONFIG with an illegal d or W, dropped
+   * - 5
+     - a header of unknown kind, or a payload beat discarded while a header
+       was expected
+
+A cause bit is attributed as the error flag is. It belongs to the window being
+filled when its event occurs and goes to the next window sealed when no window
+is open. The window after it starts with every cause clear.
+
+Each bit names the event, not the way the engine handles it:
+
+* A packet cut during a reload round sets bit 3 only.
+* A header that cuts a packet is never judged by its round number, so it sets
+  bit 3 only.
+* A cutting header of unknown kind sets bit 3 in the window that the cut seals
+  and bit 5 in the next window sealed. A cutting header that is an illegal
+  CONFIG does the same with bit 4.
+
+Two or more bits meet in one record in two cases. An event that does not end
+the stream (a dropped CONFIG, an unknown kind or a stray payload beat) can be
+followed in the same window by a restart or a cut. Several events can also
+come while no window is open, and all of them go to the next window sealed.
 
 Cycle bounds
 ------------
