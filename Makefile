@@ -633,13 +633,164 @@ own-bad-xprop:
 own-bad-clock:
 	$(call clock_report,tests/cases/bad_clock_tree.def,$(OWN_DIR)/bad_clock,$(OWN_DIR)/bad_clock/clock_report.txt)
 
+# FUNCTIONAL ECO
+# Release 1.1 patches the RTL, model, bench and cases in a copy under build/eco2/src and puts the
+# change into the routed database of the kit-update ECO. The released levels never read the copy.
+ECO2_DIR := build/eco2
+ECO2_SRC := $(ECO2_DIR)/src
+ECO2_PATCH := eco/ufd_engine_eco2.patch
+ECO2_PATCHED := $(ECO2_SRC)/patch.log
+ECO2_SOURCES := design.json $(shell find rtl model tb tests -type f -not -path '*/__pycache__/*' 2>/dev/null)
+ECO2_SYNTH_DIR := $(ECO2_DIR)/synth
+ECO2_NETLIST := $(ECO2_SYNTH_DIR)/ufd_engine.v
+# The patched RTL in the order of RTL, the package first; the patch may add files.
+ECO2_RTL = $(ECO2_SRC)/rtl/ufd_pkg.sv $$(LC_ALL=C ls $(ECO2_SRC)/rtl/*.sv | grep -v '/ufd_pkg\.sv$$')
+
+.PHONY: eco2 eco2-source eco2-synth eco2-names eco2-plan eco2-equiv eco2-gds eco2-image test-eco2-names
+
+eco2-source: $(ECO2_PATCHED)
+
+# Any hunk that fails or needs fuzz stops the copy; no reject files are written.
+$(ECO2_PATCHED): $(ECO2_PATCH) $(ECO2_SOURCES)
+	rm -rf $(ECO2_SRC)
+	mkdir -p $(ECO2_SRC)
+	cp -r rtl model tb tests design.json $(ECO2_SRC)/
+	patch -p1 -F0 --batch --no-backup-if-mismatch -r - -d $(ECO2_SRC) < $(ECO2_PATCH) > $(ECO2_SRC)/patch.run 2>&1 \
+	  || { cat $(ECO2_SRC)/patch.run; exit 1; }
+	@if grep -Ei "fuzz|reject|fail" $(ECO2_SRC)/patch.run; then echo "the patch does not apply cleanly"; exit 1; fi
+	mv $(ECO2_SRC)/patch.run $@
+
+eco2-synth: $(ECO2_NETLIST)
+
+$(ECO2_NETLIST): private SYNTH_DIR := $(ECO2_SYNTH_DIR)
+$(ECO2_NETLIST): $(ECO2_PATCHED) tools/synth.tcl flow/dont_use.tcl constraints/func.sdc | $(KIT_BANNED)
+	rm -rf $(ECO2_SYNTH_DIR)
+	mkdir -p $(ECO2_SYNTH_DIR)/reports
+	$(SYNTHESIZE) $@ $(ECO2_SYNTH_DIR)/stages $(ECO2_SYNTH_DIR)/reports constraints/func.sdc $(ECO2_RTL) \
+	  > $(ECO2_SYNTH_DIR)/synth.log 2>&1 || { tail -30 $(ECO2_SYNTH_DIR)/synth.log; exit 1; }
+	@grep -h "FLOW-040" $(ECO2_SYNTH_DIR)/synth.log || true
+
+# The ECO stops unless every register and clock gate of the released netlist keeps its name and kind.
+ECO2_NAMES := $(ECO2_DIR)/names.txt
+ECO2_PLAN := $(ECO2_DIR)/plan.txt
+ECO2_ODB := $(ECO2_DIR)/ufd_engine_eco2.odb
+ECO2_DEF := $(ECO2_DIR)/ufd_engine_eco2.def
+ECO2_LAYOUT_NETLIST := $(ECO2_DIR)/ufd_engine_eco2.v
+ECO2_SPEF := $(ECO2_DIR)/ufd_engine_eco2.spef
+ECO2_GDS := $(ECO2_DIR)/ufd_engine_eco2.gds
+ECO2_PNG := $(ECO2_DIR)/ufd_engine_eco2.png
+ECO2_EQUIV := $(ECO2_DIR)/equiv
+ECO2_CELLS := --platform $(PLATFORM_DIR)
+
+eco2: $(ECO2_GDS) $(ECO2_PNG) $(ECO2_EQUIV)/verdict.txt $(ECO2_DIR)/timing_shift.txt
+	@cat $(ECO2_NAMES) | grep -v "^new " ; grep -v "^added\|^removed\|^changed\|^new" $(ECO2_DIR)/plan_report.txt
+	@cat $(ECO2_DIR)/summary.txt $(ECO2_DIR)/timing_shift.txt $(ECO2_EQUIV)/verdict.txt
+
+eco2-names: $(ECO2_NAMES)
+
+$(ECO2_NAMES): $(NETLIST) $(ECO2_NETLIST) scripts/eco2_names.py scripts/netlist.py
+	python3 scripts/eco2_names.py --released $(NETLIST) --patched $(ECO2_NETLIST) $(ECO2_CELLS) --report $@.run
+	mv $@.run $@
+
+# The plan maps the logic that changed onto the base database's netlist; its report lists the
+# changed register inputs and the cells added and removed.
+eco2-plan: $(ECO2_PLAN)
+
+$(ECO2_PLAN): $(ECO2_NAMES) $(NETLIST) $(ECO2_NETLIST) $(ECO_NETLIST) $(KIT_BANNED) scripts/eco2_plan.py scripts/netlist.py
+	python3 scripts/eco2_plan.py --released $(NETLIST) --patched $(ECO2_NETLIST) --base $(ECO_NETLIST) $(ECO2_CELLS) \
+	  --banned $(KIT_BANNED) --plan $@.run --report $(ECO2_DIR)/plan_report.txt > $(ECO2_DIR)/plan.log 2>&1 \
+	  || { tail -20 $(ECO2_DIR)/plan.log; exit 1; }
+	mv $@.run $@
+
+ECO2_VIEWS := $(ECO2_ODB) $(ECO2_DEF) $(ECO2_LAYOUT_NETLIST) $(ECO2_SPEF) $(addprefix $(ECO2_DIR)/,chains.txt summary.txt \
+  changes.txt timing.txt)
+
+$(ECO2_VIEWS) &: flow/eco2_patch.tcl flow/routed_eco.tcl flow/corners.tcl $(ECO2_PLAN) $(ECO_ODB) $(ECO_DIR)/ufd_engine_eco.spef \
+    $(SCAN_CHAINS) $(KIT_UPDATE_VIEWS) $(FLOW_COMMON)
+	$(LAYOUT_STAGE) flow/eco2_patch.tcl > $(ECO2_DIR)/eco2.log 2>&1 || { tail -30 $(ECO2_DIR)/eco2.log; exit 1; }
+
+$(ECO2_DIR)/timing_shift.txt: $(ECO2_ODB) $(ECO2_SPEF) flow/eco_shift.tcl constraints/shift.sdc
+	SHIFT_DATABASE=$(ECO2_ODB) SHIFT_SPEF=$(ECO2_SPEF) SHIFT_REPORT=$@ \
+	  $(LAYOUT_STAGE) flow/eco_shift.tcl > $(ECO2_DIR)/shift.log 2>&1 || { tail -20 $(ECO2_DIR)/shift.log; exit 1; }
+
+eco2-gds: $(ECO2_GDS)
+
+$(ECO2_GDS): $(ECO2_DEF) flow/merge_gds.py
+	$(call merge_gds,$(ECO2_DEF),$@,$(ECO2_DIR)/gds.log)
+
+eco2-image: $(ECO2_PNG)
+
+$(ECO2_PNG): $(ECO2_DEF) flow/image.tcl
+	LAYOUT_DEF=$(ECO2_DEF) LAYOUT_PNG=$@ openroad -exit flow/image.tcl > $(ECO2_DIR)/image.log 2>&1
+	@echo $@
+
+# Two proofs, as for the released level: the patched RTL against its synthesized netlist, then that
+# netlist against the ECO's, register by register with the scan enable held low. Fill and decap
+# cells carry no logic and go first.
+eco2-equiv: $(ECO2_EQUIV)/verdict.txt
+
+$(ECO2_EQUIV)/verdict.txt: private EQUIV_DIR := $(ECO2_EQUIV)
+$(ECO2_EQUIV)/verdict.txt: $(ECO2_NETLIST) $(ECO2_LAYOUT_NETLIST) scripts/equiv_netlist.py
+	rm -rf $(ECO2_EQUIV)
+	mkdir -p $(ECO2_EQUIV)/inputs
+	$(EQUIV_REFERENCE) $(ECO2_RTL) > $(ECO2_EQUIV)/reference.log 2>&1 || { tail -20 $(ECO2_EQUIV)/reference.log; exit 1; }
+	python3 scripts/equiv_netlist.py $(ECO2_NETLIST) $(ECO2_EQUIV)/inputs/synth.v
+	sed -E '/^ *(FILLER|DECAP)[A-Za-z0-9_]* +[^ ]+ +\(\);$$/d' $(ECO2_LAYOUT_NETLIST) > $(ECO2_DIR)/logic.v
+	python3 scripts/equiv_netlist.py $(ECO2_DIR)/logic.v $(ECO2_EQUIV)/inputs/placed.v
+	cp -r $(ECO2_SYNTH_DIR)/stages $(ECO2_EQUIV)/inputs/stages
+	$(EQUIV_WRITE_JOBS)
+	cd "$$(realpath $(ECO2_EQUIV))" && $(EQUIV_RUN) synthesis.yaml > synthesis.out 2>&1 || { tail -8 synthesis.out; exit 1; }
+	cd "$$(realpath $(ECO2_EQUIV))" && $(EQUIV_RUN) layout.yaml > layout.out 2>&1 || { tail -8 layout.out; exit 1; }
+	grep -h "Verdict" $(ECO2_EQUIV)/synthesis.out $(ECO2_EQUIV)/layout.out > $@
+	@cat $@
+
+# The check must stop the ECO on a netlist with one register renamed, and pass the same netlist
+# against itself.
+test-eco2-names: tests/cases/eco2_names_released.v tests/cases/bad_eco2_names.v scripts/eco2_names.py scripts/netlist.py
+	@mkdir -p $(ECO2_DIR)/bad_names
+	@python3 scripts/eco2_names.py --released tests/cases/eco2_names_released.v --patched tests/cases/eco2_names_released.v \
+	  $(ECO2_CELLS) --report $(ECO2_DIR)/bad_names/sound.txt > /dev/null \
+	  || { cat $(ECO2_DIR)/bad_names/sound.txt; echo "the register-name check failed an unchanged netlist"; exit 1; }
+	@if python3 scripts/eco2_names.py --released tests/cases/eco2_names_released.v --patched tests/cases/bad_eco2_names.v \
+	    $(ECO2_CELLS) --report $(ECO2_DIR)/bad_names/bad.txt > /dev/null; then \
+	  cat $(ECO2_DIR)/bad_names/bad.txt; echo "the register-name check passed a renamed register"; exit 1; fi
+	@grep -qx 'FAIL missing u_core.u_window_ctrl.second\[0\]$$_DFF_P_ (DFFHQNx1_ASAP7_75t_R)' $(ECO2_DIR)/bad_names/bad.txt \
+	  && test "$$(grep -c '^FAIL' $(ECO2_DIR)/bad_names/bad.txt)" = 1 \
+	  || { cat $(ECO2_DIR)/bad_names/bad.txt; echo "the register-name check did not name the renamed register alone"; exit 1; }
+	@echo "register names: the renamed register stops the ECO"
+
+# The plan of the released netlist against itself must be empty. On the small case it must change the
+# one register input and add the one flop exactly as expected, and it must refuse a base that
+# computes something else than the released netlist.
+ECO2_PLAN_TEST := $(ECO2_DIR)/test_plan
+eco2_plan_case = python3 scripts/eco2_plan.py --released $(1) --patched $(2) --base $(3) $(ECO2_CELLS) --banned $(KIT_BANNED) \
+  --plan $(ECO2_PLAN_TEST)/$(4).txt --report $(ECO2_PLAN_TEST)/$(4)_report.txt > /dev/null
+
+.PHONY: test-eco2-plan
+test-eco2-plan: tests/cases/eco2_plan_released.v tests/cases/eco2_plan_patched.v tests/cases/eco2_plan_base.v \
+    tests/cases/bad_eco2_plan_base.v tests/cases/eco2_plan_expected.txt scripts/eco2_plan.py scripts/netlist.py \
+    $(NETLIST) $(ECO_NETLIST) $(KIT_BANNED)
+	@rm -rf $(ECO2_PLAN_TEST)
+	@mkdir -p $(ECO2_PLAN_TEST)
+	@$(call eco2_plan_case,$(NETLIST),$(NETLIST),$(ECO_NETLIST),unchanged) \
+	  || { cat $(ECO2_PLAN_TEST)/unchanged_report.txt; echo "the plan failed on the released netlist"; exit 1; }
+	@grep -q "changed 0, new registers 0$$" $(ECO2_PLAN_TEST)/unchanged_report.txt && test "$$(grep -vc '^#' $(ECO2_PLAN_TEST)/unchanged.txt)" = 0 \
+	  || { cat $(ECO2_PLAN_TEST)/unchanged_report.txt; echo "the plan changes the released netlist"; exit 1; }
+	@$(call eco2_plan_case,tests/cases/eco2_plan_released.v,tests/cases/eco2_plan_patched.v,tests/cases/eco2_plan_base.v,small) \
+	  || { cat $(ECO2_PLAN_TEST)/small_report.txt; echo "the plan failed on the small case"; exit 1; }
+	@diff $(ECO2_PLAN_TEST)/small.txt tests/cases/eco2_plan_expected.txt \
+	  || { echo "the plan of the small case differs from the expected one"; exit 1; }
+	@if $(call eco2_plan_case,tests/cases/eco2_plan_released.v,tests/cases/eco2_plan_patched.v,tests/cases/bad_eco2_plan_base.v,bad); then \
+	  cat $(ECO2_PLAN_TEST)/bad_report.txt; echo "the plan took a base that differs from the released netlist"; exit 1; fi
+	@grep -qxF 'FAIL the base differs from the released netlist at u_core.u_window_ctrl.result$$_DFF_P_/D' $(ECO2_PLAN_TEST)/bad_report.txt \
+	  || { cat $(ECO2_PLAN_TEST)/bad_report.txt; echo "the plan did not name the register whose input differs"; exit 1; }
+	@echo "eco2 plan: empty on the released netlist, as expected on the small case, and the bad base refused"
+
 # RELEASE 1.1: SIGN-OFF AND MEASURES
 # The error-cause ECO against the routed layout of ufd_engine_eco, which it starts from: no start cell
 # or macro moves, under 1% of the logic cells and under 6% of all standard cells are added, removed or
 # resized, no banned instance, and the clock tree keeps every cell. The reports join the own checks'.
 .PHONY: signoff-eco2 eco2-measures test-eco2-measures
-ECO2_DIR := build/eco2
-ECO2_DEF := $(ECO2_DIR)/ufd_engine_eco2.def
 ECO2_REPORTS := build/own/ufd_engine_eco2
 ECO2_MEASURES := moves budget banned clock
 
