@@ -826,3 +826,67 @@ test-eco2-measures: tests/cases/bad_eco2.def tests/cases/bad_eco2_start.def test
 	    > /dev/null; then \
 	  cat $(ECO2_CASE)/eco_clock_no_nets.txt; echo "eco measure clock passed a layout without nets"; exit 1; fi
 	@python3 tests/cases/bad_eco2.py --expect $(ECO2_CASE)
+
+# RELEASE 1.1: BENCH AND COMPARISON
+# Every case of the patched copy runs on the released RTL and on the patched RTL, both with the
+# patched bench and +records. The record streams must agree but for WINDOW_END bits 5:2.
+.PHONY: eco2-source eco2-model-test eco2-compare test-eco2-compare own-bad-compare
+ECO2_SRC := build/eco2/src
+ECO2_PATCH ?= eco/ufd_engine_eco2.patch
+ECO2_CELL_MODELS := $(FLOW_HOME)/platforms/asap7/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v
+ECO2_BAD_DIR := $(ECO2_REPORTS)/bad_compare
+
+# The released sources with the patch applied, read only by ufd_engine_eco2.
+eco2-source: $(ECO2_PATCH)
+	rm -rf $(ECO2_SRC)
+	mkdir -p $(ECO2_SRC)
+	cp -r rtl model tb tests design.json $(ECO2_SRC)/
+	patch -d $(ECO2_SRC) -p1 --forward --quiet < $(ECO2_PATCH)
+
+eco2-model-test: eco2-source
+	cd $(ECO2_SRC) && python3 -m unittest discover -s model && python3 tests/cases/gen_cases.py --check
+
+# record_compare: PATCHED_RTL FOLDER REPORT CASES
+# The bench prints its verdict and the simulator exits 0 either way, so the script reads the records.
+define record_compare
+	@mkdir -p $(2)
+	@rm -f $(3)
+	python3 scripts/record_compare.py prepare --released rtl --patched $(1) --cases $(ECO2_SRC)/tests/cases \
+	  --design $(ECO2_SRC)/design.json --bench $(ECO2_SRC)/tb/ufd_engine_tb.sv --macros macros \
+	  --cells $(ECO2_CELL_MODELS) --only $(4) --out $(2)
+	@while read side run plusargs; do \
+	  $(call SIMULATE,$(2)/$$side.f,ufd_engine_tb) $$plusargs +records +period_ns=1.25 \
+	    > $(2)/$$side/$$run.log 2>&1; echo "simulator exit $$?" >> $(2)/$$side/$$run.log; \
+	done < $(2)/runs.txt
+	python3 scripts/record_compare.py check --out $(2) --report $(3)
+endef
+
+eco2-compare: eco2-source scripts/record_compare.py
+	$(call record_compare,$(ECO2_SRC)/rtl,$(ECO2_REPORTS)/record_compare,$(ECO2_REPORTS)/record_compare.txt,)
+
+# Two bad inputs: the patched RTL with a broken past-edge bit, which must show as a difference, and
+# a run whose log was cut short, which must fail although its records so far are equal.
+own-bad-compare:
+	$(call record_compare,$(ECO2_BAD_DIR)/rtl,$(ECO2_BAD_DIR)/runs,$(ECO2_BAD_DIR)/record_compare.txt,causes)
+
+test-eco2-compare: eco2-source tests/cases/bad_record_compare.patch scripts/record_compare.py
+	@rm -rf $(ECO2_BAD_DIR)
+	@mkdir -p $(ECO2_BAD_DIR)
+	@cp -r $(ECO2_SRC)/rtl $(ECO2_BAD_DIR)/rtl
+	patch -d $(ECO2_BAD_DIR) -p1 --forward --quiet < tests/cases/bad_record_compare.patch
+	@if $(MAKE) --no-print-directory own-bad-compare > $(ECO2_BAD_DIR)/compare.log 2>&1; then \
+	  cat $(ECO2_BAD_DIR)/compare.log; echo "record_compare passed a broken patched RTL"; exit 1; fi
+	@grep -q "^causes_6 .* FAIL first difference" $(ECO2_BAD_DIR)/record_compare.txt \
+	  || { cat $(ECO2_BAD_DIR)/compare.log; echo "record_compare failed the broken RTL for another reason"; exit 1; }
+	@mkdir -p $(ECO2_BAD_DIR)/cut/released $(ECO2_BAD_DIR)/cut/patched
+	@cp $(ECO2_BAD_DIR)/runs/runs.txt $(ECO2_BAD_DIR)/cut/
+	@cp $(ECO2_BAD_DIR)/runs/released/causes_6.log $(ECO2_BAD_DIR)/cut/released/
+	@cp $(ECO2_BAD_DIR)/runs/released/causes_6.log $(ECO2_BAD_DIR)/cut/patched/
+	@python3 scripts/record_compare.py check --out $(ECO2_BAD_DIR)/cut --report $(ECO2_BAD_DIR)/cut/whole.txt > /dev/null \
+	  || { cat $(ECO2_BAD_DIR)/cut/whole.txt; echo "record_compare failed a run against itself"; exit 1; }
+	@head -n -8 $(ECO2_BAD_DIR)/runs/released/causes_6.log > $(ECO2_BAD_DIR)/cut/patched/causes_6.log
+	@if python3 scripts/record_compare.py check --out $(ECO2_BAD_DIR)/cut --report $(ECO2_BAD_DIR)/cut/cut.txt > /dev/null; then \
+	  cat $(ECO2_BAD_DIR)/cut/cut.txt; echo "record_compare passed a run cut short"; exit 1; fi
+	@grep -q "^causes_6 .* FAIL patched run" $(ECO2_BAD_DIR)/cut/cut.txt \
+	  || { cat $(ECO2_BAD_DIR)/cut/cut.txt; echo "record_compare failed the cut run for another reason"; exit 1; }
+	@echo "record compare: a broken past-edge bit and a run cut short both fail"

@@ -1,0 +1,194 @@
+#!/usr/bin/env python3
+import argparse
+import json
+import os
+import re
+import sys
+
+SIDES = ("released", "patched")
+KIND_WINDOW_END = 2
+CAUSE_BITS = 0x3C                       # WINDOW_END bits 5:2
+RECORD_LINE = re.compile(r"^RECORD (\d+) ([0-9a-fA-F]{16})$")
+COUNT_LINE = re.compile(r"^RECORDS (\d+) (complete|stopped)$")
+EXIT_LINE = re.compile(r"^simulator exit (\d+)$")
+VERDICT_LINE = re.compile(r"^BENCH (PASS|FAIL)$")
+
+
+# PREPARE
+
+def design_runs(design):
+    runs = {}
+    for args in design["bench"]["plusargs"]:
+        words = dict(word[1:].split("=", 1) for word in args.split() if word.startswith("+") and "=" in word)
+        runs.setdefault(words["case"], []).append((words.get("seed", "1"), args))
+    return runs
+
+
+def prepare(args):
+    with open(args.design) as handle:
+        design = json.load(handle)
+    listed = design_runs(design)
+    cases = sorted(name[:-5] for name in os.listdir(args.cases) if name.endswith(".stim"))
+    if args.only:
+        missing = sorted(set(args.only) - set(cases))
+        if missing:
+            sys.exit(f"no such case in {args.cases}: {' '.join(missing)}")
+        cases = sorted(args.only)
+    if not cases:
+        sys.exit(f"no .stim files in {args.cases}")
+
+    # every case of the folder, with the bench runs of design.json, else seed 1
+    lines = []
+    for case in cases:
+        for seed, plusargs in listed.get(case, [("1", f"+case={case} +seed=1")]):
+            for side in SIDES:
+                lines.append(f"{side} {case}_{seed} {plusargs}")
+
+    others = sorted(os.path.join(args.macros, name) for name in os.listdir(args.macros) if name.endswith(".v"))
+    others += args.cells
+    for side, folder in zip(SIDES, (args.released, args.patched)):
+        rtl = sorted(os.path.join(folder, name) for name in os.listdir(folder) if name.endswith(".sv"))
+        package = [path for path in rtl if os.path.basename(path) == "ufd_pkg.sv"]
+        if len(package) != 1:
+            sys.exit(f"no ufd_pkg.sv in {folder}")
+        files = package + [path for path in rtl if path not in package] + others + [args.bench]
+        os.makedirs(os.path.join(args.out, side), exist_ok=True)
+        with open(os.path.join(args.out, f"{side}.f"), "w") as handle:
+            handle.write("\n".join(files) + "\n")
+    with open(os.path.join(args.out, "runs.txt"), "w") as handle:
+        handle.write("\n".join(lines) + "\n")
+    for side in SIDES:
+        for name in os.listdir(os.path.join(args.out, side)):
+            os.remove(os.path.join(args.out, side, name))
+    print(f"{len(lines) // 2} runs on each side, from {len(cases)} cases of {args.cases}")
+
+
+# CHECK
+
+def read_run(path):
+    """Records of one run as (cycle, word), or the reason the run can't be used."""
+    if not os.path.exists(path):
+        return None, "no log"
+    records = []
+    count = None
+    exit_code = None
+    verdict = None
+    with open(path, errors="replace") as handle:
+        for line in handle:
+            line = line.rstrip("\n")
+            if line.startswith("RECORD "):
+                match = RECORD_LINE.match(line)
+                if not match:
+                    return None, f"unreadable line {line!r}"
+                if count is not None:
+                    return None, "record after the count line"
+                records.append((int(match.group(1)), int(match.group(2), 16)))
+            elif line.startswith("RECORDS "):
+                match = COUNT_LINE.match(line)
+                if not match or count is not None:
+                    return None, f"unreadable count line {line!r}"
+                count = int(match.group(1))
+                if match.group(2) != "complete":
+                    return None, "the bench stopped before the end of its stimulus"
+            elif EXIT_LINE.match(line):
+                exit_code = int(EXIT_LINE.match(line).group(1))
+            elif VERDICT_LINE.match(line):
+                verdict = VERDICT_LINE.match(line).group(1)
+    if exit_code is None:
+        return None, "no simulator exit line"
+    if exit_code != 0:
+        return None, f"simulator exit {exit_code}"
+    if count is None:
+        return None, "no count line"
+    if count != len(records):
+        return None, f"{len(records)} records listed, the count line says {count}"
+    if verdict is None:
+        return None, "no bench verdict"
+    return (records, verdict), None
+
+
+def compare(released, patched):
+    cause_differences = 0
+    for index, (left, right) in enumerate(zip(released, patched)):
+        if left[0] == right[0] and left[1] == right[1]:
+            continue
+        window_end = left[1] >> 62 == KIND_WINDOW_END and right[1] >> 62 == KIND_WINDOW_END
+        if left[0] == right[0] and window_end and (left[1] ^ right[1]) & ~CAUSE_BITS == 0:
+            cause_differences += 1
+            continue
+        return cause_differences, (f"record {index}: released {left[1]:016X} at cycle {left[0]}, "
+                                   f"patched {right[1]:016X} at cycle {right[0]}")
+    if len(released) != len(patched):
+        return cause_differences, f"released {len(released)} records, patched {len(patched)}"
+    return cause_differences, None
+
+
+def check(args):
+    with open(os.path.join(args.out, "runs.txt")) as handle:
+        runs = []
+        for line in handle:
+            if line.strip():
+                side, name = line.split()[:2]
+                if side == SIDES[0]:
+                    runs.append(name)
+    lines = ["Record streams of the released RTL and the patched RTL, both on the patched bench with +records.",
+             "Records must agree in order, content and core cycle, except bits 5:2 of WINDOW_END records.",
+             "",
+             f"{'run':<20} {'records':>8} {'causes':>7} {'released':>9} {'patched':>8}  result"]
+    failed = 0
+    compared = 0
+    for name in runs:
+        results = {side: read_run(os.path.join(args.out, side, f"{name}.log")) for side in SIDES}
+        problems = [f"{side} run: {reason}" for side, (_, reason) in results.items() if reason]
+        if problems:
+            failed += 1
+            lines.append(f"{name:<20} {'-':>8} {'-':>7} {'-':>9} {'-':>8}  FAIL {'; '.join(problems)}")
+            continue
+        (released, released_verdict), _ = results["released"]
+        (patched, patched_verdict), _ = results["patched"]
+        causes, difference = compare(released, patched)
+        compared += min(len(released), len(patched))
+        if difference:
+            failed += 1
+            result = f"FAIL first difference at {difference}"
+        else:
+            result = "equal"
+        lines.append(f"{name:<20} {len(patched):>8} {causes:>7} {released_verdict:>9} {patched_verdict:>8}  {result}")
+    lines.append("")
+    lines.append("records: records of the patched run; causes: WINDOW_END records that differ in bits 5:2 alone;")
+    lines.append("released, patched: the bench's verdict against the patched expectations.")
+    lines.append("")
+    verdict = "FAIL" if failed or not runs else "PASS"
+    lines.append(f"record_compare: {verdict}, {len(runs) - failed} of {len(runs)} runs equal, {compared} records compared")
+    text = "\n".join(lines) + "\n"
+    with open(args.report, "w") as handle:
+        handle.write(text)
+    sys.stdout.write(text)
+    return 1 if verdict == "FAIL" else 0
+
+
+def main(argv=None):
+    parser = argparse.ArgumentParser(description="Compare the record streams of the released and patched RTL.")
+    commands = parser.add_subparsers(dest="command", required=True)
+    setup = commands.add_parser("prepare", help="write the file lists and the list of runs")
+    setup.add_argument("--released", required=True, help="folder of the released RTL")
+    setup.add_argument("--patched", required=True, help="folder of the patched RTL")
+    setup.add_argument("--cases", required=True, help="folder of the cases")
+    setup.add_argument("--design", required=True, help="design.json whose bench runs give the seeds")
+    setup.add_argument("--bench", required=True)
+    setup.add_argument("--macros", required=True, help="folder of the macro models")
+    setup.add_argument("--cells", nargs="*", default=[], help="cell models")
+    setup.add_argument("--only", nargs="*", default=[], help="cases to run (default: every case of the folder)")
+    setup.add_argument("--out", required=True)
+    verdict = commands.add_parser("check", help="read the logs and write the report")
+    verdict.add_argument("--out", required=True)
+    verdict.add_argument("--report", required=True)
+    args = parser.parse_args(argv)
+    if args.command == "prepare":
+        prepare(args)
+        return 0
+    return check(args)
+
+
+if __name__ == "__main__":
+    sys.exit(main())
