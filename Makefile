@@ -830,20 +830,11 @@ test-eco2-measures: tests/cases/bad_eco2.def tests/cases/bad_eco2_start.def test
 # RELEASE 1.1: BENCH AND COMPARISON
 # Every case of the patched copy runs on the released RTL and on the patched RTL, both with the
 # patched bench and +records. The record streams must agree but for WINDOW_END bits 5:2.
-.PHONY: eco2-source eco2-model-test eco2-compare test-eco2-compare own-bad-compare
-ECO2_SRC := build/eco2/src
-ECO2_PATCH ?= eco/ufd_engine_eco2.patch
+.PHONY: eco2-model-test eco2-compare test-eco2-compare own-bad-compare
 ECO2_CELL_MODELS := $(FLOW_HOME)/platforms/asap7/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v
 ECO2_BAD_DIR := $(ECO2_REPORTS)/bad_compare
 
-# The released sources with the patch applied, read only by ufd_engine_eco2.
-eco2-source: $(ECO2_PATCH)
-	rm -rf $(ECO2_SRC)
-	mkdir -p $(ECO2_SRC)
-	cp -r rtl model tb tests design.json $(ECO2_SRC)/
-	patch -d $(ECO2_SRC) -p1 --forward --quiet < $(ECO2_PATCH)
-
-eco2-model-test: eco2-source
+eco2-model-test: $(ECO2_PATCHED)
 	cd $(ECO2_SRC) && python3 -m unittest discover -s model && python3 tests/cases/gen_cases.py --check
 
 # record_compare: PATCHED_RTL FOLDER REPORT CASES
@@ -861,7 +852,7 @@ define record_compare
 	python3 scripts/record_compare.py check --out $(2) --report $(3)
 endef
 
-eco2-compare: eco2-source scripts/record_compare.py
+eco2-compare: $(ECO2_PATCHED) scripts/record_compare.py
 	$(call record_compare,$(ECO2_SRC)/rtl,$(ECO2_REPORTS)/record_compare,$(ECO2_REPORTS)/record_compare.txt,)
 
 # Two bad inputs: the patched RTL with a broken past-edge bit, which must show as a difference, and
@@ -869,7 +860,7 @@ eco2-compare: eco2-source scripts/record_compare.py
 own-bad-compare:
 	$(call record_compare,$(ECO2_BAD_DIR)/rtl,$(ECO2_BAD_DIR)/runs,$(ECO2_BAD_DIR)/record_compare.txt,causes)
 
-test-eco2-compare: eco2-source tests/cases/bad_record_compare.patch scripts/record_compare.py
+test-eco2-compare: $(ECO2_PATCHED) tests/cases/bad_record_compare.patch scripts/record_compare.py
 	@rm -rf $(ECO2_BAD_DIR)
 	@mkdir -p $(ECO2_BAD_DIR)
 	@cp -r $(ECO2_SRC)/rtl $(ECO2_BAD_DIR)/rtl

@@ -53,14 +53,18 @@ gds = "build/eco2/ufd_engine_eco2.gds"
 start = "build/eco/ufd_engine_eco.def"
 keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
 except = [
-  # fill and decap taken out where the new cells are placed
-  "FILLER_*",
-  "ROUTE_FILL_*",
-  # new cause flops in window_ctrl and defect_extract, which join the core_clk tree as sinks
+  # the new cause flops, which join the core_clk tree as sinks on existing leaf nets
   "u_core.u_window_ctrl.fill_cause*",
   "u_core.u_window_ctrl.queue_cause*",
-  "u_core.u_defect_extract.pending_config*",
-  "u_core.u_defect_extract.pending_cut*",
-  "u_core.u_defect_extract.tok_cause*",
+  "u_defect_extract.pending_config*",
+  "u_defect_extract.pending_cut*",
+  "u_defect_extract.tok_cause*",
+  # gates and buffers of the old inputs of clu_data[5:2] and skid_data[5:2] in cluster_out, which
+  # nothing reads once the patched logic drives those flops (names from build/eco2/changes.txt)
+  "_46710_", "_46711_", "_46712_", "_46713_", "_46714_", "_46715_",
+  "_46716_", "_46718_", "_46719_", "_46720_", "_46722_", "_46723_",
+  "_46984_", "_46985_", "_46986_", "_46987_", "rebuffer4479", "rebuffer4480",
+  "rebuffer4481", "rebuffer4482", "rebuffer4483", "rebuffer5823", "rebuffer5887", "rebuffer5888",
+  "rebuffer5937",
 ]
-reason = "functional ECO for the error causes of WINDOW_END on the routed database of ufd_engine_eco: fill leaves the rows where the new cells go, and the new cause flops hang on existing core_clk leaf nets"
+reason = "functional ECO for the error causes of WINDOW_END on the routed database of ufd_engine_eco: the new cause flops hang on existing core_clk leaf nets, and the gates of the old record bits are swept"
