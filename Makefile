@@ -19,7 +19,7 @@ CHECK_FLOORPLAN := python3 scripts/check_floorplan.py
 all: place
 
 tools-check:
-	@for tool in $(TOOLS) openroad signoff python3 tclsh; do \
+	@for tool in $(TOOLS) openroad signoff python3 tclsh patch z3; do \
 	  command -v $$tool >/dev/null || { echo "missing tool: $$tool"; exit 1; }; \
 	done
 	@test -d $(FLOW_HOME)/platforms/asap7 || { echo "missing platform: $(FLOW_HOME)/platforms/asap7"; exit 1; }
@@ -293,16 +293,18 @@ handoff-timing: $(HANDOFF_TIMING)
 	@for report in $(HANDOFF_TIMING); do echo "$$report:"; cat $$report; done
 
 # SIGN-OFF
-# Both levels: the frozen design, then the kit update's ECO on its database. A whole run of the sign-off
-# command takes about 25 minutes and up to 30 GB, so the two run one after the other. Every run and
-# every own check goes on after a failure, and any failure fails the target.
+# Three levels: the frozen design, the kit update's ECO on its database, and the error-cause ECO on
+# that one's. A whole run of the sign-off command takes about 25 minutes and up to 30 GB, so the
+# runs go one after the other. Every run and every own check goes on after a failure, and any
+# failure fails the target.
 SIGNOFF_THREADS := 6
 .PHONY: signoff signoff-frozen signoff-eco
 
-signoff: $(FINAL_GDS) $(FINAL_PNG) $(ECO_GDS) $(ECO_PNG) $(ECO_DIR)/timing_shift.txt
+signoff: $(FINAL_GDS) $(FINAL_PNG) $(ECO_GDS) $(ECO_PNG) $(ECO_DIR)/timing_shift.txt eco2
 	@status=0; \
 	  $(MAKE) --no-print-directory signoff-frozen || status=1; \
 	  $(MAKE) --no-print-directory signoff-eco || status=1; \
+	  $(MAKE) --no-print-directory signoff-eco2 || status=1; \
 	  exit $$status
 
 signoff-frozen: $(FINAL_GDS) $(FINAL_PNG)
@@ -339,10 +341,12 @@ equiv: $(PLACED_NETLIST) $(NETLIST)
 	cd "$$(realpath $(EQUIV_DIR))" && $(EQUIV_RUN) layout.yaml > layout.out 2>&1 || { tail -8 layout.out; exit 1; }
 	@grep -h "Verdict" $(EQUIV_DIR)/synthesis.out $(EQUIV_DIR)/layout.out
 
-# Both configurations: the ECO's timing corners read the kit update's Liberty.
-early: $(PLACED_DEF) $(KIT_UPDATE_VIEWS)
+# Every configuration: the ECOs' timing corners read the kit update's Liberty, and the error-cause ECO,
+# which CI does not place, is held to its limits on its synthesized netlist.
+early: $(PLACED_DEF) $(KIT_UPDATE_VIEWS) $(ECO2_NETLIST)
 	signoff run signoff/ufd_engine.toml --early $(PLACED_DEF) --out build/early
 	signoff run signoff/ufd_engine_eco.toml --early $(PLACED_DEF) --out build/early_eco
+	signoff run signoff/ufd_engine_eco2.toml --early $(ECO2_NETLIST) --out build/early_eco2
 
 check-floorplan: $(PLACED_DEF)
 	$(CHECK_FLOORPLAN) --def $(PLACED_DEF) --chains build/scan_stitch/chains.txt \
@@ -387,13 +391,14 @@ clean:
 	rm -rf build/synth build/floorplan build/scan_swap build/macros build/pins build/taps build/power \
 	  build/global_place build/scan_stitch build/detail_place build/cts build/repair build/global_route build/fill \
 	  build/detail_route build/route_repair build/final build/eco build/kit_update build/signoff build/equiv build/early build/early_eco \
-	  build/bad_floorplan.log build/bad_flow build/bad_flow.log build/handoff build/own
+	  build/bad_floorplan.log build/bad_flow build/bad_flow.log build/handoff build/own build/eco2 build/early_eco2
 
 # TESTS
 # The reference model's own tests, the generated cases against their generator, the function checks
-# of sign-off (lock, design, bench, coverage from RTL freeze on, mutants), then the flow checks above.
-.PHONY: test model-test function
-test: model-test function ci
+# of sign-off (lock, design, bench, coverage from RTL freeze on, mutants) of the released RTL and of
+# the patched copy, then the flow checks above.
+.PHONY: test model-test function function-eco2
+test: model-test function eco2-model-test function-eco2 ci
 	@echo "make test: all steps passed"
 
 model-test:
@@ -402,6 +407,9 @@ model-test:
 
 function:
 	signoff run signoff/ufd_engine.toml --only lock,design,bench,coverage,mutants -j 4 --out build/signoff/function
+
+function-eco2: $(ECO2_PATCHED) $(KIT_UPDATE_VIEWS)
+	signoff run signoff/ufd_engine_eco2.toml --only lock,design,bench,coverage,mutants -j 4 --out build/signoff/function_eco2
 
 # OWN SIGN-OFF CHECKS
 # What the sign-off command does not measure: the scan chains flushed in simulation, control outputs
@@ -510,7 +518,7 @@ clock-report: $(OWN_DEF) scripts/clock_report.tcl scripts/kit_views.tcl $(if $(O
 # Each check must fail on its case of tests/cases, and each case's generator then confirms that
 # every break was named and that the sound parts passed.
 test-own-checks: test-scan-shift test-xprop test-kit-readiness test-keepout-routing test-clock-report test-kit-update \
-  test-eco-measures test-eco2-measures test-abstract-keepout test-bench-bounds
+  test-eco-measures test-eco2-measures test-eco2-names test-eco2-plan test-eco2-compare test-abstract-keepout test-bench-bounds
 	@echo "own checks: every bad input failed as expected"
 
 test-scan-shift: tests/cases/bad_scan_netlist.v tests/cases/bad_scan_chains.txt scripts/scan_shift.py scripts/scan_shift_tb.sv
@@ -769,10 +777,10 @@ eco2_plan_case = python3 scripts/eco2_plan.py --released $(1) --patched $(2) --b
 .PHONY: test-eco2-plan
 test-eco2-plan: tests/cases/eco2_plan_released.v tests/cases/eco2_plan_patched.v tests/cases/eco2_plan_base.v \
     tests/cases/bad_eco2_plan_base.v tests/cases/eco2_plan_expected.txt scripts/eco2_plan.py scripts/netlist.py \
-    $(NETLIST) $(ECO_NETLIST) $(KIT_BANNED)
+    $(NETLIST) $(KIT_BANNED)
 	@rm -rf $(ECO2_PLAN_TEST)
 	@mkdir -p $(ECO2_PLAN_TEST)
-	@$(call eco2_plan_case,$(NETLIST),$(NETLIST),$(ECO_NETLIST),unchanged) \
+	@$(call eco2_plan_case,$(NETLIST),$(NETLIST),$(NETLIST),unchanged) \
 	  || { cat $(ECO2_PLAN_TEST)/unchanged_report.txt; echo "the plan failed on the released netlist"; exit 1; }
 	@grep -q "changed 0, new registers 0$$" $(ECO2_PLAN_TEST)/unchanged_report.txt && test "$$(grep -vc '^#' $(ECO2_PLAN_TEST)/unchanged.txt)" = 0 \
 	  || { cat $(ECO2_PLAN_TEST)/unchanged_report.txt; echo "the plan changes the released netlist"; exit 1; }
@@ -794,11 +802,12 @@ test-eco2-plan: tests/cases/eco2_plan_released.v tests/cases/eco2_plan_patched.v
 ECO2_REPORTS := build/own/ufd_engine_eco2
 ECO2_MEASURES := moves budget banned clock
 
-signoff-eco2: $(ECO2_DIR)/ufd_engine_eco2.gds $(ECO2_DIR)/ufd_engine_eco2.png
+signoff-eco2: $(ECO2_GDS) $(ECO2_PNG) $(ECO2_EQUIV)/verdict.txt $(ECO2_DIR)/timing_shift.txt
 	@status=0; \
 	  signoff run signoff/ufd_engine_eco2.toml -j $(SIGNOFF_THREADS) --record --out build/signoff/ufd_engine_eco2 || status=1; \
 	  $(MAKE) --no-print-directory own-checks LEVEL=ufd_engine_eco2 || status=1; \
 	  $(MAKE) --no-print-directory eco2-measures || status=1; \
+	  $(MAKE) --no-print-directory eco2-compare || status=1; \
 	  exit $$status
 
 eco2-measures: $(ECO2_DEF) $(ECO_DEF) $(KIT_BANNED) scripts/eco_measures.py

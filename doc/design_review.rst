@@ -201,3 +201,74 @@ pass recorded in runs/signoff_pass.rst.
 The routing over the keep-out was also corrected. Only M6 runs east to west
 above the blocked layers there, so east-west wires cross on M6 and north-south
 wires on M5 and M7.
+
+A third review covered the release 1.1 plan, which adds the error causes to
+WINDOW_END as a functional ECO on ``ufd_engine_eco`` (level ``ufd_engine_eco2``).
+Its rows are E1 to E5. Their results are those of the release 1.1 runs in the run record
+Functional ECO of release 1.1.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 34 8 30 24
+
+   * - id
+     - failing case
+     - severity
+     - fix, or reason for none
+     - covered by
+   * - E1
+     - d = 31, W = 32, rounds 0 to 4 in window 0. A SYNDROME header for round
+       9 arrives after payload beat 2 of round 5. The plan said it sets bits 2
+       and 3 in one record. Framing never judges a cutting header's round
+       number, and the abort token seals window 0 before the new packet is
+       decoded, so bit 2 can neither be set nor land in window 0.
+     - serious
+     - A cutting header sets bit 3 only. A cutting header of unknown kind or an
+       illegal CONFIG gives bit 3 in the cut window and bit 5 or 4 in the next
+       window sealed. Two bits meet in one record after a non-ending event and
+       a restart or cut in the same window, or when events come while no
+       window is open.
+     - bench run causes, 37 sequences with the cause bits of 58 windows also
+       checked against values written from these rules, and the record
+       stream comparison on every case (passes)
+   * - E2
+     - The plan kept the changed modules whole beside the released ones. The
+       released bench compares WINDOW_END whole, so the changed RTL fails
+       case errors (first expected record 800001A014006401) unless the
+       expected records change too.
+     - serious
+     - RTL, model, bench and case changes are one patch in eco/, applied by
+       make to a copy under build/eco2/src. Only ``ufd_engine_eco2`` reads
+       the copy.
+     - ``make eco2-source`` and the sign-off bench of ``ufd_engine_eco2`` on
+       the copy, with the released bench unchanged (passes)
+   * - E3
+     - Putting the cause field inside the packed window_t beside error
+       renumbers every field above it. About 200 queue flops keep their names
+       but hold other bits, so copying cones by register name wires them
+       wrong.
+     - moderate
+     - Cause registers of their own, window_t unchanged, and a check that
+       every released register name exists in the new synthesis before the
+       patch.
+     - the register-name check of ``make eco2``, seen to fail on a renamed
+       register (``make test-eco2-names``), and the equivalence proof of the
+       patched netlist against the patched RTL (passes)
+   * - E4
+     - The cause of a pending token is known when packet_rx takes the beat, at
+       the west side, and the token issues later. Clocking those flops from
+       window_ctrl's leaves needs a long new branch or places them far from
+       their fan-in. cluster_out needs no flop.
+     - moderate
+     - Each new flop takes the leaf that already clocks its own module's
+       registers nearest to it. cluster_out changes only a mux input.
+     - the clock measure of ``make eco2-measures`` (no clock-tree cell added
+       or moved), and sign-off's frozen clock_tree and clock items (passes)
+   * - E5
+     - The released flow repairs routed hold to 18 ps on its own extraction
+       because sign-off reads about 2 ps less. Repairing the new scan hops to
+       15 ps would give about 13 ps at sign-off, under the 15 ps target.
+     - minor
+     - Touched ends are repaired to the routed aim of 18 ps, and the 15 ps
+       target is judged on sign-off's figure.
+     - sign-off FF hold of ``ufd_engine_eco2``
