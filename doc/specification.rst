@@ -1144,3 +1144,85 @@ The own checks run on the ECO database with ``make own-checks
 LEVEL=ufd_engine_eco``, which reads ``build/eco/ufd_engine_eco.def`` and
 ``.v``, times the kit readiness and clock report with the update's Liberty
 and RC, and writes its reports to ``build/own/ufd_engine_eco/``.
+
+Functional ECO of release 1.1
+-----------------------------
+
+Release 1.1 adds the causes of the error flag to WINDOW_END bits 5:2
+(Interface of ufd_engine, section Error and overflow flags). It is taken as an
+ECO on the routed database of ``ufd_engine_eco``, in the level
+``ufd_engine_eco2``, so the block keeps its layout, its macros and its clock
+tree. The change is written as RTL, in a patch that make applies to a copy of
+the sources (ECOs of ufd_engine, section Error causes). All of it runs on
+``core_clk``, and no crossing is added.
+
+.. list-table::
+   :header-rows: 1
+
+   * - unit
+     - change
+     - flops
+   * - packet_rx
+     - ``rx_error_config`` marks an error that is a dropped CONFIG, and
+       ``rx_restart_cut`` a restart that ends a cut reload round
+     - 0
+   * - defect_extract
+     - ``pending_config`` and ``pending_cut`` hold those two marks while the
+       error or restart token is pending, and ``tok_cause`` goes out with
+       each token as bits 5:2 of its window (an abort always carries bit 3)
+     - 6
+   * - window_ctrl
+     - ``fill_cause`` ORs the causes of the window being filled, as
+       ``fill_error`` does, and ``queue_cause`` holds them for the two sealed
+       windows, indexed like the window queue. The queue's ``window_t`` is
+       unchanged, so every released register keeps its name and bits.
+     - 12
+   * - cluster_out
+     - bits 5:2 of the WINDOW_END record come from ``end_cause``
+     - 0
+
+An assertion in window_ctrl holds the error flag of every WINDOW_END equal
+to the OR of its causes.
+
+The ECO stage, ``make eco2``, works on the netlists and then on the database:
+
+1. The patched RTL is synthesized with the released script and constraints.
+   Every register and clock gate of the released netlist must keep its name
+   and kind in the new one, or the stage stops.
+2. Synthesis redraws the gates of the whole design after any edit, so the
+   changed logic is found by function, not by structure. Each register,
+   clock-gate and macro input and each output port is compared between the
+   released and the patched netlist over 4,096 random values at the register
+   outputs, ports and macro pins. Inputs whose values are nearly constant are
+   compared exactly, over every input where the cone has at most 20 leaves
+   and otherwise by a satisfiability proof of their miter.
+3. The cones of the changed inputs and of the new registers are copied from
+   the patched netlist into the database's netlist. Leaves map by register
+   instance name, port name or macro pin. An existing net of the database is
+   reused for a cone's signal only after a proof that the two are equal.
+   Gates that nothing reads any more are removed, until none is left.
+4. The result is proved equal to the patched RTL by the same two proofs as the
+   released netlist, with the scan enable held low.
+5. On the database, the new flops become scan flops and enter the core scan
+   chain of their nearest flop, ahead of it. Each is clocked from the leaf
+   net that already clocks registers of its own module nearest to it, so no
+   clock buffer is added or moved. The new cells are placed in the fill space
+   near their fan-in while every existing cell is locked, and only the nets
+   they touch are routed again. The layout is then extracted, and only what
+   fails is repaired, hold to the routed aim of 18 ps. Fill is put back
+   where the rows have room.
+
+The ECO is measured against its start layout by ``make eco2-measures``:
+
+- No start cell or macro moves or turns. Fill and taps count too.
+- Added, removed and resized standard cells are under 1% of the start's
+  logic cells (fill, decaps and taps apart) and under 6% of all its
+  standard cells.
+- No banned instance remains.
+- Every clock-tree cell of the start, traced from ``core_clk`` and
+  ``link_clk`` through buffers, inverters and clock gates, keeps its master
+  and place, and none is added.
+
+The released and the patched RTL run every case of the patched copy with the
+patched testbench (``make eco2-compare``), and their record streams must agree
+in order, content and core cycle except for bits 5:2 of WINDOW_END records.
