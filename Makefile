@@ -648,7 +648,7 @@ ECO2_DIR := build/eco2
 ECO2_SRC := $(ECO2_DIR)/src
 ECO2_PATCH := eco/ufd_engine_eco2.patch
 ECO2_PATCHED := $(ECO2_SRC)/patch.log
-ECO2_SOURCES := design.json $(shell find rtl model tb tests -type f -not -path '*/__pycache__/*' 2>/dev/null)
+ECO2_SOURCES := design.json $(shell find rtl model tb tests macros -type f -not -path '*/__pycache__/*' 2>/dev/null)
 ECO2_SYNTH_DIR := $(ECO2_DIR)/synth
 ECO2_NETLIST := $(ECO2_SYNTH_DIR)/ufd_engine.v
 # The patched RTL in the order of RTL, the package first; the patch may add files.
@@ -662,7 +662,7 @@ eco2-source: $(ECO2_PATCHED)
 $(ECO2_PATCHED): $(ECO2_PATCH) $(ECO2_SOURCES)
 	rm -rf $(ECO2_SRC)
 	mkdir -p $(ECO2_SRC)
-	cp -r rtl model tb tests design.json $(ECO2_SRC)/
+	cp -r rtl model tb tests macros design.json $(ECO2_SRC)/
 	patch -p1 -F0 --batch --no-backup-if-mismatch -r - -d $(ECO2_SRC) < $(ECO2_PATCH) > $(ECO2_SRC)/patch.run 2>&1 \
 	  || { cat $(ECO2_SRC)/patch.run; exit 1; }
 	@if grep -Ei "fuzz|reject|fail" $(ECO2_SRC)/patch.run; then echo "the patch does not apply cleanly"; exit 1; fi
@@ -845,6 +845,12 @@ ECO2_BAD_DIR := $(ECO2_REPORTS)/bad_compare
 
 eco2-model-test: $(ECO2_PATCHED)
 	cd $(ECO2_SRC) && python3 -m unittest discover -s model && python3 tests/cases/gen_cases.py --check
+
+# The unit benches of the front end and the core, on the patched RTL in the copy.
+.PHONY: eco2-unit
+eco2-unit: $(ECO2_PATCHED)
+	BUILD_DIR=$(abspath $(ECO2_DIR))/unit/front $(ECO2_SRC)/tests/unit/front/run.sh
+	BUILD_DIR=$(abspath $(ECO2_DIR))/unit/core $(ECO2_SRC)/tests/unit/core/run.sh
 
 # record_compare: PATCHED_RTL FOLDER REPORT CASES
 # The bench prints its verdict and the simulator exits 0 either way, so the script reads the records.
