@@ -414,18 +414,21 @@ hand-off, one line a pin with its edge, layer and position.
 Hand-off views
 --------------
 
-``make handoff`` builds the hand-off views of both levels of the block into a
-folder each: the signed-off block from build/final into
-build/handoff/ufd_engine/, and the kit-update ECO from build/eco into
-build/handoff/ufd_engine_eco/. The layout is not run again unless a database
-is out of date. The target fails if a view is missing or empty, if the ECO's
-database or the kit update's Liberty and RC are missing, or if an abstract
-fails the keep-out check.
+``make handoff`` builds the hand-off views of the three levels of the block
+into a folder each: the signed-off block from build/final into
+build/handoff/ufd_engine/, the kit-update ECO from build/eco into
+build/handoff/ufd_engine_eco/, and the error-cause ECO of release 1.1 from
+build/eco2 into build/handoff/ufd_engine_eco2/. The layout is not run again
+unless a database is out of date. The target fails if a view is missing or
+empty, if an ECO's database or the kit update's Liberty and RC are missing, or
+if an abstract fails the keep-out check.
 
-The chip top takes ``ufd_engine_eco``. It is the block signed off on the kit
-update, the kit the chip is built with, and its views are timed with the
-update's Liberty and RC. ``ufd_engine`` stays the signed-off reference on the
-kit before the update. The two databases differ in little:
+From release 1.1 the chip top takes ``ufd_engine_eco2``, which sends the error
+causes in WINDOW_END (section Error causes below). Release 1.0 took
+``ufd_engine_eco``, the block signed off on the kit update, the kit the chip is
+built with. Both ECO levels are timed with the update's Liberty and RC.
+``ufd_engine`` stays the signed-off reference on the kit before the update.
+``ufd_engine_eco`` and ``ufd_engine`` differ in little:
 
 .. list-table::
    :header-rows: 1
@@ -462,8 +465,12 @@ kit before the update. The two databases differ in little:
        cells are marked dont_use
      - the kit update's layer RC (build/kit_update/setRC.tcl), and the ECO's
        extraction with the kit update's rules
+   * - ``ufd_engine_eco2``
+     - build/eco2/ufd_engine_eco2.odb, with its DEF, netlist, GDS and SPEF
+     - the kit update's libraries, as for ``ufd_engine_eco``
+     - the kit update's layer RC and rules, as for ``ufd_engine_eco``
 
-The macros keep the kit's own Liberty views at both levels. Each folder holds
+The macros keep the kit's own Liberty views at every level. Each folder holds
 the same files, named after its level (``LEVEL`` below):
 
 .. list-table::
@@ -747,3 +754,73 @@ that commit:
    * - open with the chip top
      - the sensor's signal and supply wiring in the keep-out, and the top's
        flat timing with the block's netlist and SPEF
+
+Error causes
+------------
+
+From ``ufd_engine_eco2`` on, bits 5:2 of every WINDOW_END record give the
+causes of its error flag (bit 0), one bit each, so the firmware can log link
+faults per window and tell them apart. Bit 0 is set exactly when one of bits
+5:2 is set. ``ufd_engine`` and ``ufd_engine_eco`` send bits 5:2 as 0.
+
+.. list-table::
+   :header-rows: 1
+
+   * - bit
+     - set when
+     - what the firmware can conclude
+   * - 2
+     - a SYNDROME header carried a round number other than the one expected
+     - rounds were lost or repeated, and the stream restarted with a reload
+       round
+   * - 3
+     - a SYNDROME packet was cut short, by a link reset or by a header in
+       place of a payload beat
+     - a packet was lost in the link, and the stream restarted
+   * - 4
+     - a CONFIG packet with an illegal d or W was dropped
+     - the settings stayed as they were
+   * - 5
+     - a header of unknown kind arrived, or payload beats came while a
+       header was expected and were discarded
+     - framing was lost and found again at the next header
+
+A cause belongs to the window being filled when its event occurs, or to the
+next window sealed when none is open, as the error flag does. A cutting
+header is reported as a cut only (bit 3). If it is also of an unknown kind or
+an illegal CONFIG, bit 5 or 4 follows in the next WINDOW_END. The rules are in
+Interface of ufd_engine, section Error and overflow flags.
+
+Release 1.1
+-----------
+
+Release 1.1 adds the level ``ufd_engine_eco2``, a functional ECO on the
+routed database of ``ufd_engine_eco``, and the chip takes it from this release
+on. The two released levels are unchanged and are rebuilt and signed off from
+the same checkout. ``ufd_engine_eco2`` differs from ``ufd_engine_eco`` in
+little, and the figures below come from ``make eco2`` (runs/eco2.rst):
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - ``ufd_engine_eco2`` against ``ufd_engine_eco``
+   * - function
+     - WINDOW_END bits 5:2 carry the error causes. Every other field, record
+       and cycle bound is the same, which the stream comparison of every case
+       shows.
+   * - ports, pins, pin order, outline, SDC
+     - the same
+   * - cells
+     - 98 logic cells added (18 scan flops, 69 gates of the new logic, 11 of
+       the repair), 25 removed, 2 resized, out of 49,188; 172 fill cells
+       added and 148 removed. No existing cell or macro moved, and no
+       clock-tree cell was added or moved.
+   * - nets
+     - 193 nets routed again, 180 of the patch and the rest of the repair
+   * - scan
+     - the 18 new flops are on core chain 6, which grows from 1,489 to 1,507
+       flops. The other seven chains are unchanged (20 and 6 x 1,489).
+   * - timing
+     - worst setup at SS on the new record inputs of cluster_out, and
+       port arcs within 0.8 ps of flat timing, as for the other levels

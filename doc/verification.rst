@@ -515,6 +515,92 @@ mutants break those bounds. No stated latency reaches the other three:
 
 These three, and mutants 25 and 99, remain survivors of the check.
 
+Release 1.1
+-----------
+
+The patched copy of release 1.1 (build/eco2/src) carries its own testbench,
+model and cases, and ``ufd_engine_eco2`` is verified on them. The testbench
+also prints the causes in each WINDOW_END, and with ``+records`` it lists
+every record it takes with its core cycle. Its run list is the one above with
+run causes in place of run errors, to stay at twelve runs. Case causes starts
+with every step of the errors case and goes on with 37 sequences:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - sequences
+     - what they show
+   * - each cause alone: a round gap, a wrong first round, a cut by a header,
+       a cut by a link reset, an illegal CONFIG, an unknown kind, stray beats
+     - one bit in its own window
+   * - a cut reload round, a cutting header with a wrong round number
+     - bit 3 only, never bit 2
+   * - a cutting header of unknown kind, a cutting illegal CONFIG
+     - bit 3 in the cut window, bit 5 or 4 in the next window sealed
+   * - a non-ending event, then a restart or a cut in the same window
+     - two bits in one record
+   * - several events while no window is open, also across streams and
+       around FLUSH
+     - all bits in the next window sealed
+   * - an ending event whose token seals the window, and an error event right
+       after the ROUND_END that seals
+     - the bit in the sealed window, and in the next one
+   * - events while both queue entries are full and the record port stalls
+     - the bits of the window being filled, not of the queued ones
+   * - core, link and both resets between causes and in mid-packet, and an
+       event in the first cycle after each reset ends
+     - causes cleared by a core reset, a link reset in a packet seen as a cut
+       and the event after the reset kept
+
+The generator checks the cause bits of 58 WINDOW_END records of case causes
+against values written from the rules in *Interface of ufd_engine*, section
+Error and overflow flags, independently of the model. The other cases keep
+their steps, and their expected records differ from the released ones only
+in bits 5:2 of the WINDOW_END records with an error (5 in errors, 28 in
+resets, 1 each in review and sides).
+
+``make eco2-compare`` runs every case of the copy on the released RTL and on
+the patched RTL, both with the patched testbench and ``+records``, in the
+simulator. The two record streams must agree in order, content and core cycle
+except for bits 5:2 of WINDOW_END records. ``make test-eco2-compare`` must see
+it fail on the patched RTL with a broken past-edge bit and on a log cut short.
+
+Results of the sign-off run of ``ufd_engine_eco2`` on the working tree of
+b20cf17 (``signoff run signoff/ufd_engine_eco2.toml -j 6``, every check but
+the record passed):
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - result
+   * - bench
+     - 12 of 12 runs pass on the patched RTL, 16 of 16 items
+   * - stream comparison
+     - 14 of 14 runs equal, 11,775 records, 78 WINDOW_END records differ in
+       bits 5:2 alone (44 in causes)
+   * - coverage
+     - 99.58% of the lines (1,640 of 1,647) and 98.97% of the branches (670
+       of 677)
+   * - mutants
+     - 29 of 30 over all modules and 17 of 20 in control logic, two of each
+       proved equivalent
+   * - gate-level runs
+     - every run on the patched synthesis and the ECO's netlist, from three
+       random starts and from all ones
+   * - unit benches
+     - ``make eco2-unit``: the benches of reset_ctrl, link_fifo, packet_rx,
+       defect_extract and the front end (26 tests) and of the core (12 runs)
+       pass on the patched RTL. Those of packet_rx, defect_extract, the front
+       end and the core drive and check the new pins.
+
+The draw of the patched RTL holds one mutant in the new logic, the write
+enable of ``queue_cause`` stuck at 1, which run causes catches. Its survivors
+are the released ones under other numbers: 25 and 99 (not observable), 95
+(cycles only) and 108, the candidate arbiter's turn (107 above). Released
+mutant 111 is not in this draw.
+
 Not checked
 -----------
 
