@@ -199,6 +199,21 @@ only to windows sealed after it. The suite was seen to fail once, with the
 six-defect case given a wrong expectation (e1 in the large cluster), and to
 pass again with the expectation restored.
 
+Release 1.1
+-----------
+
+The patched copy of release 1.1 holds its own model and generator
+(build/eco2/src, from the patch in eco/). There the error flag becomes four
+cause bits, which WINDOW_END carries in bits 5:2 with their OR in bit 0. Each
+event sets its own bit where the released model set the flag, so the
+attribution stays as it was. A restart passes on its cause, a round number
+(bit 2) or a cut (bit 3), and a cut of a reload packet is a cut. A cutting
+header first seals the cut window and is decoded after that, so an unknown
+kind or an illegal CONFIG that cuts lands in the next window sealed. 17 more
+unit tests, 23 in all, cover each cause, the cuts and the reset. The generator
+adds case causes and checks 58 of its WINDOW_END records against cause values
+typed in from the interface rules, apart from the model.
+
 Cycle estimate
 --------------
 
