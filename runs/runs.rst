@@ -118,3 +118,15 @@ clocks and placement-estimated wires.
      - 49,188 (3 fillers swapped)
      - 7,054
      - release.rst
+   * - error-cause ECO, ufd_engine_eco2
+     - b20cf17
+     - ECO GDS, full sign-off (all passed but record, no row yet)
+     - +135.4 / not reported apart, unchanged in the flow (update's Liberty
+       and rules)
+     - 0
+     - +16.7 (FF)
+     - 0
+     - 0 beyond stock rules, 0 router markers
+     - 49,261 (98 added, 25 removed, 2 resized)
+     - 7,065
+     - eco2.rst
