@@ -8,6 +8,12 @@ SYNTH_DIR := build/synth
 NETLIST := $(SYNTH_DIR)/ufd_engine.v
 EQUIV_DIR := build/equiv
 PLACED_DEF := build/detail_place/ufd_engine.def
+ECO2_DIR := build/eco2
+ECO2_SRC := $(ECO2_DIR)/src
+ECO2_PATCH := eco/ufd_engine_eco2.patch
+ECO2_PATCHED := $(ECO2_SRC)/patch.log
+ECO2_SYNTH_DIR := $(ECO2_DIR)/synth
+ECO2_NETLIST := $(ECO2_SYNTH_DIR)/ufd_engine.v
 PLACED_NETLIST := build/detail_place/ufd_engine.v
 LAYOUT_PNG := build/detail_place/ufd_engine.png
 CHECK_FLOORPLAN := python3 scripts/check_floorplan.py
@@ -644,13 +650,7 @@ own-bad-clock:
 # FUNCTIONAL ECO
 # Release 1.1 patches the RTL, model, bench and cases in a copy under build/eco2/src and puts the
 # change into the routed database of the kit-update ECO. The released levels never read the copy.
-ECO2_DIR := build/eco2
-ECO2_SRC := $(ECO2_DIR)/src
-ECO2_PATCH := eco/ufd_engine_eco2.patch
-ECO2_PATCHED := $(ECO2_SRC)/patch.log
 ECO2_SOURCES := design.json $(shell find rtl model tb tests macros -type f -not -path '*/__pycache__/*' 2>/dev/null)
-ECO2_SYNTH_DIR := $(ECO2_DIR)/synth
-ECO2_NETLIST := $(ECO2_SYNTH_DIR)/ufd_engine.v
 # The patched RTL in the order of RTL, the package first; the patch may add files.
 ECO2_RTL = $(ECO2_SRC)/rtl/ufd_pkg.sv $$(LC_ALL=C ls $(ECO2_SRC)/rtl/*.sv | grep -v '/ufd_pkg\.sv$$')
 
