@@ -73,7 +73,9 @@ The 18 flops went onto core chain 6 (1,489 to 1,507 flops) ahead of their
 nearest flop. Each takes a ``core_clk`` leaf net that already clocks its own
 module's registers, at 0.9 to 5.2 um from the leaf buffer (leaves 37, 38, 39,
 45, 47, 50 and 108). 193 nets were routed again: 180 touched by the patch and
-the rest by the repair. The router ended with 0 violations.
+the rest by the repair. The router ended with 0 violations. Sign-off counts
+253 nets whose wiring differs from the start's, since the router also moved
+some wires of untouched neighbours.
 
 Timing in the flow
 ------------------
