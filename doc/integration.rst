@@ -824,3 +824,34 @@ little, and the figures below come from ``make eco2`` (runs/eco2.rst):
    * - timing
      - worst setup at SS on the new record inputs of cluster_out, and
        port arcs within 0.8 ps of flat timing, as for the other levels
+
+Release 1.1 is commit 6d194fe, signed off at the three levels from one ``make
+signoff`` on a clean checkout, with ``signoff run --release`` passing on the
+three configurations (runs/release_1_1.rst). Take these views from ``make
+handoff`` of that commit:
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - release 1.1
+   * - level to integrate
+     - ``ufd_engine_eco2``, from build/handoff/ufd_engine_eco2/
+   * - earlier levels
+     - ``ufd_engine_eco`` (release 1.0) and ``ufd_engine``, from their own
+       folders, unchanged
+   * - outline, pins
+     - 198.045 x 132.030 um, 218 signal pins as in section Pin order, VDD and
+       VSS on M9; the same at every level
+   * - timing at the ports
+     - the Liberty views of section Hand-off views, with the constraints that
+       they do not carry applied by the top. The port arcs of
+       ``ufd_engine_eco2`` are within 0.8 ps of its flat timing.
+   * - power and drop
+     - 126.2 mW in the workload at TT, 2.25% on VDD and 1.60% on VSS from the
+       bumps of section Power and bump map
+   * - firmware
+     - WINDOW_END bits 5:2 as in section Error causes
+   * - open with the chip top
+     - the sensor's signal and supply wiring in the keep-out, and the top's
+       flat timing with the block's netlist and SPEF

@@ -130,3 +130,37 @@ clocks and placement-estimated wires.
      - 49,261 (98 added, 25 removed, 2 resized)
      - 7,065
      - eco2.rst
+   * - release 1.1, ufd_engine (make signoff on a clean checkout, then --release)
+     - 6d194fe
+     - GDS, full sign-off (PASS), release (PASS)
+     - +196.7 / +1,110
+     - 0
+     - +16.1 (FF)
+     - 0
+     - 0 beyond stock rules, 0 router markers
+     - 49,188
+     - 7,054
+     - release_1_1.rst
+   * - release 1.1, ufd_engine_eco (the same run)
+     - 6d194fe
+     - ECO GDS, full sign-off (PASS), release (PASS)
+     - +190.0 / +1,110 (update's Liberty and rules)
+     - 0
+     - +16.9 (FF)
+     - 0
+     - 0 beyond stock rules, 0 router markers
+     - 49,188 (3 fillers swapped)
+     - 7,054
+     - release_1_1.rst
+   * - release 1.1, ufd_engine_eco2 (the same run)
+     - 6d194fe
+     - ECO GDS, full sign-off (PASS), release (PASS)
+     - +135.4 / not reported apart, unchanged in the flow (update's Liberty
+       and rules)
+     - 0
+     - +16.7 (FF)
+     - 0
+     - 0 beyond stock rules, 0 router markers
+     - 49,261 (98 added, 25 removed, 2 resized)
+     - 7,065
+     - release_1_1.rst

@@ -29,3 +29,18 @@ ufd_engine_eco,setup_slack_ns,0.189991
 ufd_engine_eco,synth_cells,41398
 ufd_engine_eco,timed_endpoints,44000
 ufd_engine_eco,wire_length_um,394420
+ufd_engine_eco2,bench_cycles,143504
+ufd_engine_eco2,bench_window_cycles,2156
+ufd_engine_eco2,cell_area_um2,7065.4
+ufd_engine_eco2,core_area_um2,24730.3
+ufd_engine_eco2,die_area_um2,26147.9
+ufd_engine_eco2,excepted_endpoints,100
+ufd_engine_eco2,exceptions,16
+ufd_engine_eco2,hold_slack_ns,0.016689
+ufd_engine_eco2,max_delays_ns,6.25
+ufd_engine_eco2,period_ns,1.25
+ufd_engine_eco2,power_mw,126.236
+ufd_engine_eco2,setup_slack_ns,0.135412
+ufd_engine_eco2,synth_cells,41630
+ufd_engine_eco2,timed_endpoints,44072
+ufd_engine_eco2,wire_length_um,396207

@@ -14,47 +14,50 @@ The picture is the routed design: root table along the north edge, index and
 directory banks along the south edge on both sides of the sensor keep-out,
 FIFO register files at the west edge, link pins west and record pins east.
 
-**Release 1.0: both levels signed off.** One `make signoff` on a clean
-checkout of commit a165802 rebuilt the frozen design to GDS and then the
-kit-update ECO to GDS, and gave SIGNOFF PASS for `ufd_engine` and for
-`ufd_engine_eco`, with the project's own checks passing on both and the ECO
-meeting both of its measures with the SRAMs in place. `signoff run --release`
-then passed on both configurations (runs/release.rst). The chip top takes
-`ufd_engine_eco`, the block on the updated kit (Integration of ufd_engine,
-section Hand-off views). RTL freeze is at commit cb8d4d3, and the outline is
-fixed at 198.045 x 132.030 um (26,147.9 um2).
+**Release 1.1: three levels signed off.** One `make signoff` on a clean
+checkout of commit 6d194fe rebuilt the frozen design to GDS, the kit-update
+ECO on it and the error-cause ECO on that, and gave SIGNOFF PASS for
+`ufd_engine`, `ufd_engine_eco` and `ufd_engine_eco2`, with the project's own
+checks passing on all three and both ECOs meeting their measures.
+`signoff run --release` then passed on the three configurations
+(runs/release_1_1.rst). From release 1.1 the chip top takes `ufd_engine_eco2`,
+which adds the causes of the error flag in WINDOW_END bits 5:2 as a functional
+ECO on the routed database of `ufd_engine_eco` (Integration of ufd_engine,
+sections Error causes and Release 1.1). RTL freeze is at commit cb8d4d3, and
+the outline is fixed at 198.045 x 132.030 um (26,147.9 um2).
 
 ## Targets
 
 All figures are from the release run: `make signoff` on a clean checkout of
-commit a165802, which ran `signoff run --record` on both configurations and
-every own check (runs/release.rst). `ufd_engine` is timed with the kit,
-`ufd_engine_eco` with the kit update's Liberty and extraction rules. The
-`ufd_engine` figures equal those of the closure run on commit 4a6dec0
-(runs/closure.rst), which fixed the layout, timing-view and verification
-findings on the first sign-off, and the ECO's those of runs/eco.rst.
+commit 6d194fe, which ran `signoff run --record` on the three configurations
+and every own check (runs/release_1_1.rst). `ufd_engine` is timed with the kit,
+the two ECO levels with the kit update's Liberty and extraction rules. The
+released levels' figures equal those of release 1.0 (runs/release.rst), and
+the error-cause ECO's those of its own run (runs/eco2.rst).
 
-| target | limit | ufd_engine | ufd_engine_eco |
-|---|---|---|---|
-| core clock setup, SS 0.63 V 100 C, 5% OCV | 1.25 ns | +196.7 ps | +190.0 ps |
-| hold, FF and SS, both modes | no violation | +16.1 ps (FF), +43.7 ps (SS) | +16.9 ps (FF), +44.3 ps (SS) |
-| shift mode, 100 MHz on both clocks | met | +1,067 ps setup | +1,065 ps setup |
-| port budgets, syn 1.4 ns, clu 0.5 ns | met | met, port register skew 8.2 ps | met, 8.8 ps |
-| window cycles, d = 31, W = 32, 0.1% noise | at most 12,800 | 2,156 | 2,156 |
-| placed cells | about 50,000 | 49,188 (41,398 synthesized) | 49,188 |
-| SLVT instances | at most 28% | 0.02% | 0.02% |
-| banned cells of the kit update | none in the ECO | 3 one-site fillers, no logic | 0 |
-| standard cells changed or moved by the ECO | under 6% | | 3 of 124,146 (0.00%), 0 of 49,188 logic |
-| SRAMs at their signed-off places | all 22 | | 22 |
-| outline | 1.5:1 at 54% starting utilization, at most 26,148 um2 | 198.045 x 132.030 um, 26,147.9 um2, 54.0% | the same |
-| keep-out 20 x 30 um at 55% W, 40% H | no cells, no routing below M5 | none | none |
-| pin sides | link west, clusters east, scan south | as required | as required |
-| scan chains | every chain shifts | 8 of 8, no mismatch | 8 of 8, no mismatch |
-| static IR drop | 3% | 2.24% VDD, 1.60% VSS | 2.25% VDD, 1.60% VSS |
-| clock pin slew at TT | 60 ps | 26.6 ps | 27.2 ps |
-| DRC, LVS, routing | clean | 0 beyond stock rules, LVS clean, 0 router markers | the same |
-| coverage | 90% lines and branches | 99.6%, 99.0% | 99.6%, 99.0% |
-| mutants | 85% of 30, 70% of 20 | 29 of 30, 16 of 20 | 29 of 30, 16 of 20 |
+| target | limit | ufd_engine | ufd_engine_eco | ufd_engine_eco2 |
+|---|---|---|---|---|
+| core clock setup, SS 0.63 V 100 C, 5% OCV | 1.25 ns | +196.7 ps | +190.0 ps | +135.4 ps |
+| hold, FF and SS, both modes | no violation, FF at least 15 ps for the ECOs | +16.1 ps (FF), +43.7 ps (SS) | +16.9 ps (FF), +44.3 ps (SS) | +16.7 ps (FF), +44.3 ps (SS) |
+| shift mode, 100 MHz on both clocks | met | +1,067 ps setup | +1,065 ps setup | +1,065 ps setup |
+| port budgets, syn 1.4 ns, clu 0.5 ns | met | met, port register skew 8.2 ps | met, 8.8 ps | met, 8.8 ps |
+| window cycles, d = 31, W = 32, 0.1% noise | at most 12,800 | 2,156 | 2,156 | 2,156 |
+| placed cells | about 50,000 | 49,188 (41,398 synthesized) | 49,188 | 49,261 (41,630 synthesized) |
+| SLVT instances | at most 28% | 0.02% | 0.02% | 0.02% |
+| banned cells of the kit update | none in the ECOs | 3 one-site fillers, no logic | 0 | 0 |
+| standard cells changed or moved by the ECO | kit update: under 6%; error causes: under 1% of logic, under 6% with fill | | 3 of 124,146 (0.00%), 0 of 49,188 logic | 445 of 124,146 (0.36%), 125 of 49,188 logic (0.25%), 0 moved |
+| SRAMs and start cells at their places | all | | 22 macros | 22 macros, every start cell |
+| clock tree of the start | no buffer added or moved | | | 821 tree cells kept, 18 new sinks |
+| record streams against the released RTL | equal but WINDOW_END bits 5:2 | | | 14 of 14 runs, 11,775 records |
+| outline | 1.5:1 at 54% starting utilization, at most 26,148 um2 | 198.045 x 132.030 um, 26,147.9 um2, 54.0% | the same | the same |
+| keep-out 20 x 30 um at 55% W, 40% H | no cells, no routing below M5 | none | none | none |
+| pin sides | link west, clusters east, scan south | as required | as required | as required |
+| scan chains | every chain shifts | 8 of 8, no mismatch | 8 of 8, no mismatch | 8 of 8, no mismatch, chain 6 at 1,507 flops |
+| static IR drop | 3% | 2.24% VDD, 1.60% VSS | 2.25% VDD, 1.60% VSS | 2.25% VDD, 1.60% VSS |
+| clock pin slew at TT | 60 ps | 26.6 ps | 27.2 ps | 29.5 ps |
+| DRC, LVS, routing | clean | 0 beyond stock rules, LVS clean, 0 router markers | the same | the same |
+| coverage | 90% lines and branches | 99.6%, 99.0% | 99.6%, 99.0% | 99.6%, 99.0% |
+| mutants | 85% of 30, 70% of 20 | 29 of 30, 16 of 20 | 29 of 30, 16 of 20 | 29 of 30, 17 of 20 |
 
 The drop takes each macro's Liberty power plus the 3 mW of the locked limits,
 117.9 mW for the 22 macros, about 5.4 mW each, which is stricter than the
@@ -63,24 +66,34 @@ integration notes (section Power and bump map).
 
 ## What is signed off and what is open
 
-Signed off: both databases, at the locked limits, which are equal for the two
-levels, from one `make signoff`. Open or estimated:
+Signed off: the three databases, at the locked limits, which are equal for the
+three levels, from one `make signoff`. Open or estimated:
 
 - The SRAM views are typical only, so every figure on SRAM paths, the macro
   power and the drop are estimates.
+- The error-cause ECO costs 55 ps of setup at SS on the WINDOW_END select of
+  cluster_out, whose copied gates are small. The path meets timing with
+  135 ps to spare, so the repair, which only mends misses, left it.
 - The kit update's ECO found only three banned fillers, since the frozen flow
-  barred the banned logic cells from the start. Its repair and incremental
-  routing steps ran on an empty change list (runs/eco.rst).
-- Three mutants (95, 107, 111) survive with measured cycle differences that no
-  stated rate bounds, and two (25, 99) are not observable at the ports
-  (Verification of ufd_engine, section Mutation analysis).
+  barred the banned logic cells from the start (runs/eco.rst).
+- The error-cause ECO finds the changed logic by comparing functions over
+  random values, with exact comparison of nearly constant inputs. What it
+  finds equal is covered by the equivalence proof of the whole patched
+  netlist, not by a proof of its own.
+- Three mutants (95, 107, 111) survive at the released levels with measured
+  cycle differences that no stated rate bounds. The patched RTL's draw holds
+  two of them (95, and 107 as 108), and 111 is not in it. Mutants 25 and 99
+  are not observable at the ports at any level (Verification of ufd_engine,
+  sections Mutation analysis and Release 1.1).
 - 5 of 32,679 compare points of the RTL check (spatial index
   `held_count`) rest on 20,000 random cycles, not on proof.
 - The sensor in the keep-out has no pins or supply route of its own through
-  the block; its wiring is to be agreed with the chip top.
-- The locked limits say `cells = 100000` against the requirements' "about
-  50,000 placed cells", and lock no port budget for clocks, resets, scan or
-  shift mode; the project's configuration adds one for every port.
+  the block. Its wiring is to be agreed with the chip top.
+- The locked `cells = 100000` is a ceiling at twice the planned 50,000 cells,
+  not a misstatement of the requirements' "about 50,000 placed cells". The
+  block places 49,188 cells (49,261 with the error causes) against that
+  estimate. The locked limits set no port budget for clocks, resets, scan or
+  shift mode, and the project's configuration adds one for every port.
 
 ## Build and test
 
@@ -94,17 +107,20 @@ the `signoff` command, takes the design through synthesis, floorplan, scan,
 power grid and placement, checks the placed design against the floorplan and
 scan targets, runs every own check on its bad input in tests/cases, proves the
 placed netlist equal to the RTL and runs `signoff --early` on the placed DEF
-of both configurations (about 8 minutes).
+of the two released configurations and on the patched synthesis of the third.
+It also applies the release 1.1 patch to a copy, runs the patched model's
+tests and the function checks of `ufd_engine_eco2` on it (about 17 minutes).
 
 `make gds` builds the routed, merged GDS, `make eco` the kit-update ECO on it,
-and `make signoff` rebuilds both levels, runs the `signoff` command on each
-with `--record`, and runs the project's own checks and the ECO's measures
-(36 minutes). `make handoff` writes the views for the chip top (GDS, LEF,
-Liberty and SPEF for SS, TT and FF, netlist, SDC and the pin order) of the
-signed-off block into `build/handoff/ufd_engine/` and of the kit-update ECO
-into `build/handoff/ufd_engine_eco/`, and checks the sensor keep-out in both
-abstracts. `make handoff-timing` compares the Liberty views with the block's
-flat timing (Integration of ufd_engine, section Hand-off views).
+`make eco2` the error-cause ECO on that, and `make signoff` rebuilds the three
+levels, runs the `signoff` command on each with `--record`, and runs the
+project's own checks, the ECOs' measures and the stream comparison (71
+minutes in the release run, with CI beside it). `make handoff` writes the
+views for the chip top (GDS, LEF, Liberty and SPEF for SS, TT and FF, netlist,
+SDC and the pin order) of each level into `build/handoff/LEVEL/`, and checks
+the sensor keep-out in every abstract. `make handoff-timing` compares the
+Liberty views with the block's flat timing (Integration of ufd_engine, section
+Hand-off views).
 
 `make kit-update` reads the installed kit and writes the kit update's views
 into `build/kit_update/`: the banned cells, the raised RC settings and
@@ -114,6 +130,14 @@ banned cells. `make eco-measures` checks the ECO database
 `build/eco/ufd_engine_eco.def` against the signed-off layout, and
 `make own-checks LEVEL=ufd_engine_eco` runs the own checks on it with the
 update's views (Specification of ufd_engine, section Kit update readiness).
+
+`make eco2-source` applies the release 1.1 patch (eco/ufd_engine_eco2.patch)
+to a copy of the sources in `build/eco2/src`, which only `ufd_engine_eco2`
+reads. `make eco2` synthesizes the copy, checks the register names, copies the
+changed logic into the database of `ufd_engine_eco`, proves it equal to the
+patched RTL, and places and routes the new cells. `make eco2-measures`,
+`make eco2-compare` and `make own-checks LEVEL=ufd_engine_eco2` check it
+(Specification of ufd_engine, section Functional ECO of release 1.1).
 
 The project needs the machine's `signoff` command for sign-off, OpenROAD and
 KLayout for the open-tool steps, Python 3 and Tcl. The synthesis, layout,
@@ -130,10 +154,10 @@ simulation and equivalence tools and the steps each one runs are listed in
 | `model/` | the reference model and the window-cycle estimate |
 | `tests/` | generated test cases with their generator, unit testbenches |
 | `constraints/` | SDC for the func and shift modes |
-| `flow/` | layout stages and the ECO script in OpenROAD Tcl |
+| `flow/` | layout stages and the ECO scripts in OpenROAD Tcl |
 | `scripts/` | the project's own checks |
 | `tools/` | the tool include, the synthesis script and the tools note |
-| `signoff/` | sign-off configuration of both levels and the locked limits |
-| `eco/` | the ECO's note: no RTL or test patch |
+| `signoff/` | sign-off configuration of the three levels and the locked limits |
+| `eco/` | the release 1.1 patch and the note on both ECOs |
 | `doc/` | specification, interface, design review, integration notes, test plan |
 | `runs/` | run table, run records and report excerpts |
