@@ -84,7 +84,7 @@ set ::clock_tree_built 1
 read_sdc $sdc
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
-timing_summary build/cts/timing.txt
-clock_summary build/cts/clocks.txt
+timing_summary $build_root/cts/timing.txt
+clock_summary $build_root/cts/clocks.txt
 
 save_stage cts

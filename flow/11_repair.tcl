@@ -41,8 +41,8 @@ check_placement -verbose
 
 # REPORTS
 estimate_parasitics -placement
-timing_summary build/repair/timing.txt
-clock_summary build/repair/clocks.txt
-report_check_types -max_slew -max_capacitance -max_fanout -violators > build/repair/electrical.txt
+timing_summary $build_root/repair/timing.txt
+clock_summary $build_root/repair/clocks.txt
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $build_root/repair/electrical.txt
 
 save_stage repair

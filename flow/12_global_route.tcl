@@ -17,32 +17,32 @@ foreach inst [macros] {
 }
 
 # GLOBAL ROUTE
-file mkdir build/global_route
-file delete build/global_route/congestion.rpt build/global_route/congestion_repaired.rpt
+file mkdir $build_root/global_route
+file delete $build_root/global_route/congestion.rpt $build_root/global_route/congestion_repaired.rpt
 foreach {layers adjustment} $routing_adjustments {
   set_global_routing_layer_adjustment $layers $adjustment
 }
-global_route -congestion_report_file build/global_route/congestion.rpt
+global_route -congestion_report_file $build_root/global_route/congestion.rpt
 
 # REPAIR ON THE ROUTES
 # Repairs run inside an incremental session, so that only the nets they touch are routed again.
 estimate_parasitics -global_routing
-timing_summary build/global_route/timing_before_repair.txt
+timing_summary $build_root/global_route/timing_before_repair.txt
 global_route -start_incremental
 repair_design
 repair_timing -setup -setup_margin $setup_margin
 repair_hold $hold_margin $setup_margin
 detailed_placement
-global_route -end_incremental -congestion_report_file build/global_route/congestion_repaired.rpt
+global_route -end_incremental -congestion_report_file $build_root/global_route/congestion_repaired.rpt
 check_placement -verbose
 
 # REPORTS
 estimate_parasitics -global_routing
-timing_summary build/global_route/timing.txt
-clock_summary build/global_route/clocks.txt
-report_check_types -max_slew -max_capacitance -max_fanout -violators > build/global_route/electrical.txt
-set overflow [open build/global_route/overflow.txt w]
-puts $overflow "overflow_edges [count_markers build/global_route/congestion_repaired.rpt]"
+timing_summary $build_root/global_route/timing.txt
+clock_summary $build_root/global_route/clocks.txt
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $build_root/global_route/electrical.txt
+set overflow [open $build_root/global_route/overflow.txt w]
+puts $overflow "overflow_edges [count_markers $build_root/global_route/congestion_repaired.rpt]"
 close $overflow
 
 save_stage global_route

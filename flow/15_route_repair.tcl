@@ -6,18 +6,18 @@ set ::clock_tree_built 1
 read_sdc $sdc
 set_propagated_clock [all_clocks]
 set_routing_layers -signal $signal_layers -clock $clock_layers
-file mkdir build/route_repair
+file mkdir $build_root/route_repair
 
 # EXTRACTED WIRES
 # Each corner reads the SPEF on its own: read once for all of them, the fast corner's hold came out
 # a few ps better than sign-off's.
-extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-write_spef build/route_repair/extracted.spef
+extract_parasitics -ext_model_file $extraction_rules
+write_spef $build_root/route_repair/extracted.spef
 foreach corner $timing_corners {
-  read_spef -corner $corner build/route_repair/extracted.spef
+  read_spef -corner $corner $build_root/route_repair/extracted.spef
 }
-timing_summary build/route_repair/timing_before.txt
-report_checks -path_delay min -corner FF -group_path_count 5 -endpoint_path_count 1 > build/route_repair/hold_before.txt
+timing_summary $build_root/route_repair/timing_before.txt
+report_checks -path_delay min -corner FF -group_path_count 5 -endpoint_path_count 1 > $build_root/route_repair/hold_before.txt
 
 # HOLD REPAIR
 # The estimates of the earlier repairs leave the SRAM inputs a few ps short at FF once the wires are
@@ -46,17 +46,17 @@ puts "route repair: [llength $removed] fill cells taken out, $restored put back 
 # ROUTES OF THE CHANGED NETS
 set unrouted [unroute_nets_of $changed]
 puts "route repair: $unrouted nets routed again"
-global_route -end_incremental -congestion_report_file build/route_repair/congestion.rpt
-file delete build/route_repair/violations.rpt
+global_route -end_incremental -congestion_report_file $build_root/route_repair/congestion.rpt
+file delete $build_root/route_repair/violations.rpt
 detailed_route -bottom_routing_layer $bottom_routing_layer -top_routing_layer $top_routing_layer \
-  -output_drc build/route_repair/violations.rpt -verbose 1
+  -output_drc $build_root/route_repair/violations.rpt -verbose 1
 
 set counts [change_counts $before]
-set summary [open build/route_repair/summary.txt w]
+set summary [open $build_root/route_repair/summary.txt w]
 puts $summary "changes $counts"
-puts $summary "router_violations [count_markers build/route_repair/violations.rpt]\
-  on_signal_nets [count_signal_markers build/route_repair/violations.rpt]"
+puts $summary "router_violations [count_markers $build_root/route_repair/violations.rpt]\
+  on_signal_nets [count_signal_markers $build_root/route_repair/violations.rpt]"
 close $summary
-puts [read [open build/route_repair/summary.txt]]
+puts [read [open $build_root/route_repair/summary.txt]]
 
 save_stage route_repair

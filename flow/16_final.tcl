@@ -7,23 +7,23 @@ set_propagated_clock [all_clocks]
 
 # FINAL VIEWS
 # Written ahead of extraction, which drops the router's patches from the database.
-file mkdir build/final
-write_db build/final/ufd_engine.odb
-write_def build/final/ufd_engine.def
-write_verilog build/final/ufd_engine.v
+file mkdir $build_root/final
+write_db $build_root/final/$level_name.odb
+write_def $build_root/final/$level_name.def
+write_verilog $build_root/final/$level_name.v
 
 # TIMING ON EXTRACTED WIRES
-extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-write_spef build/final/ufd_engine.spef
-read_spef build/final/ufd_engine.spef
-timing_summary build/final/timing.txt
-clock_summary build/final/clocks.txt
-report_clock_latency > build/final/latency.txt
-report_check_types -max_slew -max_capacitance -max_fanout -violators > build/final/electrical.txt
+extract_parasitics -ext_model_file $extraction_rules
+write_spef $build_root/final/$level_name.spef
+read_spef $build_root/final/$level_name.spef
+timing_summary $build_root/final/timing.txt
+clock_summary $build_root/final/clocks.txt
+report_clock_latency > $build_root/final/latency.txt
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $build_root/final/electrical.txt
 report_checks -path_delay max -group_path_count 10 -endpoint_path_count 1 -fields {slew cap fanout} \
-  > build/final/setup_paths.txt
+  > $build_root/final/setup_paths.txt
 report_checks -path_delay min -corner FF -group_path_count 10 -endpoint_path_count 1 -fields {slew cap fanout} \
-  > build/final/hold_paths.txt
+  > $build_root/final/hold_paths.txt
 
 # CELLS AND AREA
 set counts {cells 0 buffers 0 clock_buffers 0 fill 0 taps 0}
@@ -50,8 +50,8 @@ foreach inst [[block] getInsts] {
     dict incr counts buffers
   }
 }
-set summary [open build/final/summary.txt w]
+set summary [open $build_root/final/summary.txt w]
 puts $summary [format "cells %d buffers %d clock_buffers %d taps %d fill %d cell_area_um2 %.1f" [dict get $counts cells] \
   [dict get $counts buffers] [dict get $counts clock_buffers] [dict get $counts taps] [dict get $counts fill] $cell_area]
 close $summary
-puts [read [open build/final/summary.txt]]
+puts [read [open $build_root/final/summary.txt]]

@@ -54,8 +54,14 @@ foreach layer $keepout_layers {
 }
 
 # Rows stop at the keep-out, so that rails, taps and cells stay out of it. The rows that only touch
-# it are cut too, since their shared rail would run along the blockage's edge with no via up.
+# it are cut too, since their shared rail would run along the blockage's edge with no via up. A
+# level may keep its rows a halo further away.
+set row_halo [database_units $keepout_row_halo]
 lassign $keepout_units box_x0 box_y0 box_x1 box_y1
+set box_x0 [expr {$box_x0 - $row_halo}]
+set box_y0 [expr {$box_y0 - $row_halo}]
+set box_x1 [expr {$box_x1 + $row_halo}]
+set box_y1 [expr {$box_y1 + $row_halo}]
 foreach row [[block] getRows] {
   set bounds [$row getBBox]
   if {[$bounds yMax] < $box_y0 || [$bounds yMin] > $box_y1} {
@@ -76,8 +82,8 @@ foreach row [[block] getRows] {
   odb::dbRow_create [block] ${name}_east $site $east_x $row_y $orient HORIZONTAL $east_sites $spacing
 }
 
-file mkdir build/floorplan
-set outline [open build/floorplan/outline.txt w]
+file mkdir $build_root/floorplan
+set outline [open $build_root/floorplan/outline.txt w]
 puts $outline "cell_area_um2 [format %.3f $cell_area]"
 puts $outline "macro_area_um2 [format %.3f $macro_area]"
 puts $outline "die_um [format {%.3f %.3f} $die_width $die_height]"

@@ -40,8 +40,8 @@ puts "scan swap: $swapped flops swapped, [llength $kept] kept"
 foreach line $kept {
   puts "  kept: $line"
 }
-file mkdir build/scan_swap
-set report [open build/scan_swap/kept_flops.txt w]
+file mkdir $build_root/scan_swap
+set report [open $build_root/scan_swap/kept_flops.txt w]
 puts $report [join $kept \n]
 close $report
 

@@ -84,8 +84,8 @@ proc remove_unread {net} {
   }
 }
 
-file mkdir build/scan_stitch
-set report [open build/scan_stitch/chains.txt w]
+file mkdir $build_root/scan_stitch
+set report [open $build_root/scan_stitch/chains.txt w]
 dict for {chain flops} $chains {
   set previous [port_net scan_in\[$chain\]]
   foreach inst $flops {

@@ -13,8 +13,8 @@ check_placement -verbose
 
 # REPORTS
 estimate_parasitics -placement
-file mkdir build/detail_place
-set summary [open build/detail_place/summary.txt w]
+file mkdir $build_root/detail_place
+set summary [open $build_root/detail_place/summary.txt w]
 foreach clock {core_clk link_clk} {
   set worst [find_timing_paths -path_group $clock -group_path_count 1 -sort_by_slack]
   set failing [find_timing_paths -path_group $clock -group_path_count 100000 -endpoint_path_count 1 -slack_max 0]
@@ -59,7 +59,7 @@ puts $summary [format "cells %d flops %d cell_area_um2 %.1f utilization_pct %.1f
 puts $summary [format "slvt_pct %.2f banned_slvt_pct %.2f" [expr {100.0 * [dict get $counts slvt] / [dict get $counts all]}] \
   [expr {100.0 * [dict get $counts slvt_smallest_or_sequential] / [dict get $counts all]}]]
 close $summary
-puts [read [open build/detail_place/summary.txt]]
+puts [read [open $build_root/detail_place/summary.txt]]
 
 # The ten worst setup paths over both clocks, with the cells they pass.
 set worst_paths {}
@@ -68,7 +68,7 @@ foreach clock {core_clk link_clk asynchronous} {
     lappend worst_paths [list [get_property $path slack] $path]
   }
 }
-set listing [open build/detail_place/worst_paths.txt w]
+set listing [open $build_root/detail_place/worst_paths.txt w]
 foreach entry [lrange [lsort -real -index 0 $worst_paths] 0 9] {
   lassign $entry slack path
   set cells {}
@@ -84,10 +84,10 @@ foreach entry [lrange [lsort -real -index 0 $worst_paths] 0 9] {
 close $listing
 
 report_checks -path_delay max -group_path_count 10 -endpoint_path_count 1 -fields {slew cap fanout} \
-  > build/detail_place/setup_paths.txt
-report_check_types -max_slew -max_capacitance -max_fanout -violators > build/detail_place/electrical.txt
-check_setup -verbose > build/detail_place/check_setup.txt
+  > $build_root/detail_place/setup_paths.txt
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $build_root/detail_place/electrical.txt
+check_setup -verbose > $build_root/detail_place/check_setup.txt
 
 save_stage detail_place
-write_def build/detail_place/ufd_engine.def
-write_verilog build/detail_place/ufd_engine.v
+write_def $build_root/detail_place/ufd_engine.def
+write_verilog $build_root/detail_place/ufd_engine.v

@@ -1,6 +1,19 @@
 set platform $::env(FLOW_HOME)/platforms/asap7
 source flow/settings.tcl
+# A derived level names its folder of flow/, whose settings follow and override the released ones.
+if {[info exists ::env(FLOW_LEVEL)]} {
+  source flow/$::env(FLOW_LEVEL)/settings.tcl
+}
 source flow/dont_use.tcl
+if {$kit_update_folder eq ""} {
+  set liberty_folder ""
+  set layer_rc $platform/setRC.tcl
+  set extraction_rules $platform/rcx_patterns.rules
+} else {
+  set liberty_folder $kit_update_folder/lib
+  set layer_rc $kit_update_folder/setRC.tcl
+  set extraction_rules $kit_update_folder/rcx_patterns.rules
+}
 set_thread_count $threads
 
 # HOLD REPAIR
@@ -14,7 +27,7 @@ if {[info exists ::env(LAYOUT_HOOKS)]} {
 
 # LIBRARIES
 proc read_libraries {} {
-  global platform macro_masters
+  global platform macro_masters liberty_folder
   read_lef $platform/lef/asap7_tech_1x_201209.lef
   foreach flavour {L R SL} {
     read_lef $platform/lef/asap7sc7p5t_28_${flavour}_1x_220121a.lef
@@ -25,7 +38,12 @@ proc read_libraries {} {
   foreach vt {LVT RVT SLVT} {
     foreach group {AO_%s_SS_nldm_211120.lib.gz INVBUF_%s_SS_nldm_220122.lib.gz OA_%s_SS_nldm_211120.lib.gz
                    SIMPLE_%s_SS_nldm_211120.lib.gz SEQ_%s_SS_nldm_220123.lib} {
-      read_liberty $platform/lib/NLDM/asap7sc7p5t_[format $group $vt]
+      set file asap7sc7p5t_[format $group $vt]
+      if {$liberty_folder eq ""} {
+        read_liberty $platform/lib/NLDM/$file
+      } else {
+        read_liberty $liberty_folder/[file rootname [file rootname $file]].lib
+      }
     }
   }
   foreach macro $macro_masters {
@@ -35,20 +53,22 @@ proc read_libraries {} {
 
 # STAGES
 proc stage_database {stage} {
-  return build/$stage/$stage.odb
+  global build_root
+  return $build_root/$stage/$stage.odb
 }
 
 proc load_stage {stage} {
-  global platform sdc dont_use_cells
+  global sdc dont_use_cells layer_rc
   read_libraries
   read_db [stage_database $stage]
   read_sdc $sdc
-  source $platform/setRC.tcl
+  source $layer_rc
   set_dont_use [concat $dont_use_cells [kit_update_banned_cells]]
 }
 
 proc save_stage {stage} {
-  file mkdir build/$stage
+  global build_root
+  file mkdir $build_root/$stage
   write_db [stage_database $stage]
 }
 

@@ -29,11 +29,11 @@ proc read_corner_libraries {{liberty_folder ""}} {
 }
 
 proc load_corners {stage} {
-  global platform sdc dont_use_cells
-  read_corner_libraries
+  global sdc dont_use_cells liberty_folder layer_rc
+  read_corner_libraries $liberty_folder
   read_db [stage_database $stage]
   read_sdc $sdc
-  source $platform/setRC.tcl
+  source $layer_rc
   set_dont_use [concat $dont_use_cells [kit_update_banned_cells]]
 }
 

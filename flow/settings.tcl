@@ -1,4 +1,7 @@
 # ALL STAGES
+set level_name ufd_engine
+set build_root build
+set kit_update_folder ""             ;# the kit update's views, empty for the kit as installed
 set threads 5
 set sdc constraints/func.sdc
 set netlist build/synth/ufd_engine.v
@@ -14,6 +17,7 @@ set row_site asap7sc7p5t
 set keepout_size {20 30}              ;# um, width and height
 set keepout_centre {0.55 0.40}        ;# share of the die's width and height
 set keepout_layers {M1 M2 M3 M4}
+set keepout_row_halo 0.0              ;# um of rows cut around the keep-out
 
 # MACROS
 # Each class is found by its master and a pattern on the hierarchical instance name; banks are
@@ -79,6 +83,7 @@ set signal_layers M2-M7
 set clock_layers M4-M7
 set place_density 0.62
 set place_seed 1
+set place_routability_target ""        ;# routing demand over capacity that the placer aims at; empty for its own
 set setup_margin 25                    ;# ps kept for the kit update's 10% rise of M1 to M5 capacitance
 
 # CLOCK TREE
