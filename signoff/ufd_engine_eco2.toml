@@ -1,4 +1,4 @@
-include = ["signoff/ufd_engine_eco2.limits.toml", "signoff/ufd_engine_common.toml"]
+include = ["signoff/ufd_engine_eco2.limits.toml", "signoff/ufd_engine_common.toml", "signoff/ufd_engine_bumps.toml"]
 design = "build/eco2/src/design.json"
 # The whole run at 50,000 cells and 22 macros needs more than the default time-outs.
 patience = 2
