@@ -896,3 +896,76 @@ test-eco2-compare: $(ECO2_PATCHED) tests/cases/bad_record_compare.patch scripts/
 	@grep -q "^causes_6 .* FAIL patched run" $(ECO2_BAD_DIR)/cut/cut.txt \
 	  || { cat $(ECO2_BAD_DIR)/cut/cut.txt; echo "record_compare failed the cut run for another reason"; exit 1; }
 	@echo "record compare: a broken past-edge bit and a run cut short both fail"
+
+# RELEASE 1.2: THE DERIVATIVE
+# ufd_engine_dense implements the patched copy's function afresh from its synthesis, on the kit update's
+# views and a smaller outline. Its stages run the released scripts under its own settings
+# (flow/dense/settings.tcl), or its own script where flow/dense has one, and keep their databases under
+# build/dense. No file that the released levels read depends on this level.
+DENSE_DIR := build/dense
+DENSE_FINAL := $(DENSE_DIR)/final
+DENSE_ODB := $(DENSE_FINAL)/ufd_engine_dense.odb
+DENSE_DEF := $(DENSE_FINAL)/ufd_engine_dense.def
+DENSE_LAYOUT_NETLIST := $(DENSE_FINAL)/ufd_engine_dense.v
+DENSE_SPEF := $(DENSE_FINAL)/ufd_engine_dense.spef
+DENSE_GDS := $(DENSE_FINAL)/ufd_engine_dense.gds
+DENSE_PNG := $(DENSE_FINAL)/ufd_engine_dense.png
+DENSE_PLACED_DEF := $(DENSE_DIR)/detail_place/ufd_engine.def
+DENSE_COMMON := $(FLOW_COMMON) flow/dense/settings.tcl $(KIT_UPDATE_VIEWS)
+DENSE_STAGE = FLOW_LEVEL=dense $(LAYOUT_STAGE)
+dense_script = $(firstword $(wildcard flow/dense/$(1).tcl) flow/$(1).tcl)
+
+.PHONY: dense-place dense-route dense dense-gds dense-image
+
+# dense_stage: NUMBER STAGE INPUTS
+define dense_stage
+$(DENSE_DIR)/$(2)/$(2).odb: $(call dense_script,$(1)_$(2)) $(3) $(DENSE_COMMON)
+	@mkdir -p $(DENSE_DIR)/$(2)
+	$(DENSE_STAGE) $(call dense_script,$(1)_$(2)) > $(DENSE_DIR)/$(2)/$(2).log 2>&1 \
+	  || { tail -30 $(DENSE_DIR)/$(2)/$(2).log; exit 1; }
+endef
+
+$(eval $(call dense_stage,1,floorplan,$(ECO2_NETLIST)))
+$(eval $(call dense_stage,2,scan_swap,$(DENSE_DIR)/floorplan/floorplan.odb))
+$(eval $(call dense_stage,3,macros,$(DENSE_DIR)/scan_swap/scan_swap.odb))
+$(eval $(call dense_stage,4,pins,$(DENSE_DIR)/macros/macros.odb))
+$(eval $(call dense_stage,5,taps,$(DENSE_DIR)/pins/pins.odb))
+$(eval $(call dense_stage,6,power,$(DENSE_DIR)/taps/taps.odb))
+$(eval $(call dense_stage,7,global_place,$(DENSE_DIR)/power/power.odb))
+$(eval $(call dense_stage,8,scan_stitch,$(DENSE_DIR)/global_place/global_place.odb))
+$(eval $(call dense_stage,9,detail_place,$(DENSE_DIR)/scan_stitch/scan_stitch.odb))
+$(eval $(call dense_stage,10,cts,$(DENSE_DIR)/detail_place/detail_place.odb flow/corners.tcl))
+$(eval $(call dense_stage,11,repair,$(DENSE_DIR)/cts/cts.odb flow/corners.tcl))
+$(eval $(call dense_stage,12,global_route,$(DENSE_DIR)/repair/repair.odb flow/corners.tcl))
+$(eval $(call dense_stage,13,fill,$(DENSE_DIR)/global_route/global_route.odb))
+$(eval $(call dense_stage,14,detail_route,$(DENSE_DIR)/fill/fill.odb flow/corners.tcl))
+$(eval $(call dense_stage,15,route_repair,$(DENSE_DIR)/detail_route/detail_route.odb flow/corners.tcl flow/routed_eco.tcl))
+
+$(DENSE_PLACED_DEF): $(DENSE_DIR)/detail_place/detail_place.odb
+
+dense-place: $(DENSE_DIR)/detail_place/detail_place.odb
+	@cat $(DENSE_DIR)/floorplan/outline.txt $(DENSE_DIR)/detail_place/summary.txt
+
+dense-route: $(DENSE_DIR)/route_repair/route_repair.odb
+	@cat $(DENSE_DIR)/global_route/timing.txt $(DENSE_DIR)/global_route/overflow.txt \
+	  $(DENSE_DIR)/detail_route/violations.txt $(DENSE_DIR)/route_repair/summary.txt
+
+$(DENSE_ODB): $(call dense_script,16_final) $(DENSE_DIR)/route_repair/route_repair.odb flow/corners.tcl $(DENSE_COMMON)
+	@mkdir -p $(DENSE_FINAL)
+	$(DENSE_STAGE) $(call dense_script,16_final) > $(DENSE_FINAL)/final.log 2>&1 || { tail -30 $(DENSE_FINAL)/final.log; exit 1; }
+
+$(DENSE_DEF) $(DENSE_LAYOUT_NETLIST) $(DENSE_SPEF): $(DENSE_ODB)
+
+dense: $(DENSE_GDS) $(DENSE_PNG)
+	@cat $(DENSE_FINAL)/timing.txt $(DENSE_FINAL)/clocks.txt $(DENSE_FINAL)/summary.txt
+
+dense-gds: $(DENSE_GDS)
+
+$(DENSE_GDS): $(DENSE_DEF) flow/merge_gds.py
+	$(call merge_gds,$(DENSE_DEF),$@,$(DENSE_FINAL)/gds.log)
+
+dense-image: $(DENSE_PNG)
+
+$(DENSE_PNG): $(DENSE_DEF) flow/image.tcl
+	LAYOUT_DEF=$(DENSE_DEF) LAYOUT_PNG=$@ openroad -exit flow/image.tcl > $(DENSE_FINAL)/image.log 2>&1
+	@echo $@

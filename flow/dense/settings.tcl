@@ -1,0 +1,37 @@
+# LEVEL
+# The derivative takes the patched synthesis of release 1.1 and the kit update's views, and keeps its
+# stages under a build folder of its own.
+set level_name ufd_engine_dense
+set build_root build/dense
+set kit_update_folder build/kit_update
+set netlist build/eco2/synth/ufd_engine.v
+
+# FLOORPLAN
+# The largest 1.5:1 die on the row grid that stays within 23,000 um2: 185.490 x 123.660 um.
+set frozen_die_height 123.75
+set utilization 0.616                 ;# starting utilization at that die, from the patched synthesis
+# Wires that pass the keep-out below M5 climb at its edges, and the first trial overflowed in the
+# routing cells just west of it. Cells keep a macro halo away from it.
+set keepout_row_halo 1.08
+
+# MACROS
+# The north row keeps the released 8 um channels: with 7 um the second trial overflowed at the root
+# tables' pin edges. The south row's 7 um leave its west end 4 um from the core's edge, so that the
+# link pins below the FIFOs stay open.
+set macro_channel 8.0                 ;# um between facing pin edges in the north row
+set south_channel 7.0                 ;# um, at most, in the south row
+set south_row_split 7                 ;# banks of the south row west of the keep-out
+set fifo_gap 2.16                     ;# um between the south row and the FIFO stack above it
+
+# PLACEMENT
+set place_density 0.66
+# Each trial at the placer's own aim (demand equal to capacity) left a few routing cells one or two
+# tracks over, in another place each time: the routes are uniformly full. Aiming at 90% lets the
+# placer widen the crowded spots before routing.
+set place_routability_target 0.9
+
+# GLOBAL ROUTE
+# Every trial left one to three routing cells over the adjusted capacity by one or two tracks, each time
+# at another crossing of the keep-out or the north row's pin edges, all with free tracks. The derivative
+# holds back a fifth of M2 to M7 for the detailed router instead of a quarter.
+set routing_adjustments {M2-M7 0.20 M6 0.10}
