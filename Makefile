@@ -182,11 +182,11 @@ $(ECO_PNG): $(ECO_DEF) flow/image.tcl
 
 # HAND-OFF VIEWS
 # Every level gets the same views: the signed-off block from build/final, the kit-update ECO from
-# build/eco and the error-cause ECO from build/eco2, both ECOs timed with the kit update's Liberty and
-# RC. Each Liberty view is written in a session of its own, from the functional constraints without
+# build/eco, the error-cause ECO from build/eco2 and the derivative from build/dense/final, all but the
+# first timed with the kit update's Liberty and RC. Each Liberty view is written in a session of its own, from the functional constraints without
 # their driving cells, so that no driving cell can enter the model's arcs.
 .PHONY: handoff abstract-keepout handoff-timing
-HANDOFF_LEVELS := ufd_engine ufd_engine_eco ufd_engine_eco2
+HANDOFF_LEVELS := ufd_engine ufd_engine_eco ufd_engine_eco2 ufd_engine_dense
 HANDOFF_CORNERS := SS TT FF
 HANDOFF_SDC := build/handoff/func_model.sdc
 HANDOFF_THREADS := 2
@@ -202,10 +202,15 @@ ufd_engine_eco_RC := build/kit_update/setRC.tcl
 ufd_engine_eco2_SOURCE := build/eco2
 ufd_engine_eco2_LIBERTY := build/kit_update/lib
 ufd_engine_eco2_RC := build/kit_update/setRC.tcl
+ufd_engine_dense_SOURCE := build/dense/final
+ufd_engine_dense_LIBERTY := build/kit_update/lib
+ufd_engine_dense_RC := build/kit_update/setRC.tcl
 
 # A level's own scan chains and RTL where they differ from the released ones.
 ufd_engine_eco2_CHAINS := build/eco2/chains.txt
 ufd_engine_eco2_RTL := $(addprefix build/eco2/src/,$(RTL))
+ufd_engine_dense_CHAINS := build/dense/scan_stitch/chains.txt
+ufd_engine_dense_RTL := $(addprefix build/eco2/src/,$(RTL))
 
 # handoff_views: LEVEL
 handoff_views = $(addprefix build/handoff/$(1)/$(1),.gds .v .lef .pins $(foreach corner,$(HANDOFF_CORNERS),_$(corner).lib _$(corner).spef)) \
@@ -347,12 +352,13 @@ equiv: $(PLACED_NETLIST) $(NETLIST)
 	cd "$$(realpath $(EQUIV_DIR))" && $(EQUIV_RUN) layout.yaml > layout.out 2>&1 || { tail -8 layout.out; exit 1; }
 	@grep -h "Verdict" $(EQUIV_DIR)/synthesis.out $(EQUIV_DIR)/layout.out
 
-# Every configuration: the ECOs' timing corners read the kit update's Liberty, and the error-cause ECO,
-# which CI does not place, is held to its limits on its synthesized netlist.
-early: $(PLACED_DEF) $(KIT_UPDATE_VIEWS) $(ECO2_NETLIST)
+# Every configuration: the ECOs' and the derivative's timing corners read the kit update's Liberty,
+# and the error-cause ECO, which CI does not place, is held to its limits on its synthesized netlist.
+early: $(PLACED_DEF) $(KIT_UPDATE_VIEWS) $(ECO2_NETLIST) $(DENSE_PLACED_DEF)
 	signoff run signoff/ufd_engine.toml --early $(PLACED_DEF) --out build/early
 	signoff run signoff/ufd_engine_eco.toml --early $(PLACED_DEF) --out build/early_eco
 	signoff run signoff/ufd_engine_eco2.toml --early $(ECO2_NETLIST) --out build/early_eco2
+	signoff run signoff/ufd_engine_dense.toml --early $(DENSE_PLACED_DEF) --out build/early_dense
 
 check-floorplan: $(PLACED_DEF)
 	$(CHECK_FLOORPLAN) --def $(PLACED_DEF) --chains build/scan_stitch/chains.txt \
@@ -378,7 +384,8 @@ test-flow-check: build/detail_place/detail_place.odb tests/cases/bad_floorplan_d
 	  grep -q "$$words" build/bad_flow/check.log && echo "caught: $$words" || { echo "missed: $$words"; exit 1; }; \
 	done
 
-ci: flow-check test-flow-check check-floorplan test-check-floorplan test-own-checks early equiv
+ci: flow-check test-flow-check check-floorplan test-check-floorplan test-own-checks early equiv check-floorplan-dense \
+  dense-regions
 
 # PICTURES
 image: $(LAYOUT_PNG)
@@ -969,3 +976,41 @@ dense-image: $(DENSE_PNG)
 $(DENSE_PNG): $(DENSE_DEF) flow/image.tcl
 	LAYOUT_DEF=$(DENSE_DEF) LAYOUT_PNG=$@ openroad -exit flow/image.tcl > $(DENSE_FINAL)/image.log 2>&1
 	@echo $@
+
+# RELEASE 1.2: CHECKS OF THE DERIVATIVE
+# The floorplan check holds the derivative to its own settings and limits: its die goal, its starting
+# utilization, the keep-out at 55% and 40% of its outline, pin sides, macros and chains. The region
+# check holds each region of the area budget to 70% of its free area, channels apart.
+.PHONY: check-floorplan-dense dense-regions dense-regions-routed test-region-density signoff-dense
+DENSE_REGIONS = python3 scripts/region_density.py
+
+check-floorplan-dense: $(DENSE_PLACED_DEF)
+	$(CHECK_FLOORPLAN) --level dense --def $(DENSE_PLACED_DEF) --chains $(DENSE_DIR)/scan_stitch/chains.txt \
+	  --outline $(DENSE_DIR)/floorplan/outline.txt --kept $(DENSE_DIR)/scan_swap/kept_flops.txt
+
+dense-regions: $(DENSE_PLACED_DEF) scripts/region_density.py
+	$(DENSE_REGIONS) --def $(DENSE_PLACED_DEF) --report $(DENSE_DIR)/detail_place/regions.txt
+
+dense-regions-routed: $(DENSE_DEF) scripts/region_density.py
+	$(DENSE_REGIONS) --def $(DENSE_DEF) --report $(DENSE_FINAL)/regions.txt
+
+# The case holds the derivative's macros with one corner packed past 70% and a cell outside every
+# region; the released floorplan must fail the derivative's die goal.
+test-region-density: tests/cases/bad_regions.def tests/cases/bad_regions.py scripts/region_density.py $(PLACED_DEF)
+	@mkdir -p $(DENSE_DIR)/bad_regions
+	@if $(DENSE_REGIONS) --def tests/cases/bad_regions.def --report $(DENSE_DIR)/bad_regions/regions.txt > /dev/null; then \
+	  cat $(DENSE_DIR)/bad_regions/regions.txt; echo "region_density passed an overfull region"; exit 1; fi
+	@python3 tests/cases/bad_regions.py --expect $(DENSE_DIR)/bad_regions/regions.txt
+	@if $(CHECK_FLOORPLAN) --level dense --def $(PLACED_DEF) --chains build/scan_stitch/chains.txt \
+	    --outline build/floorplan/outline.txt --kept build/scan_swap/kept_flops.txt > $(DENSE_DIR)/bad_regions/released.txt; then \
+	  echo "check-floorplan passed the released outline at the derivative's level"; exit 1; fi
+	@grep -q "FAIL outline: die of 26147.9 um2, over the goal of 23000.0" $(DENSE_DIR)/bad_regions/released.txt \
+	  && echo "caught: the released die over the derivative's goal" || { cat $(DENSE_DIR)/bad_regions/released.txt; exit 1; }
+
+signoff-dense: $(DENSE_GDS) $(DENSE_PNG)
+	@status=0; \
+	  signoff run signoff/ufd_engine_dense.toml -j $(SIGNOFF_THREADS) --record --out build/signoff/ufd_engine_dense || status=1; \
+	  $(MAKE) --no-print-directory own-checks LEVEL=ufd_engine_dense || status=1; \
+	  $(MAKE) --no-print-directory check-floorplan-dense || status=1; \
+	  $(MAKE) --no-print-directory dense-regions-routed || status=1; \
+	  exit $$status

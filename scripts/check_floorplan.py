@@ -10,20 +10,27 @@ import sys
 LAYERS = ["M1", "M2", "M3", "M4", "M5", "M6", "M7", "M8", "M9"]
 
 
-def settings():
+# A derived level's settings follow the released ones, and its limits are its own.
+def settings(level):
     script = (
         "source flow/settings.tcl\n"
-        "foreach name {utilization aspect_ratio keepout_size keepout_centre keepout_layers pin_edges "
+        + (f"source flow/{level}/settings.tcl\n" if level else "")
+        + "foreach name {utilization aspect_ratio keepout_size keepout_centre keepout_layers pin_edges "
         "pin_layer_horizontal pin_layer_vertical signal_layers clock_layers macro_masters scan_chains link_chain} {\n"
         "  puts \"$name\\t[string map {\\n { }} [set $name]]\"\n"
         "}\n"
-        "set limits [open signoff/ufd_engine.limits.toml]\n"
-        "puts \"top_layer\\t[lindex [regexp -inline -line {^top_layer = \"(\\S+)\"} [read $limits]] 1]\"\n"
+        "set limits [open signoff/$level_name.limits.toml]\n"
+        "set text [read $limits]\n"
+        "puts \"top_layer\\t[lindex [regexp -inline -line {^top_layer = \"(\\S+)\"} $text] 1]\"\n"
+        "puts \"die_area_um2\\t[lindex [regexp -inline {figure = \"die_area_um2\"\\s+max = ([0-9.]+)} $text] 1]\"\n"
     )
     text = subprocess.run(["tclsh"], input=script, capture_output=True, text=True, check=True).stdout
     values = dict(line.split("\t", 1) for line in text.splitlines())
+    if not values.get("die_area_um2"):
+        sys.exit("FAIL no die_area_um2 goal in the level's limits")
     tcl_list = lambda key: values[key].split()
     return {
+        "die_area_um2": float(values["die_area_um2"]),
         "utilization": float(values["utilization"]),
         "aspect_ratio": float(values["aspect_ratio"]),
         "keepout_size": [float(v) for v in tcl_list("keepout_size")],
@@ -169,9 +176,10 @@ def main():
     parser.add_argument("--kept", required=True)
     parser.add_argument("--max-utilization", type=float, default=0.70)
     parser.add_argument("--channel", type=float, default=6.0)
+    parser.add_argument("--level", default="", help="a derived level's folder of flow/, such as dense")
     args = parser.parse_args()
 
-    target = settings()
+    target = settings(args.level)
     sizes = lef_sizes()
     layout = read_def(args.def_file)
     outline = {line.split()[0]: [float(v) for v in line.split()[1:]] for line in data_lines(args.outline)}
@@ -183,6 +191,8 @@ def main():
     width, height = die[2] - die[0], die[3] - die[1]
     if abs(width / height - target["aspect_ratio"]) > 0.01:
         fail(f"outline: die {width:.3f} x {height:.3f} um is not {target['aspect_ratio']}:1")
+    if width * height > target["die_area_um2"]:
+        fail(f"outline: die of {width * height:.1f} um2, over the goal of {target['die_area_um2']:.1f}")
     core = outline["core_um"]
     core_area = (core[2] - core[0]) * (core[3] - core[1])
     starting = (outline["cell_area_um2"][0] + outline["macro_area_um2"][0]) / core_area
@@ -305,7 +315,8 @@ def main():
 
     for failure in failures:
         print("FAIL", failure)
-    print(json.dumps({"die_um": [round(width, 3), round(height, 3)], "starting_utilization_pct": round(100 * starting, 2),
+    print(json.dumps({"die_um": [round(width, 3), round(height, 3)], "die_area_um2": round(width * height, 1),
+                      "starting_utilization_pct": round(100 * starting, 2),
                       "placed_utilization_pct": round(100 * placed_area / core_area, 2), "macros": len(macros),
                       "chains": {c: len(f) for c, f in sorted(chains.items())}, "failures": len(failures)}))
     sys.exit(1 if failures else 0)
