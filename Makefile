@@ -419,8 +419,9 @@ function-eco2: $(ECO2_PATCHED) $(KIT_UPDATE_VIEWS)
 
 # OWN SIGN-OFF CHECKS
 # What the sign-off command does not measure: the scan chains flushed in simulation, control outputs
-# known after reset, the kit update's readiness, the keep-out and pin sides, and the clock tree at SS
-# and FF. They read the routed layout once it exists and the placed one until then.
+# known after reset, the kit update's readiness, the keep-out and pin sides, and the clock tree and
+# its pin slew at SS, TT and FF. They read the routed layout once it exists and the placed one until
+# then.
 .PHONY: own-checks scan-shift xprop kit-readiness keepout-routing clock-report \
   test-own-checks test-scan-shift test-xprop test-kit-readiness test-keepout-routing test-clock-report test-kit-update \
   test-abstract-keepout
@@ -504,15 +505,17 @@ keepout-routing: $(OWN_DEF) scripts/keepout_routing.tcl doc/interface.rst
 	@cat $(OWN_DIR)/keepout_routing.txt
 
 # clock_report: DEF FOLDER REPORT, one session a corner
+CLOCK_CORNERS := SS TT FF
 define clock_report
 	@mkdir -p $(2)
 	@rm -f $(3)
-	@status=0; for corner in SS FF; do \
+	@status=0; for corner in $(CLOCK_CORNERS); do \
+	  rm -f $(2)/$$corner.txt $(2)/$$corner.log; \
 	  CLOCK_DEF=$(1) CLOCK_CORNER=$$corner CLOCK_REPORT=$(2)/$$corner.txt CLOCK_SCRATCH=$(OWN_SCRATCH)/$(notdir $(2)) \
 	    KIT_VIEWS=$(OWN_VIEWS) $(LAYOUT_STAGE) scripts/clock_report.tcl > $(2)/$$corner.log 2>&1 || status=1; \
 	  test -f $(2)/$$corner.txt || echo "clock report $$corner: FAIL (no report, see $(2)/$$corner.log)" > $(2)/$$corner.txt; \
 	done; \
-	cat $(2)/SS.txt $(2)/FF.txt > $(3); \
+	cat $(addprefix $(2)/,$(CLOCK_CORNERS:=.txt)) > $(3); \
 	echo "clock report: $$(test $$status = 0 && echo pass || echo FAIL)" >> $(3); \
 	cat $(3); exit $$status
 endef

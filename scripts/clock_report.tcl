@@ -23,7 +23,7 @@ proc finish {} {
 note "layout $layout, corner $corner, [kit_views_name]"
 
 # LIBRARIES OF THE CORNER
-if {$corner ni {SS FF}} {
+if {$corner ni $timing_corners} {
   incr failures
   note "FAIL no corner named $corner"
   finish
@@ -82,7 +82,7 @@ proc follow_clock {port} {
     set todo $next
     incr levels
   }
-  return [list $widest $levels $root_sinks]
+  return [list $widest $levels $root_sinks [dict keys $seen]]
 }
 
 set clocks {}
@@ -97,8 +97,10 @@ if {![dict size $clocks]} {
   finish
 }
 set tree_missing 0
+set tree_nets {}
 dict for {clock port} $clocks {
-  lassign [follow_clock $port] widest levels root_sinks
+  lassign [follow_clock $port] widest levels root_sinks nets
+  dict set tree_nets $clock $nets
   lassign $widest fanout net
   note [format "%s: %d net levels from %s, widest net %s with %d loads, %d loads on the port's net other than buffers" \
     $clock $levels $port $net $fanout $root_sinks]
@@ -137,15 +139,18 @@ if {$routed} {
   read_spef $spef
 }
 set ::clock_tree_built 1
-read_sdc $sdc
-set_propagated_clock [all_clocks]
-if {$routed} {
-  read_spef $spef
-  note "parasitics: extracted"
-} else {
-  estimate_parasitics -placement
-  note "parasitics: placement estimate, since the layout is not routed"
+proc time_mode {mode_sdc} {
+  global routed spef
+  read_sdc $mode_sdc
+  set_propagated_clock [all_clocks]
+  if {$routed} {
+    read_spef $spef
+  } else {
+    estimate_parasitics -placement
+  }
 }
+time_mode $sdc
+note "parasitics: [expr {$routed ? "extracted" : "placement estimate, since the layout is not routed"}]"
 
 # SKEW AND INSERTION DELAY
 # Sinks are the rising-edge registers of each clock; macros are listed apart. Insertion delay is the
@@ -218,6 +223,84 @@ foreach check {setup hold} {
     } else {
       incr failures
       note "FAIL no $check skew of $clock in the timer's report"
+    }
+  }
+}
+
+# CLOCK PIN SLEW
+# Every pin on the tree's nets is read in both modes: the buffer, inverter and clock gate inputs and
+# outputs and the clock pins of registers and macros. Enable pins of the clock gates are data pins
+# and are not read. The tree is built to the sink slew target at SS, and the same limit holds here at
+# every corner. A pin without a slew fails, since a zero or a missing figure means it was not timed.
+set slew_limit $clock_max_sink_slew
+set clock_modes [list func $sdc shift constraints/shift.sdc]
+set tree_pins {}
+dict for {clock nets} $tree_nets {
+  set pins {}
+  foreach name $nets {
+    foreach iterm [[[block] findNet $name] getITerms] {
+      lappend pins [sta::db_to_sta_pin $iterm]
+    }
+  }
+  dict set tree_pins $clock $pins
+}
+
+proc worst_slew {pin} {
+  set worst ""
+  foreach edge {rise fall} {
+    set value [get_property $pin slew_max_$edge]
+    if {![string is double -strict $value] || $value <= 0} {
+      return ""
+    }
+    if {$worst eq "" || $value > [lindex $worst 0]} {
+      set worst [list $value $edge]
+    }
+  }
+  return $worst
+}
+
+note "clock pin slew, limit $slew_limit ps (clock_max_sink_slew, the tree's sink target at SS, held at every corner)"
+note [format "%-6s %-9s %6s %5s %9s %-5s %s" mode clock pins over worst_ps edge pin]
+foreach {mode mode_sdc} $clock_modes {
+  if {$mode ne "func"} {
+    time_mode $mode_sdc
+  }
+  dict for {clock pins} $tree_pins {
+    set started [clock milliseconds]
+    set worst {0 "" ""}
+    set over {}
+    set unread {}
+    foreach pin $pins {
+      set slew [worst_slew $pin]
+      if {$slew eq ""} {
+        lappend unread [get_full_name $pin]
+        continue
+      }
+      lassign $slew value edge
+      if {$value > [lindex $worst 0]} {
+        set worst [list $value $edge [get_full_name $pin]]
+      }
+      if {$value > $slew_limit} {
+        lappend over [list $value [get_full_name $pin]]
+      }
+    }
+    lassign $worst value edge name
+    note [format "%-6s %-9s %6d %5d %9.1f %-5s %s" $mode $clock [llength $pins] [llength $over] $value $edge $name]
+    puts "$mode $clock: [llength $pins] slews read in [expr {[clock milliseconds] - $started}] ms"
+    if {[llength $over]} {
+      incr failures
+      note "FAIL $mode $clock: [llength $over] clock pins over $slew_limit ps, worst $name at [format %.1f $value] ps"
+      foreach found [lrange [lsort -real -decreasing -index 0 $over] 0 9] {
+        note [format "  %7.1f ps %s" {*}$found]
+      }
+    }
+    if {[llength $unread]} {
+      incr failures
+      note "FAIL $mode $clock: no slew at [llength $unread] clock pins, first [lindex $unread 0]"
+    }
+    if {![llength $pins]} {
+      incr failures
+      note "FAIL $mode $clock: no clock pin to read"
     }
   }
 }
