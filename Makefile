@@ -572,11 +572,17 @@ test-abstract-keepout: tests/cases/bad_abstract.lef tests/cases/bad_abstract.def
 	  cat $(OWN_DIR)/bad_abstract/abstract_keepout.txt; echo "check_abstract passed an abstract that closes the keep-out"; exit 1; fi
 	@python3 tests/cases/bad_abstract.py --expect $(OWN_DIR)/bad_abstract/abstract_keepout.txt
 
-test-clock-report: tests/cases/bad_clock_tree.def scripts/clock_report.tcl scripts/kit_views.tcl
+# bad_clock_tree has clocks without a tree, and bad_clock_slew a tree with one leaf too weak for its
+# flops, which the placement estimate must show over the slew limit at every corner and in both modes.
+test-clock-report: tests/cases/bad_clock_tree.def tests/cases/bad_clock_slew.def scripts/clock_report.tcl \
+    scripts/kit_views.tcl
 	@mkdir -p $(OWN_DIR)
 	@if $(MAKE) --no-print-directory own-bad-clock > $(OWN_DIR)/bad_clock.log 2>&1; then \
 	  cat $(OWN_DIR)/bad_clock.log; echo "clock_report passed clocks without a tree"; exit 1; fi
 	@python3 tests/cases/bad_clock_tree.py --expect $(OWN_DIR)/bad_clock/clock_report.txt
+	@if $(MAKE) --no-print-directory own-bad-clock-slew > $(OWN_DIR)/bad_clock_slew.log 2>&1; then \
+	  cat $(OWN_DIR)/bad_clock_slew.log; echo "clock_report passed a leaf over the slew limit"; exit 1; fi
+	@python3 tests/cases/bad_clock_slew.py --expect $(OWN_DIR)/bad_clock_slew/clock_report.txt
 
 # The kit update must refuse a platform without its standard-cell LEF, a Liberty corner, the M3 layer
 # RC and the M4 extraction tables, and write no list.
@@ -640,7 +646,7 @@ test-bench-bounds: $(BENCH_BOUND_FILES) tests/cases/latency.stim tests/cases/lat
 	  || { tail -20 $(BENCH_BOUND_DIR)/bad_latency.log; echo "the bench passed bounds that are too tight"; exit 1; }
 	@echo "bench bounds: latency holds its 3 bounds, bad_latency fails all 3"
 
-.PHONY: own-bad-scan own-bad-xprop own-bad-clock
+.PHONY: own-bad-scan own-bad-xprop own-bad-clock own-bad-clock-slew
 own-bad-scan:
 	$(call scan_shift,tests/cases/bad_scan_netlist.v,tests/cases/bad_scan_chains.txt,$(OWN_DIR)/bad_scan,$(OWN_DIR)/bad_scan/scan_shift.txt)
 
@@ -649,6 +655,9 @@ own-bad-xprop:
 
 own-bad-clock:
 	$(call clock_report,tests/cases/bad_clock_tree.def,$(OWN_DIR)/bad_clock,$(OWN_DIR)/bad_clock/clock_report.txt)
+
+own-bad-clock-slew:
+	$(call clock_report,tests/cases/bad_clock_slew.def,$(OWN_DIR)/bad_clock_slew,$(OWN_DIR)/bad_clock_slew/clock_report.txt)
 
 # FUNCTIONAL ECO
 # Release 1.1 patches the RTL, model, bench and cases in a copy under build/eco2/src and puts the
