@@ -148,6 +148,39 @@ parasitics on the routed layout of 80bc0e6:
      - 2
      - 79.3 to 85.5
 
+The clock report also reads the rise and fall slew at every pin on the nets of
+both trees, that is the buffer and clock gate inputs and outputs and the clock
+pins of registers and macros. It does so at SS, TT and FF in func and in shift
+mode, and fails on any pin over the tree's sink slew target of 60 ps, which it
+applies at every corner. ``make clock-report`` on the routed layouts of
+release 1.1 (6d194fe), with extracted parasitics, gave the same worst slews
+for ``ufd_engine``, ``ufd_engine_eco`` and ``ufd_engine_eco2`` and for both
+modes:
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock
+     - pins read
+     - SS (ps)
+     - TT (ps)
+     - FF (ps)
+   * - ``core_clk``
+     - 12,093 (12,111 in ``ufd_engine_eco2``)
+     - 58.9, root buffer input
+     - 42.0, SRAM clock pin
+     - 39.6, SRAM clock pin
+   * - ``link_clk``
+     - 56
+     - 44.8, register file clock pin
+     - 39.8, the same pin
+     - 37.5, the same pin
+
+The worst pin at SS is the input of the ``core_clk`` root buffer, whose slew
+comes from the constraints' driving cell (BUFx4 at the port) and the wire from
+the pin. It is 1.1 ps under the target, so the chip's driver of ``core_clk``
+should be no weaker than that cell.
+
 Resets
 ------
 
