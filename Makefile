@@ -426,8 +426,9 @@ function-eco2: $(ECO2_PATCHED) $(KIT_UPDATE_VIEWS)
 
 # OWN SIGN-OFF CHECKS
 # What the sign-off command does not measure: the scan chains flushed in simulation, control outputs
-# known after reset, the kit update's readiness, the keep-out and pin sides, and the clock tree at SS
-# and FF. They read the routed layout once it exists and the placed one until then.
+# known after reset, the kit update's readiness, the keep-out and pin sides, and the clock tree and
+# its pin slew at SS, TT and FF. They read the routed layout once it exists and the placed one until
+# then.
 .PHONY: own-checks scan-shift xprop kit-readiness keepout-routing clock-report \
   test-own-checks test-scan-shift test-xprop test-kit-readiness test-keepout-routing test-clock-report test-kit-update \
   test-abstract-keepout
@@ -511,15 +512,17 @@ keepout-routing: $(OWN_DEF) scripts/keepout_routing.tcl doc/interface.rst
 	@cat $(OWN_DIR)/keepout_routing.txt
 
 # clock_report: DEF FOLDER REPORT, one session a corner
+CLOCK_CORNERS := SS TT FF
 define clock_report
 	@mkdir -p $(2)
 	@rm -f $(3)
-	@status=0; for corner in SS FF; do \
+	@status=0; for corner in $(CLOCK_CORNERS); do \
+	  rm -f $(2)/$$corner.txt $(2)/$$corner.log; \
 	  CLOCK_DEF=$(1) CLOCK_CORNER=$$corner CLOCK_REPORT=$(2)/$$corner.txt CLOCK_SCRATCH=$(OWN_SCRATCH)/$(notdir $(2)) \
 	    KIT_VIEWS=$(OWN_VIEWS) $(LAYOUT_STAGE) scripts/clock_report.tcl > $(2)/$$corner.log 2>&1 || status=1; \
 	  test -f $(2)/$$corner.txt || echo "clock report $$corner: FAIL (no report, see $(2)/$$corner.log)" > $(2)/$$corner.txt; \
 	done; \
-	cat $(2)/SS.txt $(2)/FF.txt > $(3); \
+	cat $(addprefix $(2)/,$(CLOCK_CORNERS:=.txt)) > $(3); \
 	echo "clock report: $$(test $$status = 0 && echo pass || echo FAIL)" >> $(3); \
 	cat $(3); exit $$status
 endef
@@ -576,11 +579,17 @@ test-abstract-keepout: tests/cases/bad_abstract.lef tests/cases/bad_abstract.def
 	  cat $(OWN_DIR)/bad_abstract/abstract_keepout.txt; echo "check_abstract passed an abstract that closes the keep-out"; exit 1; fi
 	@python3 tests/cases/bad_abstract.py --expect $(OWN_DIR)/bad_abstract/abstract_keepout.txt
 
-test-clock-report: tests/cases/bad_clock_tree.def scripts/clock_report.tcl scripts/kit_views.tcl
+# bad_clock_tree has clocks without a tree, and bad_clock_slew a tree with one leaf too weak for its
+# flops, which the placement estimate must show over the slew limit at every corner and in both modes.
+test-clock-report: tests/cases/bad_clock_tree.def tests/cases/bad_clock_slew.def scripts/clock_report.tcl \
+    scripts/kit_views.tcl
 	@mkdir -p $(OWN_DIR)
 	@if $(MAKE) --no-print-directory own-bad-clock > $(OWN_DIR)/bad_clock.log 2>&1; then \
 	  cat $(OWN_DIR)/bad_clock.log; echo "clock_report passed clocks without a tree"; exit 1; fi
 	@python3 tests/cases/bad_clock_tree.py --expect $(OWN_DIR)/bad_clock/clock_report.txt
+	@if $(MAKE) --no-print-directory own-bad-clock-slew > $(OWN_DIR)/bad_clock_slew.log 2>&1; then \
+	  cat $(OWN_DIR)/bad_clock_slew.log; echo "clock_report passed a leaf over the slew limit"; exit 1; fi
+	@python3 tests/cases/bad_clock_slew.py --expect $(OWN_DIR)/bad_clock_slew/clock_report.txt
 
 # The kit update must refuse a platform without its standard-cell LEF, a Liberty corner, the M3 layer
 # RC and the M4 extraction tables, and write no list.
@@ -644,7 +653,7 @@ test-bench-bounds: $(BENCH_BOUND_FILES) tests/cases/latency.stim tests/cases/lat
 	  || { tail -20 $(BENCH_BOUND_DIR)/bad_latency.log; echo "the bench passed bounds that are too tight"; exit 1; }
 	@echo "bench bounds: latency holds its 3 bounds, bad_latency fails all 3"
 
-.PHONY: own-bad-scan own-bad-xprop own-bad-clock
+.PHONY: own-bad-scan own-bad-xprop own-bad-clock own-bad-clock-slew
 own-bad-scan:
 	$(call scan_shift,tests/cases/bad_scan_netlist.v,tests/cases/bad_scan_chains.txt,$(OWN_DIR)/bad_scan,$(OWN_DIR)/bad_scan/scan_shift.txt)
 
@@ -653,6 +662,9 @@ own-bad-xprop:
 
 own-bad-clock:
 	$(call clock_report,tests/cases/bad_clock_tree.def,$(OWN_DIR)/bad_clock,$(OWN_DIR)/bad_clock/clock_report.txt)
+
+own-bad-clock-slew:
+	$(call clock_report,tests/cases/bad_clock_slew.def,$(OWN_DIR)/bad_clock_slew,$(OWN_DIR)/bad_clock_slew/clock_report.txt)
 
 # FUNCTIONAL ECO
 # Release 1.1 patches the RTL, model, bench and cases in a copy under build/eco2/src and puts the
