@@ -524,7 +524,8 @@ clock-report: $(OWN_DEF) scripts/clock_report.tcl scripts/kit_views.tcl $(if $(O
 # Each check must fail on its case of tests/cases, and each case's generator then confirms that
 # every break was named and that the sound parts passed.
 test-own-checks: test-scan-shift test-xprop test-kit-readiness test-keepout-routing test-clock-report test-kit-update \
-  test-eco-measures test-eco2-measures test-eco2-names test-eco2-plan test-eco2-compare test-abstract-keepout test-bench-bounds
+  test-eco-measures test-eco2-measures test-eco2-names test-eco2-plan test-eco2-compare test-abstract-keepout test-bench-bounds \
+  test-bump-worst
 	@echo "own checks: every bad input failed as expected"
 
 test-scan-shift: tests/cases/bad_scan_netlist.v tests/cases/bad_scan_chains.txt scripts/scan_shift.py scripts/scan_shift_tb.sv
@@ -896,3 +897,28 @@ test-eco2-compare: $(ECO2_PATCHED) tests/cases/bad_record_compare.patch scripts/
 	@grep -q "^causes_6 .* FAIL patched run" $(ECO2_BAD_DIR)/cut/cut.txt \
 	  || { cat $(ECO2_BAD_DIR)/cut/cut.txt; echo "record_compare failed the cut run for another reason"; exit 1; }
 	@echo "record compare: a broken past-edge bit and a run cut short both fail"
+
+# WORST BUMP OFFSET
+# Abutted engines meet the chip's bump grid at a different offset in each column and row. The scan
+# takes the offset with the fewest whole pads of either net and writes its feed points for sign-off.
+.PHONY: test-bump-worst
+
+# bump_worst: DEF FOLDER [OPTIONS]
+bump_worst = python3 scripts/bump_worst.py --def $(1) --sources $(2)/sources.toml --report $(2)/report.txt $(3) > /dev/null
+
+# The scan must refuse a die too small for the grid whose one VSS strap runs east, and a layout without
+# a die area, writing no feed points for either. On the routed layout's outline and straps it must
+# choose that layout's worst offset.
+BUMP_TEST_DIR := $(OWN_DIR)/bad_bump
+
+test-bump-worst: tests/cases/bad_bump.def tests/cases/bad_bump_die.def tests/cases/bump_sound.def tests/cases/bad_bump.py \
+    scripts/bump_worst.py
+	@rm -rf $(BUMP_TEST_DIR)
+	@mkdir -p $(BUMP_TEST_DIR)/bad $(BUMP_TEST_DIR)/no_die $(BUMP_TEST_DIR)/sound
+	@if $(call bump_worst,tests/cases/bad_bump.def,$(BUMP_TEST_DIR)/bad); then \
+	  cat $(BUMP_TEST_DIR)/bad/report.txt; echo "bump_worst passed a die too small for the bump grid"; exit 1; fi
+	@if $(call bump_worst,tests/cases/bad_bump_die.def,$(BUMP_TEST_DIR)/no_die); then \
+	  cat $(BUMP_TEST_DIR)/no_die/report.txt; echo "bump_worst passed a layout without a die area"; exit 1; fi
+	@$(call bump_worst,tests/cases/bump_sound.def,$(BUMP_TEST_DIR)/sound) \
+	  || { cat $(BUMP_TEST_DIR)/sound/report.txt; echo "bump_worst failed the layout's outline and straps"; exit 1; }
+	@python3 tests/cases/bad_bump.py --expect $(BUMP_TEST_DIR)
