@@ -901,7 +901,7 @@ test-eco2-compare: $(ECO2_PATCHED) tests/cases/bad_record_compare.patch scripts/
 # WORST BUMP OFFSET
 # Abutted engines meet the chip's bump grid at a different offset in each column and row. The scan
 # takes the offset with the fewest whole pads of either net and writes its feed points for sign-off.
-.PHONY: test-bump-worst
+.PHONY: test-bump-worst eco2-ir-worst eco2-ir-worst-config
 
 # bump_worst: DEF FOLDER [OPTIONS]
 bump_worst = python3 scripts/bump_worst.py --def $(1) --sources $(2)/sources.toml --report $(2)/report.txt $(3) > /dev/null
@@ -922,3 +922,34 @@ test-bump-worst: tests/cases/bad_bump.def tests/cases/bad_bump_die.def tests/cas
 	@$(call bump_worst,tests/cases/bump_sound.def,$(BUMP_TEST_DIR)/sound) \
 	  || { cat $(BUMP_TEST_DIR)/sound/report.txt; echo "bump_worst failed the layout's outline and straps"; exit 1; }
 	@python3 tests/cases/bad_bump.py --expect $(BUMP_TEST_DIR)
+
+# The drop of ufd_engine_eco2 at the worst offset is signed off on a copy of its configuration.
+# Included files cannot override one another, so the copy's common part is the released one without
+# its [power] table, followed by the scan's. The released files are not touched. BUMP_CASE and
+# BUMP_OPTIONS run another offset or pad rule in a folder of its own; BUMP_CASE=swap
+# BUMP_OPTIONS="--offset 75 25 --partial-pads" is the released map with VDD and VSS swapped.
+BUMP_CASE ?= worst
+BUMP_OPTIONS ?=
+BUMP_WORST_DIR := $(ECO2_REPORTS)/bump_$(BUMP_CASE)
+BUMP_WORST_CONFIG := $(BUMP_WORST_DIR)/ufd_engine_eco2.toml
+
+$(BUMP_WORST_DIR)/sources.toml: $(ECO2_DEF) scripts/bump_worst.py
+	@mkdir -p $(@D)
+	@$(call bump_worst,$(ECO2_DEF),$(@D),$(BUMP_OPTIONS)) || { cat $(@D)/report.txt; exit 1; }
+	@cat $(@D)/report.txt
+
+$(BUMP_WORST_CONFIG): signoff/ufd_engine_eco2.toml signoff/ufd_engine_common.toml $(BUMP_WORST_DIR)/sources.toml
+	awk '/^# (Written by scripts\/bump_sources.py|Bumps:)/ {next} /^\[power\]$$/ {skip = 1; next} /^\[/ {skip = 0} !skip' \
+	  signoff/ufd_engine_common.toml > $(@D)/common.toml
+	cat $(BUMP_WORST_DIR)/sources.toml >> $(@D)/common.toml
+	sed 's#"signoff/ufd_engine_common.toml"#"$(@D)/common.toml"#' signoff/ufd_engine_eco2.toml > $@.run
+	@grep -q '"$(@D)/common.toml"' $@.run || { echo "the level's configuration no longer includes the common part"; exit 1; }
+	signoff validate $@.run > /dev/null
+	mv $@.run $@
+
+eco2-ir-worst-config: $(BUMP_WORST_CONFIG)
+
+# A build copied from another checkout is older than the sources, so give make -o $(ECO2_DEF) there to
+# keep the layout from being made again.
+eco2-ir-worst: $(BUMP_WORST_CONFIG)
+	signoff run $(BUMP_WORST_CONFIG) --only ir -j 4 --out build/signoff/eco2_ir_$(BUMP_CASE)
