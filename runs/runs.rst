@@ -164,3 +164,17 @@ clocks and placement-estimated wires.
      - 49,261 (98 added, 25 removed, 2 resized)
      - 7,065
      - release_1_1.rst
+   * - worst bump offset, ufd_engine_eco2 (sign-off ir only, four offsets
+       and pad rules)
+     - 4632723 and 5d0a405, on the layout of release 1.1
+     - ir at the worst offset (40.5, 24.5): FAIL, 3.39% VDD / 3.78% VSS
+       from whole pads only; 1.96% / 2.40% with partial pads; net swap
+       1.91% / 2.29%
+     - not timed
+     - not timed
+     - not timed
+     - layout unchanged
+     - not run
+     - 49,261
+     - 7,065
+     - bump_offsets.rst
