@@ -17,8 +17,8 @@ NETS = ("VDD", "VSS")
 RELEASED = (25.0, 25.0)
 EPSILON = 1e-6
 
-# A pad's count of whole pads changes only where a pad edge crosses a die edge, which splits each
-# 50 um of offset into two intervals per axis, the shortest 16.03 um on this outline. A 0.5 um step
+# The count of whole pads changes only where a pad edge crosses a die edge, which splits each 50 um
+# of offset into two intervals per axis, the shortest 16.03 um on the released outline. A 0.5 um step
 # samples every interval many times over, and since the farthest distance moves no faster than the
 # offset, the sampled worst is within 0.71 um of the true one in its class.
 SCAN_STEP = 0.5
