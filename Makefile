@@ -535,7 +535,7 @@ clock-report: $(OWN_DEF) scripts/clock_report.tcl scripts/kit_views.tcl $(if $(O
 # every break was named and that the sound parts passed.
 test-own-checks: test-scan-shift test-xprop test-kit-readiness test-keepout-routing test-clock-report test-kit-update \
   test-eco-measures test-eco2-measures test-eco2-names test-eco2-plan test-eco2-compare test-abstract-keepout test-bench-bounds \
-  test-bump-worst
+  test-bump-worst test-region-density
 	@echo "own checks: every bad input failed as expected"
 
 test-scan-shift: tests/cases/bad_scan_netlist.v tests/cases/bad_scan_chains.txt scripts/scan_shift.py scripts/scan_shift_tb.sv
@@ -942,9 +942,8 @@ test-bump-worst: tests/cases/bad_bump.def tests/cases/bad_bump_die.def tests/cas
 	  || { cat $(BUMP_TEST_DIR)/sound/report.txt; echo "bump_worst failed the layout's outline and straps"; exit 1; }
 	@python3 tests/cases/bad_bump.py --expect $(BUMP_TEST_DIR)
 
-# The drop of ufd_engine_eco2 at the worst offset is signed off on a copy of its configuration.
-# Included files cannot override one another, so the copy's common part is the released one without
-# its [power] table, followed by the scan's. The released files are not touched. BUMP_CASE and
+# The drop of ufd_engine_eco2 at the worst offset is signed off on a copy of its configuration, which
+# includes the scan's feed points in place of the released bump map. The released files are not touched. BUMP_CASE and
 # BUMP_OPTIONS run another offset or pad rule in a folder of its own; BUMP_CASE=swap
 # BUMP_OPTIONS="--offset 75 25 --partial-pads" is the released map with VDD and VSS swapped.
 BUMP_CASE ?= worst
@@ -957,12 +956,9 @@ $(BUMP_WORST_DIR)/sources.toml: $(ECO2_DEF) scripts/bump_worst.py
 	@$(call bump_worst,$(ECO2_DEF),$(@D),$(BUMP_OPTIONS)) || { cat $(@D)/report.txt; exit 1; }
 	@cat $(@D)/report.txt
 
-$(BUMP_WORST_CONFIG): signoff/ufd_engine_eco2.toml signoff/ufd_engine_common.toml $(BUMP_WORST_DIR)/sources.toml
-	awk '/^# (Written by scripts\/bump_sources.py|Bumps:)/ {next} /^\[power\]$$/ {skip = 1; next} /^\[/ {skip = 0} !skip' \
-	  signoff/ufd_engine_common.toml > $(@D)/common.toml
-	cat $(BUMP_WORST_DIR)/sources.toml >> $(@D)/common.toml
-	sed 's#"signoff/ufd_engine_common.toml"#"$(@D)/common.toml"#' signoff/ufd_engine_eco2.toml > $@.run
-	@grep -q '"$(@D)/common.toml"' $@.run || { echo "the level's configuration no longer includes the common part"; exit 1; }
+$(BUMP_WORST_CONFIG): signoff/ufd_engine_eco2.toml $(BUMP_WORST_DIR)/sources.toml
+	sed 's#"signoff/ufd_engine_bumps.toml"#"$(BUMP_WORST_DIR)/sources.toml"#' signoff/ufd_engine_eco2.toml > $@.run
+	@grep -q '"$(BUMP_WORST_DIR)/sources.toml"' $@.run || { echo "the level's configuration no longer includes the bump map"; exit 1; }
 	signoff validate $@.run > /dev/null
 	mv $@.run $@
 

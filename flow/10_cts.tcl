@@ -20,8 +20,13 @@ foreach inst [macros] {
 puts "clock tree: [llength $macro_clocks] macro clock pins taken off"
 
 # TREE
+# A level may also bound the slew inside the tree, at the inputs of its buffers.
+set slew_options {}
+if {$clock_max_slew ne ""} {
+  lappend slew_options -max_slew $clock_max_slew
+}
 clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers -max_skew $clock_max_skew \
-  -max_sink_slew $clock_max_sink_slew -sink_clustering_size $clock_cluster_size -apply_ndr none
+  -max_sink_slew $clock_max_sink_slew -sink_clustering_size $clock_cluster_size -apply_ndr none {*}$slew_options
 
 # HANGING THE MACROS
 # Each macro clock pin gets a buffer of its own beside the nearest leaf buffer of its tree, fed from the
@@ -75,6 +80,20 @@ foreach entry $macro_clocks {
   puts [format "  %s/%s on the parent of %s, %.1f um away" [[$iterm getInst] getName] [[$iterm getMTerm] getName] \
     [$nearest getName] [microns $best]]
 }
+# CLOCK PORT BUFFERS
+# A level may give a clock port a buffer of its own just inside the pin, so that the driver that the
+# constraints assume at the port sees a short wire, and the buffer drives the way to the tree's root.
+foreach {port master} $clock_port_buffers {
+  set bterm [[block] findBTerm $port]
+  set box [[lindex [$bterm getBPins] 0] getBBox]
+  set core [[block] getCoreArea]
+  set x [microns [expr {max([$core xMin], min([$core xMax], ([$box xMin] + [$box xMax]) / 2))}]]
+  set y [microns [expr {max([$core yMin], min([$core yMax] - [database_units 1.0], ([$box yMin] + [$box yMax]) / 2))}]]
+  set buffer [insert_buffer -buffer_cell $master -net $port -location [list $x $y] -buffer_name clkbuf_port_$port \
+    -net_name clknet_port_$port]
+  puts [format "  %s: %s at %.1f %.1f" $port $master $x $y]
+}
+
 global_connect
 detailed_placement
 check_placement -verbose

@@ -93,8 +93,10 @@ set clock_root_buffer BUFx24_ASAP7_75t_L
 set clock_buffers {BUFx4f_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L}
 set clock_max_skew 20                   ;# ps
 set clock_max_sink_slew 60              ;# ps at the slow corner
+set clock_max_slew ""                   ;# ps anywhere in the tree; empty for the libraries' limits
 set clock_cluster_size 24
 set macro_clock_buffer BUFx16f_ASAP7_75t_L
+set clock_port_buffers {}               ;# port and buffer master pairs, for a buffer just inside the pin
 
 # REPAIR AFTER THE TREE
 set port_buffer BUFx4_ASAP7_75t_R

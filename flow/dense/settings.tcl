@@ -30,6 +30,16 @@ set place_density 0.66
 # placer widen the crowded spots before routing.
 set place_routability_target 0.9
 
+# CLOCK TREE
+# At the first routed layout seven leaf buffers behind the spatial index's request gates saw 77 ps at
+# SS on their inputs, over the 60 ps that the clock report holds every tree pin to: the gate drove
+# six large leaf buffers spread along the south row. The tree is aimed at 50 ps inside as well.
+set clock_max_slew 50
+# The root buffer stands some 70 um from the core clock's pin on the north edge, and the port's
+# assumed driver (BUFx4) gave 60.9 ps at its input at SS. A clock buffer just inside the pin drives
+# that wire instead.
+set clock_port_buffers {core_clk BUFx12f_ASAP7_75t_L}
+
 # GLOBAL ROUTE
 # Every trial left one to three routing cells over the adjusted capacity by one or two tracks, each time
 # at another crossing of the keep-out or the north row's pin edges, all with free tracks. The derivative
