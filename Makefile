@@ -896,3 +896,18 @@ test-eco2-compare: $(ECO2_PATCHED) tests/cases/bad_record_compare.patch scripts/
 	@grep -q "^causes_6 .* FAIL patched run" $(ECO2_BAD_DIR)/cut/cut.txt \
 	  || { cat $(ECO2_BAD_DIR)/cut/cut.txt; echo "record_compare failed the cut run for another reason"; exit 1; }
 	@echo "record compare: a broken past-edge bit and a run cut short both fail"
+
+# RELEASED LEVELS
+# The routed DEF and netlist of each released level must keep the SHA-256 of the release 1.1 build.
+# The target reads the views as they stand and builds none of them, so a missing view fails it.
+.PHONY: released-hashes
+RELEASED_HASHES := runs/release_1_1_hashes.txt
+RELEASED_VIEWS := $(FINAL_DEF) $(FINAL_NETLIST) $(ECO_DEF) $(ECO_NETLIST) $(ECO2_DEF) $(ECO2_LAYOUT_NETLIST)
+RELEASED_DIR := build/own/released_hashes
+
+# released_hashes: LIST ROOT REPORT
+released_hashes = python3 scripts/released_hashes.py --list $(1) --root $(2) --report $(3) $(RELEASED_VIEWS)
+
+released-hashes: $(RELEASED_HASHES) scripts/released_hashes.py
+	@mkdir -p $(RELEASED_DIR)
+	@$(call released_hashes,$(RELEASED_HASHES),.,$(RELEASED_DIR)/released_hashes.txt)
