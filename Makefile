@@ -524,7 +524,8 @@ clock-report: $(OWN_DEF) scripts/clock_report.tcl scripts/kit_views.tcl $(if $(O
 # Each check must fail on its case of tests/cases, and each case's generator then confirms that
 # every break was named and that the sound parts passed.
 test-own-checks: test-scan-shift test-xprop test-kit-readiness test-keepout-routing test-clock-report test-kit-update \
-  test-eco-measures test-eco2-measures test-eco2-names test-eco2-plan test-eco2-compare test-abstract-keepout test-bench-bounds
+  test-eco-measures test-eco2-measures test-eco2-names test-eco2-plan test-eco2-compare test-abstract-keepout test-bench-bounds \
+  test-released-hashes
 	@echo "own checks: every bad input failed as expected"
 
 test-scan-shift: tests/cases/bad_scan_netlist.v tests/cases/bad_scan_chains.txt scripts/scan_shift.py scripts/scan_shift_tb.sv
@@ -900,7 +901,7 @@ test-eco2-compare: $(ECO2_PATCHED) tests/cases/bad_record_compare.patch scripts/
 # RELEASED LEVELS
 # The routed DEF and netlist of each released level must keep the SHA-256 of the release 1.1 build.
 # The target reads the views as they stand and builds none of them, so a missing view fails it.
-.PHONY: released-hashes
+.PHONY: released-hashes test-released-hashes
 RELEASED_HASHES := runs/release_1_1_hashes.txt
 RELEASED_VIEWS := $(FINAL_DEF) $(FINAL_NETLIST) $(ECO_DEF) $(ECO_NETLIST) $(ECO2_DEF) $(ECO2_LAYOUT_NETLIST)
 RELEASED_DIR := build/own/released_hashes
@@ -911,3 +912,23 @@ released_hashes = python3 scripts/released_hashes.py --list $(1) --root $(2) --r
 released-hashes: $(RELEASED_HASHES) scripts/released_hashes.py
 	@mkdir -p $(RELEASED_DIR)
 	@$(call released_hashes,$(RELEASED_HASHES),.,$(RELEASED_DIR)/released_hashes.txt)
+
+# The stand-in views must pass against their own hashes and fail on the list with one wrong hash,
+# which must name that view alone.
+RELEASED_CASE := tests/cases/released_hashes
+RELEASED_BAD_DIR := $(OWN_DIR)/bad_released_hashes
+
+test-released-hashes: tests/cases/bad_released_hashes.txt $(addprefix $(RELEASED_CASE)/,$(RELEASED_VIEWS)) \
+    scripts/released_hashes.py
+	@rm -rf $(RELEASED_BAD_DIR)
+	@mkdir -p $(RELEASED_BAD_DIR)
+	@cd $(RELEASED_CASE) && sha256sum $(RELEASED_VIEWS) > $(abspath $(RELEASED_BAD_DIR))/sound_list.txt
+	@$(call released_hashes,$(RELEASED_BAD_DIR)/sound_list.txt,$(RELEASED_CASE),$(RELEASED_BAD_DIR)/sound.txt) > /dev/null \
+	  || { cat $(RELEASED_BAD_DIR)/sound.txt; echo "the hash check failed views equal to their list"; exit 1; }
+	@if $(call released_hashes,tests/cases/bad_released_hashes.txt,$(RELEASED_CASE),$(RELEASED_BAD_DIR)/bad.txt) > /dev/null; then \
+	  cat $(RELEASED_BAD_DIR)/bad.txt; echo "the hash check passed a list with a wrong hash"; exit 1; fi
+	@grep -q '^FAIL $(ECO_NETLIST) differs: ' $(RELEASED_BAD_DIR)/bad.txt \
+	  && test "$$(grep -c '^FAIL' $(RELEASED_BAD_DIR)/bad.txt)" = 1 \
+	  && grep -qx 'released views equal to the list: 5 of 6' $(RELEASED_BAD_DIR)/bad.txt \
+	  || { cat $(RELEASED_BAD_DIR)/bad.txt; echo "the hash check did not name the wrong hash alone"; exit 1; }
+	@echo "released hashes: the wrong hash of $(ECO_NETLIST) fails the check"

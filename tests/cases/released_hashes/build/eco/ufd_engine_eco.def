@@ -1,0 +1,1 @@
+stand-in for build/eco/ufd_engine_eco.def

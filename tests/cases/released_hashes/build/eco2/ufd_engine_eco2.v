@@ -1,0 +1,1 @@
+stand-in for build/eco2/ufd_engine_eco2.v

@@ -1,0 +1,1 @@
+stand-in for build/final/ufd_engine.v
