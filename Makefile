@@ -417,6 +417,65 @@ function:
 function-eco2: $(ECO2_PATCHED) $(KIT_UPDATE_VIEWS)
 	signoff run signoff/ufd_engine_eco2.toml --only lock,design,bench,coverage,mutants -j 4 --out build/signoff/function_eco2
 
+# UNIT BENCHES
+# The unit benches of the released RTL, each in its own folder under build/unit. A failing bench does
+# not stop the others. A bench passes on its exit code and on its own verdict lines, which must count
+# at least one test and no failure, so a bench that reports a failure and exits 0 still fails.
+.PHONY: unit unit-front unit-core unit-union-find
+UNIT_DIR := build/unit
+UNIT_BENCHES := front core union-find
+FRONT_BENCHES := reset_ctrl link_fifo packet_rx defect_extract front
+UNION_FIND_MISUSES := init_busy phase search round
+
+unit:
+	@status=0; for bench in $(UNIT_BENCHES); do $(MAKE) --no-print-directory unit-$$bench || status=1; done; exit $$status
+
+unit-front:
+	$(call unit_front,tests/unit,$(UNIT_DIR)/front)
+
+unit-core:
+	$(call unit_core,tests/unit,$(UNIT_DIR)/core)
+
+unit-union-find:
+	$(call unit_union_find,tests/unit,$(UNIT_DIR)/union_find)
+
+# unit_front: BENCH_DIR FOLDER
+define unit_front
+	@rm -rf $(2)
+	@mkdir -p $(2)
+	@BUILD_DIR=$(abspath $(2)) $(1)/front/run.sh > $(2)/run.log 2>&1; status=$$?; cat $(2)/run.log; \
+	for bench in $(FRONT_BENCHES); do \
+	  grep -Eqx "tb_$$bench: [1-9][0-9]* passed, 0 failed" $(2)/$$bench.log 2>/dev/null \
+	    || { echo "unit front: tb_$$bench has no passing verdict in $(2)/$$bench.log"; status=1; }; \
+	done; \
+	test $$status = 0 && echo "unit front: pass" || { echo "unit front: FAIL"; exit 1; }
+endef
+
+# unit_core: BENCH_DIR FOLDER
+define unit_core
+	@rm -rf $(2)
+	@mkdir -p $(2)
+	@BUILD_DIR=$(abspath $(2)) JOBS=3 $(1)/core/run.sh > $(2)/run.log 2>&1; status=$$?; cat $(2)/run.log; \
+	tail -n1 $(2)/run.log | grep -Eqx "[1-9][0-9]* passed, 0 failed" && ! grep -q "^FAIL" $(2)/run.log \
+	  || { echo "unit core: no passing verdict in $(2)/run.log"; status=1; }; \
+	test $$status = 0 && echo "unit core: pass" || { echo "unit core: FAIL"; exit 1; }
+endef
+
+# unit_union_find: BENCH_DIR FOLDER
+define unit_union_find
+	@rm -rf $(2)
+	@mkdir -p $(2)
+	@$(MAKE) --no-print-directory -C $(1)/union_find BUILD=$(abspath $(2)) JOBS=2 run misuse > $(2)/run.log 2>&1; status=$$?; \
+	grep -E "^(union_find: |misuse |FAIL |ERROR )" $(2)/run.log; \
+	test $$status = 0 || { tail -20 $(2)/run.log; echo "unit union_find: exit $$status"; }; \
+	grep -Eqx "union_find: [1-9][0-9]* passed, 0 failed" $(2)/run.log \
+	  || { echo "unit union_find: no passing verdict in $(2)/run.log"; status=1; }; \
+	for misuse in $(UNION_FIND_MISUSES); do \
+	  grep -qx "misuse $$misuse: caught" $(2)/run.log || { echo "unit union_find: misuse $$misuse not caught"; status=1; }; \
+	done; \
+	test $$status = 0 && echo "unit union_find: pass" || { echo "unit union_find: FAIL"; exit 1; }
+endef
+
 # OWN SIGN-OFF CHECKS
 # What the sign-off command does not measure: the scan chains flushed in simulation, control outputs
 # known after reset, the kit update's readiness, the keep-out and pin sides, and the clock tree at SS
@@ -848,10 +907,18 @@ eco2-model-test: $(ECO2_PATCHED)
 	cd $(ECO2_SRC) && python3 -m unittest discover -s model && python3 tests/cases/gen_cases.py --check
 
 # The unit benches of the front end and the core, on the patched RTL in the copy.
-.PHONY: eco2-unit
+.PHONY: eco2-unit eco2-unit-front eco2-unit-core
 eco2-unit: $(ECO2_PATCHED)
-	BUILD_DIR=$(abspath $(ECO2_DIR))/unit/front $(ECO2_SRC)/tests/unit/front/run.sh
-	BUILD_DIR=$(abspath $(ECO2_DIR))/unit/core $(ECO2_SRC)/tests/unit/core/run.sh
+	@status=0; \
+	  $(MAKE) --no-print-directory eco2-unit-front || status=1; \
+	  $(MAKE) --no-print-directory eco2-unit-core || status=1; \
+	  exit $$status
+
+eco2-unit-front: $(ECO2_PATCHED)
+	$(call unit_front,$(ECO2_SRC)/tests/unit,$(ECO2_DIR)/unit/front)
+
+eco2-unit-core: $(ECO2_PATCHED)
+	$(call unit_core,$(ECO2_SRC)/tests/unit,$(ECO2_DIR)/unit/core)
 
 # record_compare: PATCHED_RTL FOLDER REPORT CASES
 # The bench prints its verdict and the simulator exits 0 either way, so the script reads the records.
