@@ -476,6 +476,38 @@ define unit_union_find
 	test $$status = 0 && echo "unit union_find: pass" || { echo "unit union_find: FAIL"; exit 1; }
 endef
 
+# Each bench's target must fail on a stand-in that reports failures and exits 0, and name exactly the
+# benches, runs and misuse cases that failed.
+UNIT_BAD_DIR = $(OWN_DIR)/bad_unit
+.PHONY: test-unit own-bad-unit-front own-bad-unit-core own-bad-unit-union-find
+
+test-unit: tests/cases/bad_unit/front/run.sh tests/cases/bad_unit/core/run.sh tests/cases/bad_unit/union_find/Makefile
+	@rm -rf $(UNIT_BAD_DIR)
+	@mkdir -p $(UNIT_BAD_DIR)
+	@for bench in $(UNIT_BENCHES); do \
+	  if $(MAKE) --no-print-directory own-bad-unit-$$bench > $(UNIT_BAD_DIR)/$$bench.log 2>&1; then \
+	    cat $(UNIT_BAD_DIR)/$$bench.log; echo "unit-$$bench passed a bench that reported a failure"; exit 1; fi; \
+	done
+	@grep "has no passing verdict" $(UNIT_BAD_DIR)/front.log | grep -o "tb_[a-z_]*" | tr '\n' ' ' \
+	  | grep -qx "tb_packet_rx tb_defect_extract tb_front " \
+	  || { cat $(UNIT_BAD_DIR)/front.log; echo "unit-front did not name the three failing benches alone"; exit 1; }
+	@grep -qx "unit core: no passing verdict in .*" $(UNIT_BAD_DIR)/core.log \
+	  || { cat $(UNIT_BAD_DIR)/core.log; echo "unit-core failed for another reason"; exit 1; }
+	@grep -qx "unit union_find: no passing verdict in .*" $(UNIT_BAD_DIR)/union-find.log \
+	  && test "$$(grep -c 'not caught' $(UNIT_BAD_DIR)/union-find.log)" = 1 \
+	  && grep -qx "unit union_find: misuse round not caught" $(UNIT_BAD_DIR)/union-find.log \
+	  || { cat $(UNIT_BAD_DIR)/union-find.log; echo "unit-union-find did not name the failed section and misuse round"; exit 1; }
+	@echo "unit benches: failures reported with exit 0 fail every bench's target"
+
+own-bad-unit-front:
+	$(call unit_front,tests/cases/bad_unit,$(UNIT_BAD_DIR)/front)
+
+own-bad-unit-core:
+	$(call unit_core,tests/cases/bad_unit,$(UNIT_BAD_DIR)/core)
+
+own-bad-unit-union-find:
+	$(call unit_union_find,tests/cases/bad_unit,$(UNIT_BAD_DIR)/union_find)
+
 # OWN SIGN-OFF CHECKS
 # What the sign-off command does not measure: the scan chains flushed in simulation, control outputs
 # known after reset, the kit update's readiness, the keep-out and pin sides, and the clock tree at SS
@@ -584,7 +616,7 @@ clock-report: $(OWN_DEF) scripts/clock_report.tcl scripts/kit_views.tcl $(if $(O
 # every break was named and that the sound parts passed.
 test-own-checks: test-scan-shift test-xprop test-kit-readiness test-keepout-routing test-clock-report test-kit-update \
   test-eco-measures test-eco2-measures test-eco2-names test-eco2-plan test-eco2-compare test-abstract-keepout test-bench-bounds \
-  test-released-hashes
+  test-released-hashes test-unit
 	@echo "own checks: every bad input failed as expected"
 
 test-scan-shift: tests/cases/bad_scan_netlist.v tests/cases/bad_scan_chains.txt scripts/scan_shift.py scripts/scan_shift_tb.sv
