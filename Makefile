@@ -465,13 +465,13 @@ endef
 define unit_union_find
 	@rm -rf $(2)
 	@mkdir -p $(2)
-	@$(MAKE) --no-print-directory -C $(1)/union_find BUILD=$(abspath $(2)) JOBS=2 run misuse > $(2)/run.log 2>&1; status=$$?; \
+	@$(MAKE) --no-print-directory -k -C $(1)/union_find BUILD=$(abspath $(2)) JOBS=2 run misuse > $(2)/run.log 2>&1; status=$$?; \
 	grep -E "^(union_find: |misuse |FAIL |ERROR )" $(2)/run.log; \
-	test $$status = 0 || { tail -20 $(2)/run.log; echo "unit union_find: exit $$status"; }; \
+	test $$status = 0 || { grep -E "%Error|\*\*\*" $(2)/run.log | tail -5; echo "unit union_find: exit $$status"; }; \
 	grep -Eqx "union_find: [1-9][0-9]* passed, 0 failed" $(2)/run.log \
 	  || { echo "unit union_find: no passing verdict in $(2)/run.log"; status=1; }; \
 	for misuse in $(UNION_FIND_MISUSES); do \
-	  grep -qx "misuse $$misuse: caught" $(2)/run.log || { echo "unit union_find: misuse $$misuse not caught"; status=1; }; \
+	  grep -qx "misuse $$misuse: caught" $(2)/run.log || { echo "unit union_find: misuse $$misuse not reported caught"; status=1; }; \
 	done; \
 	test $$status = 0 && echo "unit union_find: pass" || { echo "unit union_find: FAIL"; exit 1; }
 endef
@@ -494,8 +494,8 @@ test-unit: tests/cases/bad_unit/front/run.sh tests/cases/bad_unit/core/run.sh te
 	@grep -qx "unit core: no passing verdict in .*" $(UNIT_BAD_DIR)/core.log \
 	  || { cat $(UNIT_BAD_DIR)/core.log; echo "unit-core failed for another reason"; exit 1; }
 	@grep -qx "unit union_find: no passing verdict in .*" $(UNIT_BAD_DIR)/union-find.log \
-	  && test "$$(grep -c 'not caught' $(UNIT_BAD_DIR)/union-find.log)" = 1 \
-	  && grep -qx "unit union_find: misuse round not caught" $(UNIT_BAD_DIR)/union-find.log \
+	  && test "$$(grep -c "not reported caught" $(UNIT_BAD_DIR)/union-find.log)" = 1 \
+	  && grep -qx "unit union_find: misuse round not reported caught" $(UNIT_BAD_DIR)/union-find.log \
 	  || { cat $(UNIT_BAD_DIR)/union-find.log; echo "unit-union-find did not name the failed section and misuse round"; exit 1; }
 	@echo "unit benches: failures reported with exit 0 fail every bench's target"
 
