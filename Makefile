@@ -400,11 +400,11 @@ clean:
 	  build/bad_floorplan.log build/bad_flow build/bad_flow.log build/handoff build/own build/eco2 build/early_eco2
 
 # TESTS
-# The reference model's own tests, the generated cases against their generator, the function checks
-# of sign-off (lock, design, bench, coverage from RTL freeze on, mutants) of the released RTL and of
-# the patched copy, then the flow checks above.
+# The reference model's own tests, the generated cases against their generator, the unit benches and
+# the function checks of sign-off (lock, design, bench, coverage from RTL freeze on, mutants) of the
+# released RTL and of the patched copy, then the flow checks above.
 .PHONY: test model-test function function-eco2
-test: model-test function eco2-model-test function-eco2 ci
+test: model-test unit function eco2-model-test eco2-unit function-eco2 ci
 	@echo "make test: all steps passed"
 
 model-test:
