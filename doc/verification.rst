@@ -409,6 +409,53 @@ team's simulator. ``latency`` must end with ``BENCH PASS``, and
 2,200 of 2,106 and 3,092 of 2,914) and end with ``BENCH FAIL``. The case is
 not in the run list of sign-off.
 
+Unit benches
+------------
+
+Three unit benches check parts of the RTL in Verilator, each against its own
+expectations. ``make unit`` runs them on the released RTL, each in its own
+folder under build/unit, and ``make test`` runs it, so CI does too.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 50 30
+
+   * - target
+     - bench
+     - result
+   * - ``make unit-front``
+     - the benches of reset_ctrl, link_fifo, packet_rx, defect_extract and the
+       front end, each built on its own
+     - 26 of 26 tests, 395 s
+   * - ``make unit-core``
+     - ten token streams through the core, checked record by record, and two
+       injected faults that must each stop the run on its own assertion
+     - 12 of 12 runs, 27 s
+   * - ``make unit-union-find``
+     - nine sections against a model of the table, and four caller mistakes
+       that must each stop the run on an assertion
+     - 9 of 9 sections, 4 of 4 mistakes caught, 17 s
+
+The results and times are those of CI's ``make test`` on a clean clone of
+db0c4ab, on a machine that other jobs kept busy. The front-end benches take
+most of the time in their C++ builds, that of defect_extract above all.
+
+A bench passes only when it exits 0 and its verdict lines count at least one
+test and no failure. Every caller mistake of union_find must also be reported
+as caught. ``make test-unit`` (part of ``make test-own-checks``) runs each
+target on stand-in benches in tests/cases/bad_unit, which report failures and
+exit 0, and every target must fail and name exactly the failed parts.
+
+The targets were also seen to fail on the design. ``make unit`` ran on a clone
+of f492d73 with two faults in the RTL: link_fifo stepping its read pointer by
+two, and the union writer taking the first id for both sides of a union. Four
+benches failed: tb_link_fifo (1 of 6 passed), tb_front (0 of 4), the core (3
+of 12, the two fault runs among the passes) and union_find (1 of 9), and each
+target failed. Since 896aca6 the caller mistakes of union_find also run after
+a failed main run, and on the faulty RTL all four were still caught.
+``make eco2-unit`` holds the patched copy's front-end and core benches to the
+same checks (section Release 1.1).
+
 Mutation analysis
 -----------------
 

@@ -102,14 +102,18 @@ The test command, which CI runs, is
     make test
 
 It runs the reference model's tests, checks the generated test cases against
-their generator, runs the lock, design, bench, coverage and mutant checks of
-the `signoff` command, takes the design through synthesis, floorplan, scan,
-power grid and placement, checks the placed design against the floorplan and
-scan targets, runs every own check on its bad input in tests/cases, proves the
-placed netlist equal to the RTL and runs `signoff --early` on the placed DEF
-of the two released configurations and on the patched synthesis of the third.
+their generator, runs the unit benches of the released RTL (`make unit`: the
+front end, the core and union_find), runs the lock, design, bench, coverage
+and mutant checks of the `signoff` command, takes the design through
+synthesis, floorplan, scan, power grid and placement, checks the placed design
+against the floorplan and scan targets, runs every own check on its bad input
+in tests/cases, proves the placed netlist equal to the RTL and runs
+`signoff --early` on the placed DEF of the two released configurations and on
+the patched synthesis of the third.
 It also applies the release 1.1 patch to a copy, runs the patched model's
-tests and the function checks of `ufd_engine_eco2` on it (about 17 minutes).
+tests, the unit benches of the front end and the core (`make eco2-unit`) and
+the function checks of `ufd_engine_eco2` on it. CI's run of db0c4ab took 30
+minutes, of which the unit benches took 14.
 
 `make gds` builds the routed, merged GDS, `make eco` the kit-update ECO on it,
 `make eco2` the error-cause ECO on that, and `make signoff` rebuilds the three
@@ -121,6 +125,11 @@ SDC and the pin order) of each level into `build/handoff/LEVEL/`, and checks
 the sensor keep-out in every abstract. `make handoff-timing` compares the
 Liberty views with the block's flat timing (Integration of ufd_engine, section
 Hand-off views).
+
+`make released-hashes` compares the SHA-256 of the routed DEF and netlist of
+the three levels in `build/` with `runs/release_1_1_hashes.txt`, the hashes of
+the release 1.1 build of 6d194fe. It builds nothing and is not part of CI,
+which does not route, so it is run after `make signoff`.
 
 `make kit-update` reads the installed kit and writes the kit update's views
 into `build/kit_update/`: the banned cells, the raised RC settings and
