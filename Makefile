@@ -407,11 +407,11 @@ clean:
 	  build/bad_floorplan.log build/bad_flow build/bad_flow.log build/handoff build/own build/eco2 build/early_eco2
 
 # TESTS
-# The reference model's own tests, the generated cases against their generator, the function checks
-# of sign-off (lock, design, bench, coverage from RTL freeze on, mutants) of the released RTL and of
-# the patched copy, then the flow checks above.
+# The reference model's own tests, the generated cases against their generator, the unit benches and
+# the function checks of sign-off (lock, design, bench, coverage from RTL freeze on, mutants) of the
+# released RTL and of the patched copy, then the flow checks above.
 .PHONY: test model-test function function-eco2
-test: model-test function eco2-model-test function-eco2 ci
+test: model-test unit function eco2-model-test eco2-unit function-eco2 ci
 	@echo "make test: all steps passed"
 
 model-test:
@@ -423,6 +423,97 @@ function:
 
 function-eco2: $(ECO2_PATCHED) $(KIT_UPDATE_VIEWS)
 	signoff run signoff/ufd_engine_eco2.toml --only lock,design,bench,coverage,mutants -j 4 --out build/signoff/function_eco2
+
+# UNIT BENCHES
+# The unit benches of the released RTL, each in its own folder under build/unit. A failing bench does
+# not stop the others. A bench passes on its exit code and on its own verdict lines, which must count
+# at least one test and no failure, so a bench that reports a failure and exits 0 still fails.
+.PHONY: unit unit-front unit-core unit-union-find
+UNIT_DIR := build/unit
+UNIT_BENCHES := front core union-find
+FRONT_BENCHES := reset_ctrl link_fifo packet_rx defect_extract front
+UNION_FIND_MISUSES := init_busy phase search round
+
+unit:
+	@status=0; for bench in $(UNIT_BENCHES); do $(MAKE) --no-print-directory unit-$$bench || status=1; done; exit $$status
+
+unit-front:
+	$(call unit_front,tests/unit,$(UNIT_DIR)/front)
+
+unit-core:
+	$(call unit_core,tests/unit,$(UNIT_DIR)/core)
+
+unit-union-find:
+	$(call unit_union_find,tests/unit,$(UNIT_DIR)/union_find)
+
+# unit_front: BENCH_DIR FOLDER
+define unit_front
+	@rm -rf $(2)
+	@mkdir -p $(2)
+	@BUILD_DIR=$(abspath $(2)) $(1)/front/run.sh > $(2)/run.log 2>&1; status=$$?; cat $(2)/run.log; \
+	for bench in $(FRONT_BENCHES); do \
+	  grep -Eqx "tb_$$bench: [1-9][0-9]* passed, 0 failed" $(2)/$$bench.log 2>/dev/null \
+	    || { echo "unit front: tb_$$bench has no passing verdict in $(2)/$$bench.log"; status=1; }; \
+	done; \
+	test $$status = 0 && echo "unit front: pass" || { echo "unit front: FAIL"; exit 1; }
+endef
+
+# unit_core: BENCH_DIR FOLDER
+define unit_core
+	@rm -rf $(2)
+	@mkdir -p $(2)
+	@BUILD_DIR=$(abspath $(2)) JOBS=3 $(1)/core/run.sh > $(2)/run.log 2>&1; status=$$?; cat $(2)/run.log; \
+	tail -n1 $(2)/run.log | grep -Eqx "[1-9][0-9]* passed, 0 failed" && ! grep -q "^FAIL" $(2)/run.log \
+	  || { echo "unit core: no passing verdict in $(2)/run.log"; status=1; }; \
+	test $$status = 0 && echo "unit core: pass" || { echo "unit core: FAIL"; exit 1; }
+endef
+
+# unit_union_find: BENCH_DIR FOLDER
+define unit_union_find
+	@rm -rf $(2)
+	@mkdir -p $(2)
+	@$(MAKE) --no-print-directory -k -C $(1)/union_find BUILD=$(abspath $(2)) JOBS=2 run misuse > $(2)/run.log 2>&1; status=$$?; \
+	grep -E "^(union_find: |misuse |FAIL |ERROR )" $(2)/run.log; \
+	test $$status = 0 || { grep -E "%Error|\*\*\*" $(2)/run.log | tail -5; echo "unit union_find: exit $$status"; }; \
+	grep -Eqx "union_find: [1-9][0-9]* passed, 0 failed" $(2)/run.log \
+	  || { echo "unit union_find: no passing verdict in $(2)/run.log"; status=1; }; \
+	for misuse in $(UNION_FIND_MISUSES); do \
+	  grep -qx "misuse $$misuse: caught" $(2)/run.log || { echo "unit union_find: misuse $$misuse not reported caught"; status=1; }; \
+	done; \
+	test $$status = 0 && echo "unit union_find: pass" || { echo "unit union_find: FAIL"; exit 1; }
+endef
+
+# Each bench's target must fail on a stand-in that reports failures and exits 0, and name exactly the
+# benches, runs and misuse cases that failed.
+UNIT_BAD_DIR = $(OWN_DIR)/bad_unit
+.PHONY: test-unit own-bad-unit-front own-bad-unit-core own-bad-unit-union-find
+
+test-unit: tests/cases/bad_unit/front/run.sh tests/cases/bad_unit/core/run.sh tests/cases/bad_unit/union_find/Makefile
+	@rm -rf $(UNIT_BAD_DIR)
+	@mkdir -p $(UNIT_BAD_DIR)
+	@for bench in $(UNIT_BENCHES); do \
+	  if $(MAKE) --no-print-directory own-bad-unit-$$bench > $(UNIT_BAD_DIR)/$$bench.log 2>&1; then \
+	    cat $(UNIT_BAD_DIR)/$$bench.log; echo "unit-$$bench passed a bench that reported a failure"; exit 1; fi; \
+	done
+	@grep "has no passing verdict" $(UNIT_BAD_DIR)/front.log | grep -o "tb_[a-z_]*" | tr '\n' ' ' \
+	  | grep -qx "tb_packet_rx tb_defect_extract tb_front " \
+	  || { cat $(UNIT_BAD_DIR)/front.log; echo "unit-front did not name the three failing benches alone"; exit 1; }
+	@grep -qx "unit core: no passing verdict in .*" $(UNIT_BAD_DIR)/core.log \
+	  || { cat $(UNIT_BAD_DIR)/core.log; echo "unit-core failed for another reason"; exit 1; }
+	@grep -qx "unit union_find: no passing verdict in .*" $(UNIT_BAD_DIR)/union-find.log \
+	  && test "$$(grep -c "not reported caught" $(UNIT_BAD_DIR)/union-find.log)" = 1 \
+	  && grep -qx "unit union_find: misuse round not reported caught" $(UNIT_BAD_DIR)/union-find.log \
+	  || { cat $(UNIT_BAD_DIR)/union-find.log; echo "unit-union-find did not name the failed section and misuse round"; exit 1; }
+	@echo "unit benches: failures reported with exit 0 fail every bench's target"
+
+own-bad-unit-front:
+	$(call unit_front,tests/cases/bad_unit,$(UNIT_BAD_DIR)/front)
+
+own-bad-unit-core:
+	$(call unit_core,tests/cases/bad_unit,$(UNIT_BAD_DIR)/core)
+
+own-bad-unit-union-find:
+	$(call unit_union_find,tests/cases/bad_unit,$(UNIT_BAD_DIR)/union_find)
 
 # OWN SIGN-OFF CHECKS
 # What the sign-off command does not measure: the scan chains flushed in simulation, control outputs
@@ -535,7 +626,7 @@ clock-report: $(OWN_DEF) scripts/clock_report.tcl scripts/kit_views.tcl $(if $(O
 # every break was named and that the sound parts passed.
 test-own-checks: test-scan-shift test-xprop test-kit-readiness test-keepout-routing test-clock-report test-kit-update \
   test-eco-measures test-eco2-measures test-eco2-names test-eco2-plan test-eco2-compare test-abstract-keepout test-bench-bounds \
-  test-bump-worst test-region-density
+  test-bump-worst test-region-density test-released-hashes test-unit
 	@echo "own checks: every bad input failed as expected"
 
 test-scan-shift: tests/cases/bad_scan_netlist.v tests/cases/bad_scan_chains.txt scripts/scan_shift.py scripts/scan_shift_tb.sv
@@ -867,10 +958,18 @@ eco2-model-test: $(ECO2_PATCHED)
 	cd $(ECO2_SRC) && python3 -m unittest discover -s model && python3 tests/cases/gen_cases.py --check
 
 # The unit benches of the front end and the core, on the patched RTL in the copy.
-.PHONY: eco2-unit
+.PHONY: eco2-unit eco2-unit-front eco2-unit-core
 eco2-unit: $(ECO2_PATCHED)
-	BUILD_DIR=$(abspath $(ECO2_DIR))/unit/front $(ECO2_SRC)/tests/unit/front/run.sh
-	BUILD_DIR=$(abspath $(ECO2_DIR))/unit/core $(ECO2_SRC)/tests/unit/core/run.sh
+	@status=0; \
+	  $(MAKE) --no-print-directory eco2-unit-front || status=1; \
+	  $(MAKE) --no-print-directory eco2-unit-core || status=1; \
+	  exit $$status
+
+eco2-unit-front: $(ECO2_PATCHED)
+	$(call unit_front,$(ECO2_SRC)/tests/unit,$(ECO2_DIR)/unit/front)
+
+eco2-unit-core: $(ECO2_PATCHED)
+	$(call unit_core,$(ECO2_SRC)/tests/unit,$(ECO2_DIR)/unit/core)
 
 # record_compare: PATCHED_RTL FOLDER REPORT CASES
 # The bench prints its verdict and the simulator exits 0 either way, so the script reads the records.
@@ -1079,3 +1178,38 @@ signoff-dense: $(DENSE_GDS) $(DENSE_PNG)
 	  $(MAKE) --no-print-directory check-floorplan-dense || status=1; \
 	  $(MAKE) --no-print-directory dense-regions-routed || status=1; \
 	  exit $$status
+
+# RELEASED LEVELS
+# The routed DEF and netlist of each released level must keep the SHA-256 of the release 1.1 build.
+# The target reads the views as they stand and builds none of them, so a missing view fails it.
+.PHONY: released-hashes test-released-hashes
+RELEASED_HASHES := runs/release_1_1_hashes.txt
+RELEASED_VIEWS := $(FINAL_DEF) $(FINAL_NETLIST) $(ECO_DEF) $(ECO_NETLIST) $(ECO2_DEF) $(ECO2_LAYOUT_NETLIST)
+RELEASED_DIR := build/own/released_hashes
+
+# released_hashes: LIST ROOT REPORT
+released_hashes = python3 scripts/released_hashes.py --list $(1) --root $(2) --report $(3) $(RELEASED_VIEWS)
+
+released-hashes: $(RELEASED_HASHES) scripts/released_hashes.py
+	@mkdir -p $(RELEASED_DIR)
+	@$(call released_hashes,$(RELEASED_HASHES),.,$(RELEASED_DIR)/released_hashes.txt)
+
+# The stand-in views must pass against their own hashes and fail on the list with one wrong hash,
+# which must name that view alone.
+RELEASED_CASE := tests/cases/released_hashes
+RELEASED_BAD_DIR := $(OWN_DIR)/bad_released_hashes
+
+test-released-hashes: tests/cases/bad_released_hashes.txt $(addprefix $(RELEASED_CASE)/,$(RELEASED_VIEWS)) \
+    scripts/released_hashes.py
+	@rm -rf $(RELEASED_BAD_DIR)
+	@mkdir -p $(RELEASED_BAD_DIR)
+	@cd $(RELEASED_CASE) && sha256sum $(RELEASED_VIEWS) > $(abspath $(RELEASED_BAD_DIR))/sound_list.txt
+	@$(call released_hashes,$(RELEASED_BAD_DIR)/sound_list.txt,$(RELEASED_CASE),$(RELEASED_BAD_DIR)/sound.txt) > /dev/null \
+	  || { cat $(RELEASED_BAD_DIR)/sound.txt; echo "the hash check failed views equal to their list"; exit 1; }
+	@if $(call released_hashes,tests/cases/bad_released_hashes.txt,$(RELEASED_CASE),$(RELEASED_BAD_DIR)/bad.txt) > /dev/null; then \
+	  cat $(RELEASED_BAD_DIR)/bad.txt; echo "the hash check passed a list with a wrong hash"; exit 1; fi
+	@grep -q '^FAIL $(ECO_NETLIST) differs: ' $(RELEASED_BAD_DIR)/bad.txt \
+	  && test "$$(grep -c '^FAIL' $(RELEASED_BAD_DIR)/bad.txt)" = 1 \
+	  && grep -qx 'released views equal to the list: 5 of 6' $(RELEASED_BAD_DIR)/bad.txt \
+	  || { cat $(RELEASED_BAD_DIR)/bad.txt; echo "the hash check did not name the wrong hash alone"; exit 1; }
+	@echo "released hashes: the wrong hash of $(ECO_NETLIST) fails the check"
