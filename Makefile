@@ -411,7 +411,7 @@ clean:
 # the function checks of sign-off (lock, design, bench, coverage from RTL freeze on, mutants) of the
 # released RTL and of the patched copy, then the flow checks above.
 .PHONY: test model-test function function-eco2
-test: model-test unit function eco2-model-test eco2-unit function-eco2 ci
+test: model-test unit-benches function eco2-model-test function-eco2 ci
 	@echo "make test: all steps passed"
 
 model-test:
@@ -425,6 +425,11 @@ function-eco2: $(ECO2_PATCHED) $(KIT_UPDATE_VIEWS)
 	signoff run signoff/ufd_engine_eco2.toml --only lock,design,bench,coverage,mutants -j 4 --out build/signoff/function_eco2
 
 # UNIT BENCHES
+# The released and the patched benches compile apart, so make test runs the two sets side by side.
+.PHONY: unit-benches
+unit-benches: $(ECO2_PATCHED)
+	$(MAKE) --no-print-directory -j 2 --output-sync=target unit eco2-unit
+
 # The unit benches of the released RTL, each in its own folder under build/unit. A failing bench does
 # not stop the others. A bench passes on its exit code and on its own verdict lines, which must count
 # at least one test and no failure, so a bench that reports a failure and exits 0 still fails.

@@ -40,6 +40,20 @@ add_pdn_connect -grid macros -layers {M5 M6}
 add_pdn_connect -grid macros -layers {M6 M7} -cut_pitch $cut_pitch_m6_m7
 add_pdn_connect -grid macros -layers {M7 M8}
 
+# KEEP-OUT
+# A level may keep the grid's straps off the keep-out on some layers, where the wires that cross it
+# need the tracks. Obstructions there make the grid skip it, and go again once the grid is built.
+set keepout_box [[lindex [[block] getBlockages] 0] getBBox]
+set keepout_obstructions {}
+foreach layer $grid_keepout_free_layers {
+  lappend keepout_obstructions [odb::dbObstruction_create [block] [[[ord::get_db] getTech] findLayer $layer] \
+    [$keepout_box xMin] [$keepout_box yMin] [$keepout_box xMax] [$keepout_box yMax]]
+}
+
 pdngen
+
+foreach obstruction $keepout_obstructions {
+  odb::dbObstruction_destroy $obstruction
+}
 
 save_stage power

@@ -67,6 +67,7 @@ set macro_strap_m7 {width 0.544 spacing 1.616 pitch 4.32 offset 1.0}
 set macro_grid_halo 0.54              ;# um, inside the row halo so that core straps reach the last rails
 set cut_pitch_m6_m7 0.078
 set cut_pitch_m8_m9 0.114
+set grid_keepout_free_layers {}         ;# layers on which no strap crosses the keep-out
 
 # SCAN
 set asynchronous_inputs {core_rst_n link_rst_n}

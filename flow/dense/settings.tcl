@@ -23,6 +23,12 @@ set south_channel 7.0                 ;# um, at most, in the south row
 set south_row_split 7                 ;# banks of the south row west of the keep-out
 set fifo_gap 2.16                     ;# um between the south row and the FIFO stack above it
 
+# POWER
+# Global routing found its tightest spot over the keep-out on M6, the one layer that carries wires
+# east and west across it (120% of what detailed routing can fill). Nothing inside the keep-out draws
+# current, so the M6 straps stop at its edges.
+set grid_keepout_free_layers {M6}
+
 # PLACEMENT
 set place_density 0.66
 # Each trial at the placer's own aim (demand equal to capacity) left a few routing cells one or two
