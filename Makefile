@@ -304,18 +304,21 @@ handoff-timing: $(HANDOFF_TIMING)
 	@for report in $(HANDOFF_TIMING); do echo "$$report:"; cat $$report; done
 
 # SIGN-OFF
-# Three levels: the frozen design, the kit update's ECO on its database, and the error-cause ECO on
-# that one's. A whole run of the sign-off command takes about 25 minutes and up to 30 GB, so the
-# runs go one after the other. Every run and every own check goes on after a failure, and any
+# Four levels: the frozen design, the kit update's ECO on its database, the error-cause ECO on that
+# one's, and the derivative of release 1.2, which is laid out afresh. The released levels' routed
+# views must keep the hashes of release 1.1. A whole run of the sign-off command takes about 20 to
+# 25 minutes and up to 30 GB, so the runs go one after the other. Every run and every own check goes on after a failure, and any
 # failure fails the target.
 SIGNOFF_THREADS := 6
 .PHONY: signoff signoff-frozen signoff-eco
 
-signoff: $(FINAL_GDS) $(FINAL_PNG) $(ECO_GDS) $(ECO_PNG) $(ECO_DIR)/timing_shift.txt eco2
+signoff: $(FINAL_GDS) $(FINAL_PNG) $(ECO_GDS) $(ECO_PNG) $(ECO_DIR)/timing_shift.txt eco2 $(DENSE_GDS) $(DENSE_PNG)
 	@status=0; \
 	  $(MAKE) --no-print-directory signoff-frozen || status=1; \
 	  $(MAKE) --no-print-directory signoff-eco || status=1; \
 	  $(MAKE) --no-print-directory signoff-eco2 || status=1; \
+	  $(MAKE) --no-print-directory signoff-dense || status=1; \
+	  $(MAKE) --no-print-directory released-hashes || status=1; \
 	  exit $$status
 
 signoff-frozen: $(FINAL_GDS) $(FINAL_PNG)
@@ -404,7 +407,8 @@ clean:
 	rm -rf build/synth build/floorplan build/scan_swap build/macros build/pins build/taps build/power \
 	  build/global_place build/scan_stitch build/detail_place build/cts build/repair build/global_route build/fill \
 	  build/detail_route build/route_repair build/final build/eco build/kit_update build/signoff build/equiv build/early build/early_eco \
-	  build/bad_floorplan.log build/bad_flow build/bad_flow.log build/handoff build/own build/eco2 build/early_eco2
+	  build/bad_floorplan.log build/bad_flow build/bad_flow.log build/handoff build/own build/eco2 build/early_eco2 \
+	  build/dense build/early_dense build/unit
 
 # TESTS
 # The reference model's own tests, the generated cases against their generator, the unit benches and
@@ -1176,8 +1180,21 @@ test-region-density: tests/cases/bad_regions.def tests/cases/bad_regions.py scri
 	@grep -q "FAIL outline: die of 26147.9 um2, over the goal of 23000.0" $(DENSE_DIR)/bad_regions/released.txt \
 	  && echo "caught: the released die over the derivative's goal" || { cat $(DENSE_DIR)/bad_regions/released.txt; exit 1; }
 
+# The derivative's drop is signed off at the worst offset of the chip's bump grid. The committed feed
+# points, signoff/ufd_engine_dense_bumps.toml, must be those that the scan writes for the routed layout.
+.PHONY: dense-bumps
+DENSE_BUMPS := $(DENSE_DIR)/bumps
+
+dense-bumps: $(DENSE_DEF) scripts/bump_worst.py
+	@mkdir -p $(DENSE_BUMPS)
+	@$(call bump_worst,$(DENSE_DEF),$(DENSE_BUMPS)) || { cat $(DENSE_BUMPS)/report.txt; exit 1; }
+	@sed -n '/^chosen offset/,$$p' $(DENSE_BUMPS)/report.txt
+	@diff -q $(DENSE_BUMPS)/sources.toml signoff/ufd_engine_dense_bumps.toml > /dev/null \
+	  || { echo "signoff/ufd_engine_dense_bumps.toml is not the scan's output: copy $(DENSE_BUMPS)/sources.toml"; exit 1; }
+
 signoff-dense: $(DENSE_GDS) $(DENSE_PNG)
 	@status=0; \
+	  $(MAKE) --no-print-directory dense-bumps || status=1; \
 	  signoff run signoff/ufd_engine_dense.toml -j $(SIGNOFF_THREADS) --record --out build/signoff/ufd_engine_dense || status=1; \
 	  $(MAKE) --no-print-directory own-checks LEVEL=ufd_engine_dense || status=1; \
 	  $(MAKE) --no-print-directory check-floorplan-dense || status=1; \

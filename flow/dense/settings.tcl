@@ -28,6 +28,14 @@ set fifo_gap 2.16                     ;# um between the south row and the FIFO s
 # east and west across it (120% of what detailed routing can fill). Nothing inside the keep-out draws
 # current, so the M6 straps stop at its edges.
 set grid_keepout_free_layers {M6}
+# At the worst bump offset three whole pads of each net feed the die, and with the released straps
+# the drop reached 3.41% on VDD and 3.35% on VSS at the top corners, the FIFOs and the south-east
+# banks, far from any pad. M7 carries current north and south beside M9, so its straps are twice as
+# wide in the core and over the macros: 2.90% and 2.71%. Over the macros alone it gave 3.19%. A finer
+# M8 and M9 mesh, which puts three straps of a net under every pad, made the drop worse (3.85% on
+# VDD), since its narrower straps spread less.
+set strap_m7 {width 1.088 spacing 1.612 pitch 5.4 offset 1.0}
+set macro_strap_m7 {width 1.088 spacing 1.072 pitch 4.32 offset 1.0}
 
 # PLACEMENT
 set place_density 0.66
