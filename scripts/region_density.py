@@ -116,6 +116,54 @@ def regions(core, keepout, macros):
     return found
 
 
+# UNITS
+# Registers keep their unit's name in the flat netlist, while gates and buffers get numbers. Each
+# unnamed cell is counted with the unit of the nearest register, which is how the placer groups them.
+def unit_of(name):
+    parts = name.replace("\\", "").split(".")
+    if parts[0] == "u_core" and len(parts) > 2:
+        unit = parts[1]
+    elif len(parts) > 1:
+        unit = parts[0]
+    else:
+        return None
+    return re.sub(r"\[\d+\]", "", unit).removeprefix("u_").removeprefix("g_")
+
+
+def units_by_region(found, cells, size=5.0):
+    named = collections.defaultdict(list)
+    for name, box in cells:
+        unit = unit_of(name)
+        if unit:
+            named[int(box[0] // size), int(box[1] // size)].append((unit, box[0], box[1]))
+    table = collections.defaultdict(collections.Counter)
+    for name, box in cells:
+        unit = unit_of(name)
+        if not unit:
+            column, line = int(box[0] // size), int(box[1] // size)
+            best = None
+            for reach in range(64):
+                for key in ((c, r) for c in range(column - reach, column + reach + 1)
+                            for r in range(line - reach, line + reach + 1) if max(abs(c - column), abs(r - line)) == reach):
+                    for candidate, x, y in named.get(key, ()):
+                        distance = abs(x - box[0]) + abs(y - box[1])
+                        if best is None or distance < best[0]:
+                            best = (distance, candidate)
+                if best:
+                    break
+            unit = best[1] if best else "unassigned"
+        x, y = (box[0] + box[2]) / 2, (box[1] + box[3]) / 2
+        for region, boxes in found.items():
+            if any(b[0] <= x < b[2] and b[1] <= y < b[3] for b in boxes):
+                table[region][unit] += area(box)
+                break
+    lines = ["units by region, um2 of cells (20 um2 and more):"]
+    for region in found:
+        listed = ", ".join(f"{unit} {value:.0f}" for unit, value in table[region].most_common() if value >= 20)
+        lines.append(f"  {region}: {listed}")
+    return lines
+
+
 # Density of square bins over the core, north up: cell area over row area in tens of percent, "#" at
 # 100% and over, "." for a bin without rows.
 def density_map(core, rows, cells, size):
@@ -187,6 +235,7 @@ def main():
         failures.append(f"the regions hold {total_free:.1f} um2 of free area, the core {core_free:.1f}")
     if homeless:
         failures.append(f"{homeless} cells lie in no region")
+    lines += units_by_region(found, cells)
     lines += density_map(core, rows, cells, args.bin)
     lines += [f"FAIL {failure}" for failure in failures]
     lines.append(f"region density: {'FAIL' if failures else 'pass'}")
