@@ -47,8 +47,10 @@ set place_routability_target 0.9
 # CLOCK TREE
 # At the first routed layout seven leaf buffers behind the spatial index's request gates saw 77 ps at
 # SS on their inputs, over the 60 ps that the clock report holds every tree pin to: the gate drove
-# six large leaf buffers spread along the south row. The tree is aimed at 50 ps inside as well.
-set clock_max_slew 50
+# six large leaf buffers spread along the south row. The tree is aimed inside as well. An aim of
+# 50 ps held at the released grid; with the wide M7 straps below, which leave the clock's wires
+# fewer M7 tracks, the routed trunk reached 79 ps at 50 and 67 ps at 40, and met 60 ps at 30.
+set clock_max_slew 30
 # The root buffer stands some 70 um from the core clock's pin on the north edge, and the port's
 # assumed driver (BUFx4) gave 60.9 ps at its input at SS. A clock buffer just inside the pin drives
 # that wire instead.
