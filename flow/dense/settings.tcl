@@ -30,12 +30,13 @@ set fifo_gap 2.16                     ;# um between the south row and the FIFO s
 set grid_keepout_free_layers {M6}
 # At the worst bump offset three whole pads of each net feed the die, and with the released straps
 # the drop reached 3.41% on VDD and 3.35% on VSS at the top corners, the FIFOs and the south-east
-# banks, far from any pad. M7 carries current north and south beside M9, so its straps are twice as
-# wide in the core and over the macros: 2.90% and 2.71%. Over the macros alone it gave 3.19%. A finer
-# M8 and M9 mesh, which puts three straps of a net under every pad, made the drop worse (3.85% on
-# VDD), since its narrower straps spread less.
-set strap_m7 {width 1.088 spacing 1.612 pitch 5.4 offset 1.0}
-set macro_strap_m7 {width 1.088 spacing 1.072 pitch 4.32 offset 1.0}
+# banks, far from any pad. M7 carries current north and south beside M9, so it gets four times the
+# released straps in the core and twice over the macros, each 0.544 um wide since M7 allows 0.64 um
+# at most: 2.90% and 2.71% with the same metal in straps of 1.088 um. Over the macros alone it gave
+# 3.19%. A finer M8 and M9 mesh, which puts three straps of a net under every pad, made the drop worse
+# (3.85% on VDD), since its narrower straps spread less.
+set strap_m7 {width 0.544 spacing 0.806 pitch 2.7 offset 1.0}
+set macro_strap_m7 {width 0.544 spacing 0.536 pitch 2.16 offset 1.0}
 
 # PLACEMENT
 set place_density 0.66
@@ -48,7 +49,7 @@ set place_routability_target 0.9
 # At the first routed layout seven leaf buffers behind the spatial index's request gates saw 77 ps at
 # SS on their inputs, over the 60 ps that the clock report holds every tree pin to: the gate drove
 # six large leaf buffers spread along the south row. The tree is aimed inside as well. An aim of
-# 50 ps held at the released grid; with the wide M7 straps below, which leave the clock's wires
+# 50 ps held at the released grid; with the dense M7 straps above, which leave the clock's wires
 # fewer M7 tracks, the routed trunk reached 79 ps at 50 and 67 ps at 40, and met 60 ps at 30.
 set clock_max_slew 30
 # The root buffer stands some 70 um from the core clock's pin on the north edge, and the port's
