@@ -272,3 +272,84 @@ Functional ECO of release 1.1.
      - Touched ends are repaired to the routed aim of 18 ps, and the 15 ps
        target is judged on sign-off's figure.
      - sign-off FF hold of ``ufd_engine_eco2``
+
+A fourth review covered the release 1.2 plan, the derivative ``ufd_engine_dense``
+at a die of at most 23,000 um2. Its rows are D1 to D4. Their results are those
+of the derivative's runs in the run record Derivative of release 1.2 and of the
+release 1.2 run.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 34 8 30 24
+
+   * - id
+     - failing case
+     - severity
+     - fix, or reason for none
+     - covered by
+   * - D1
+     - At 65% starting utilization (die 181.2 x 120.8 um) the band between the
+       two 42 um macro rows is 32.5 um tall. After the keep-out (383 um2 of it)
+       and the FIFO column, about 4,890 um2 remain for the lanes,
+       ``lane_xbar``, ``window_ctrl`` and ``cluster_out`` (about 4,900 um2
+       placed) and part of ``union_find``. ``window_ctrl``'s planned place,
+       the band's middle, falls in the keep-out. Counting the keep-out and the
+       channels as unusable, the logic outside the channels averages about
+       81% of its area, against 56% at the released outline.
+     - serious
+     - Die target of 23,000 um2 (61.6% starting utilization, band 35.3 um).
+       The specification gives an area budget by region with the units in
+       each, and no region other than the channels above 70% of its free
+       area. The channels are kept for hold buffers. ``window_ctrl`` was to
+       move east of the keep-out. Held there, it overflowed the routes over
+       the keep-out, so the placer keeps it west, next to the units it feeds.
+     - the region check of ``make dense-regions`` on the placement (at most
+       62.3%, passes) and of ``make dense-regions-routed`` (at most 64.2%),
+       seen to fail on tests/cases/bad_regions.def; the density map and
+       global-route congestion of each trial in the run record
+   * - D2
+     - Abutted engines of 181.2 x 120.8 um shift the chip's 50 um bump grid by
+       31.2 um a column and 20.8 um a row. In a 4 x 4 array six engines get
+       only three whole VDD pads, about 48 mA a pad instead of 24, and the
+       farthest point from a VDD pad grows from about 62 um to 90 to 112 um.
+       Sign-off fed at one chosen offset checks a case that most engines
+       never see.
+     - serious
+     - The drop is signed off at the worst offset, which
+       ``scripts/bump_worst.py`` finds over a whole period of the grid and
+       writes into the level's sign-off configuration, from whole pads only.
+       M7 gets four times the released straps in the core and twice over the
+       macros. The integration notes ask for the 50 um grid at any offset.
+     - sign-off ir of ``ufd_engine_dense`` at the worst offset (27.5, 16.0) um,
+       three whole pads of each net: 2.92% on VDD and 2.78% on VSS; the
+       offsets and pad counts in the run record; ``make test-bump-worst``
+       (the scan fails on a die too small for the grid and on a layout
+       without a die area)
+   * - D3
+     - The plan lets the derivative's floorplan come from settings of the
+       same scripts. The released scripts build a 6/6 south row of whole class
+       groups. The 7/5 split, the single banks facing the keep-out, the
+       stacked FIFOs and the new bump offset need new code in them, which
+       would change the scripts whose database starts both ECOs.
+     - moderate
+     - The derivative has its own macro script and settings, and its own
+       sign-off bump map. The released stage scripts got branches that only
+       the derivative's settings reach (rows cut around the keep-out, the
+       placer's routability aim, the tree's inner slew, a clock port buffer,
+       straps kept off the keep-out), and every released setting keeps its
+       value.
+     - ``make released-hashes``: the routed DEFs and netlists of the three
+       released levels, built from a clean checkout, hash-equal to those of
+       release 1.1 (6d194fe), and their sign-off records within 2% in the
+       release run
+   * - D4
+     - The requirements fix a 1.5:1 outline at 54% starting utilization at RTL
+       freeze, and the derivative is planned at about 62%.
+     - answered, no change
+     - The 54% and the frozen outline belong to the released block and stay
+       met by its three levels. The derivative is a later product with its
+       own outline target, its die area.
+     - the floorplan check at both levels, each against its own settings
+       (``make check-floorplan`` at 54.0%, ``make check-floorplan-dense`` at
+       61.6% and a die of 22,937.7 um2), and the released outline refused at
+       the derivative's goal (``make test-region-density``)

@@ -332,8 +332,8 @@ block's and must fit in what the chip's budget leaves: 0.76% of the supply on
 VDD and 1.40% on VSS if the chip's limit is also 3%.
 
 Abutted engines meet the bump grid at a different offset in each column and
-row, so we also signed off the drop of ``ufd_engine_eco2`` at the worst
-offset (runs/bump_offsets.rst). Over a whole period of the grid, the fewest
+row, so we also computed the drop of ``ufd_engine_eco2`` at the worst
+offset with sign-off's drop check alone (runs/bump_offsets.rst). Over a whole period of the grid, the fewest
 whole pads are three of each net, and the worst such offset puts a VDD bump
 at (40.5, 24.5) um. Fed from those six pads only, the block gives 3.39% on
 VDD and 3.78% on VSS, over the 3% (``make eco2-ir-worst``, run
@@ -462,11 +462,12 @@ hand-off, one line a pin with its edge, layer and position.
 Hand-off views
 --------------
 
-``make handoff`` builds the hand-off views of the three levels of the block
+``make handoff`` builds the hand-off views of the four levels of the block
 into a folder each: the signed-off block from build/final into
 build/handoff/ufd_engine/, the kit-update ECO from build/eco into
-build/handoff/ufd_engine_eco/, and the error-cause ECO of release 1.1 from
-build/eco2 into build/handoff/ufd_engine_eco2/. The layout is not run again
+build/handoff/ufd_engine_eco/, the error-cause ECO of release 1.1 from
+build/eco2 into build/handoff/ufd_engine_eco2/, and the derivative of release
+1.2 from build/dense/final into build/handoff/ufd_engine_dense/. The layout is not run again
 unless a database is out of date. The target fails if a view is missing or
 empty, if an ECO's database or the kit update's Liberty and RC are missing, or
 if an abstract fails the keep-out check.
@@ -903,3 +904,49 @@ handoff`` of that commit:
    * - open with the chip top
      - the sensor's signal and supply wiring in the keep-out, and the top's
        flat timing with the block's netlist and SPEF
+
+Release 1.2: the derivative
+---------------------------
+
+Release 1.2 adds ``ufd_engine_dense``, the function of ``ufd_engine_eco2`` at
+a smaller outline, for the next chip, whose array of 16 engines must shrink.
+The current chip keeps taking ``ufd_engine_eco2``, which is unchanged: its
+routed views hash-equal those of release 1.1. The derivative is laid out
+afresh from the patched synthesis, so its cells, nets, scan order and timing
+differ from ``ufd_engine_eco2``, while its ports, function and constraints are
+the same.
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - ``ufd_engine_dense``
+   * - outline
+     - die 185.490 x 123.660 um (22,937.7 um2), core 2.16 um inside it
+   * - keep-out
+     - x 92.016 to 112.016 um, y 34.56 to 64.56 um: no cells and no wires
+       below M5, open in the LEF abstract as at the other levels
+   * - pins
+     - 218 signal pins on the same edges and layers as in section Pin order:
+       132 west between y 0 and 45.5 um and between 105.6 and 123.7 um, 66
+       east, 18 south, 2 north. Their positions differ from the released
+       outline's, and the pin order file of the hand-off gives them.
+   * - bump map
+     - the chip's 50 um grid of alternating VDD and VSS bumps at any offset
+       to the block, with 16 um pads feeding the M9 straps wholly under them.
+       The drop is signed off at the worst offset, where three whole pads of
+       each net fall on the block.
+   * - power and drop
+     - 126 mW in the workload at TT, as at the released levels. At the worst
+       offset of the bump grid the drop is 2.92% on VDD and 2.78% on VSS
+       (run record Derivative of release 1.2). The chip's own drop above the
+       bumps must fit in the 0.08% of the supply on VDD and 0.22% on VSS that
+       this leaves of a 3% budget, so with the derivative the chip's grid
+       needs its own share of the budget.
+   * - scan
+     - eight chains, chain 0 for the link clock with 20 flops and seven core
+       chains of about 1,490 flops, stitched by location
+   * - views
+     - GDS, LEF, Liberty and SPEF at SS, TT and FF, netlist, SDC by mode and
+       pin order, from ``make handoff`` into build/handoff/ufd_engine_dense/,
+       timed with the kit update's Liberty and extraction rules

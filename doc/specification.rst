@@ -1226,3 +1226,218 @@ The ECO is measured against its start layout by ``make eco2-measures``:
 The released and the patched RTL run every case of the patched copy with the
 patched testbench (``make eco2-compare``), and their record streams must agree
 in order, content and core cycle except for bits 5:2 of WINDOW_END records.
+
+Derivative of release 1.2
+-------------------------
+
+The next chip abuts 16 engines, and at the frozen 54% starting utilization
+each takes 26,148 um2. ``ufd_engine_dense`` implements release 1.1's function
+(the patched copy that ``ufd_engine_eco2`` reads) at a smaller outline. It is a
+new layout, not an ECO: it starts from the patched synthesis and is laid out
+afresh on the kit update's views, with its banned cells barred and its raised
+M1 to M5 RC in placement, the clock tree, routing and extraction. The RTL, the
+four lanes and every target other than the outline are those of the released
+levels, and the released levels keep their own settings, scripts and
+databases.
+
+Outline
+~~~~~~~
+
+The die target is 23,000 um2 at 1.5:1, so the die is at most 123.83 um tall.
+The core keeps the released margins, 2.16 um on each side, and a whole number
+of 0.27 um rows:
+
+- 442 rows give a core 119.34 um tall and a die of 123.66 x 185.49 um,
+  22,937.7 um2. One row more gives 23,038 um2, over the target.
+- The core is 181.116 x 119.34 um (21,614.4 um2, 1677 sites across).
+- The patched synthesis has 5,641.8 um2 of cells, and the macros take
+  7,682.1 um2, so the starting utilization is 61.6%. The derivative's
+  floorplan check holds it to that figure and to the die target
+  (``make check-floorplan-dense``).
+- The keep-out is 20 x 30 um centred at 55% and 40% of the new die, at
+  x 92.016 to 112.016 um and y 34.56 to 64.56 um. It has no rows and routing
+  blockages on M1 to M4, as at the released levels, and the rows stop a
+  further 1.08 um away from it.
+
+Floorplan
+~~~~~~~~~
+
+The rows of the released floorplan stay, and their spacing follows the
+shorter edges. ``flow/dense/3_macros.tcl`` places the macros. The other stages
+are the released scripts under ``flow/dense/settings.tcl``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - row
+     - macros, west to east
+     - place (um)
+   * - south, west of the keep-out
+     - index 0 (MY), directory 0 (R0), index 1 (MY), index 2 (R0),
+       directory 1 (MY), index 3 (R0), index 4 (MY)
+     - x 6.480 to 86.444, y 2.16 to 44.16
+   * - south, east of the keep-out
+     - directory 2 (R0), index 5 (MY), index 6 (R0), directory 3 (MY),
+       index 7 (R0)
+     - x 118.044 to 174.140, y 2.16 to 44.16
+   * - north
+     - root table 0 (R0), then 1 to 6 in three facing pairs, then 7 (MY)
+     - x 41.148 to 137.234, y 79.488 to 121.488
+   * - west edge
+     - link FIFO register files, stacked, MY
+     - x 2.16 to 10.52, y 47.52 to 103.60
+
+- South row. The keep-out leaves 83.9 um for banks west of its 6 um clearance
+  and 65.3 um east of it: seven banks to the west and five to the east. Class
+  groups stay adjacent, with class 2 across the keep-out: index 4 ends the
+  west half and directory 2 and index 5 begin the east half. These two single
+  banks face the keep-out's clearance, which serves as their channel. The
+  other banks form facing pairs around channels of 6.91 um, which is what the
+  west half leaves. Seven-micron channels keep the row's west end 4.3 um
+  from the core's edge, so that link pins fit on the west edge below the
+  FIFOs.
+- North row. The end banks face the corners beside the row, which serve as
+  their channels, and the six others form three facing pairs around 8 um
+  channels. The row is 95.87 um wide and stands with the backs of banks 4 and
+  5 over the keep-out's centre, 3.7 um west of the middle of the core, so
+  that no channel pours its wires into the strip between the keep-out and
+  the row.
+- West edge. The FIFO register files stand stacked, flush with the west edge,
+  2.16 um above the south row, with their pins facing east.
+- Logic. Between the rows lies a band 35.3 um tall. The placer puts the four
+  lanes in the band east of the keep-out and the east corner, next to
+  ``cluster_out`` at the east edge. ``union_find`` fills the band west of the
+  keep-out, the strip above it and the north row's channels. ``defect_extract``
+  and ``packet_rx`` sit in the west corner beside the FIFOs, and the dispatcher
+  and index ports fill the gap under the keep-out.
+- ``window_ctrl`` lands west of the keep-out, between ``defect_extract`` and
+  the dispatcher that it feeds. The plan put it east of the keep-out, next to
+  ``cluster_out``. Held there by a placement region, it made 43 routing cells
+  overflow over the keep-out and the north row's middle (run record
+  Derivative of release 1.2, trial 10), since most of its wires run west.
+
+.. list-table:: Pins
+   :header-rows: 1
+
+   * - edge
+     - pins
+     - stretches open to pins
+   * - west
+     - 132 link pins on M4
+     - y 0 to 45.5 and 105.6 to 123.7 um, beside the FIFO stack
+   * - east
+     - 66 record pins on M4
+     - the whole edge
+   * - south
+     - 18 scan pins on M5
+     - the channels and the gap under the keep-out
+   * - north
+     - ``core_clk``, ``core_rst_n`` on M5
+     - the corners and the channels of the north row
+
+A BUFx12f stands just inside the ``core_clk`` pin and drives the 70 um to the
+root of the tree, so that the driver that the constraints assume at the port
+sees a short wire.
+
+Area budget
+~~~~~~~~~~~
+
+The released layout places 7,054 um2 of cells: the synthesized area plus the
+clock tree, hold buffers and repair. We plan every region at no more than 70%
+of its free area, the area of its rows, and keep the channels for the macros'
+hold buffers. ``scripts/region_density.py`` finds the regions from the macros
+and the keep-out of a layout, counts each cell in the region of its centre and
+each unnamed gate with the unit of the nearest register, and fails a region
+other than the channels over 70%. The table gives the final placement of the
+derivative (commit 17062e2), before the clock tree and repair.
+
+.. list-table::
+   :header-rows: 1
+
+   * - region
+     - free um2
+     - units and their cell area (um2)
+     - density
+   * - band west of the keep-out
+     - 2,709
+     - row_directory 477, union_find 432, spatial_index 245, find_pass 179,
+       window_ctrl 110, dispatcher 107, others 126
+     - 61.6%
+   * - strip above the keep-out
+     - 249
+     - union_find 129
+     - 52.1%
+   * - band east of the keep-out
+     - 2,411
+     - lanes 1,148, union_find 182, others 123
+     - 60.3%
+   * - corner west of the north row
+     - 1,214
+     - defect_extract 450, window_ctrl 81, find_pass 81, spatial_index 65,
+       packet_rx 37
+     - 59.5%
+   * - corner east of the north row
+     - 1,888
+     - lanes 1,000, cluster_out 65
+     - 57.6%
+   * - pocket by the FIFOs, above them
+     - 140
+     - link_fifo 37
+     - 40.8%
+   * - gap under the keep-out
+     - 993
+     - dispatcher 334, spatial_index 136, lanes 87, row_directory 29
+     - 58.9%
+   * - ends of the south row
+     - 474
+     - lanes 185, defect_extract 26
+     - 44.6%
+   * - channels
+     - 1,744
+     - union_find 341, spatial_index 208, lanes 140, row_directory 112,
+       hold buffers
+     - 53.4%
+   * - whole core
+     - 11,821
+     - 6,847 um2 placed, 7,214 um2 after the tree and repair
+     - 57.9%
+
+The regions stay between 41% and 65% at every trial's placement, and at
+most 64.6% on the routed layout (``make dense-regions-routed``). The released
+layout's average is 41% of its free area.
+
+Power grid
+~~~~~~~~~~
+
+The chip's bumps are a fixed 50 um grid of alternating VDD and VSS, and the
+abutted engines meet it at a different offset in each column and row. We
+therefore sign off the drop at the worst offset. ``scripts/bump_worst.py``
+scans the grid's offset over a whole period in 0.5 um steps, counts each
+offset's whole pads of each net, takes the offset with the fewest of either
+net and then the farthest point from them, and writes that offset's feed
+points into ``signoff/ufd_engine_dense_bumps.toml``, from whole pads only. For
+the derivative the worst offset puts a VDD bump at (27.5, 16.0) um: three
+whole pads of each net, and a point 122.3 um from the nearest whole VDD pad.
+Half of all offsets leave three whole pads of each net.
+
+The grid keeps the released layers and widths with two changes:
+
+- M7 has four times the released straps in the core (a VDD and VSS pair
+  every 2.7 um) and twice over the macros (every 2.16 um), each 0.544 um
+  wide, under M7's width limit of 0.64 um. With the released straps the drop
+  at the worst offset was 3.42% on VDD, at the north row's east end and the
+  FIFOs. With the denser M7 it is 2.92% on VDD and 2.78% on VSS.
+- The M6 straps stop at the keep-out's edges. M6 is the one layer that
+  carries wires east and west across the keep-out, and nothing inside it
+  draws current.
+
+Clock tree
+~~~~~~~~~~
+
+The tree is built as at the released levels, and its inner slew is also
+aimed at 30 ps. Without an inner aim, a spatial index request gate drove six
+large leaf buffers along the south row, and their inputs saw 77 ps at SS, over
+the 60 ps to which the clock report holds every pin of the tree. An aim of
+50 ps was enough at the released grid, but the dense M7 straps leave the
+clock's wires fewer M7 tracks, and the routed trunk then reached 79 ps. At
+30 ps the worst pin of the tree is 49.7 ps at SS.

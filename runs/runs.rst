@@ -178,3 +178,47 @@ clocks and placement-estimated wires.
      - 49,261
      - 7,065
      - bump_offsets.rst
+   * - derivative, first floorplan trial (trial 1)
+     - uncommitted, before f6af59e
+     - global route
+     - +134.5 / not recorded
+     - 0
+     - +41.4 (SS)
+     - 2 cells
+     - not routed
+     - not recorded
+     - 6,901 placed
+     - dense.rst
+   * - derivative, trial 9: placer aims at 90% of routing capacity
+     - f6af59e
+     - sign-off (all but record)
+     - +186.9 / not recorded
+     - 0
+     - +16.6 (FF)
+     - 0
+     - 0
+     - 49,745
+     - 7,091
+     - dense.rst
+   * - derivative, worst bump offset on trial 9's grid
+     - f6af59e
+     - sign-off ir only
+     - n/a
+     - n/a
+     - n/a
+     - 0
+     - 0
+     - 49,745
+     - 7,091
+     - dense.rst
+   * - derivative, final layout: M7 straps four times denser, clock port buffer
+     - 17062e2
+     - routed; sign-off ir, drc, routing
+     - +173.2 / not recorded (flow)
+     - 0
+     - +18.0 (FF, flow)
+     - 3 cells
+     - 0
+     - 50,540
+     - 7,214
+     - dense.rst
