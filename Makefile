@@ -1150,6 +1150,13 @@ $(DENSE_PNG): $(DENSE_DEF) flow/image.tcl
 	LAYOUT_DEF=$(DENSE_DEF) LAYOUT_PNG=$@ openroad -exit flow/image.tcl > $(DENSE_FINAL)/image.log 2>&1
 	@echo $@
 
+# The small picture of the derivative in runs/, about 640 pixels wide.
+.PHONY: dense-picture
+dense-picture: $(DENSE_DEF) flow/image.tcl
+	LAYOUT_DEF=$(DENSE_DEF) LAYOUT_PNG=runs/ufd_engine_dense_routed.png LAYOUT_RESOLUTION=0.29 \
+	  openroad -exit flow/image.tcl > $(DENSE_FINAL)/picture.log 2>&1
+	@echo runs/ufd_engine_dense_routed.png
+
 # RELEASE 1.2: CHECKS OF THE DERIVATIVE
 # The floorplan check holds the derivative to its own settings and limits: its die goal, its starting
 # utilization, the keep-out at 55% and 40% of its outline, pin sides, macros and chains. The region

@@ -15,5 +15,6 @@ set hidden {}
 foreach layer {M6 M7 M8 M9 V5 V6 V7 V8 Pad} {
   lappend hidden -display_option [list Layers/$layer false]
 }
-save_image -resolution 0.1 {*}$hidden -display_option {Nets/Power false} -display_option {Nets/Ground false} \
+set resolution [expr {[info exists ::env(LAYOUT_RESOLUTION)] ? $::env(LAYOUT_RESOLUTION) : 0.1}]   ;# um a pixel
+save_image -resolution $resolution {*}$hidden -display_option {Nets/Power false} -display_option {Nets/Ground false} \
   -display_option {Misc/Instances/Names false} $::env(LAYOUT_PNG)
