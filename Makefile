@@ -15,6 +15,19 @@ ECO2_PATCHED := $(ECO2_SRC)/patch.log
 ECO2_SYNTH_DIR := $(ECO2_DIR)/synth
 ECO2_NETLIST := $(ECO2_SYNTH_DIR)/ufd_engine.v
 PLACED_NETLIST := build/detail_place/ufd_engine.v
+# The derivative of release 1.2, whose stages are defined further down.
+DENSE_DIR := build/dense
+DENSE_FINAL := $(DENSE_DIR)/final
+DENSE_ODB := $(DENSE_FINAL)/ufd_engine_dense.odb
+DENSE_DEF := $(DENSE_FINAL)/ufd_engine_dense.def
+DENSE_LAYOUT_NETLIST := $(DENSE_FINAL)/ufd_engine_dense.v
+DENSE_SPEF := $(DENSE_FINAL)/ufd_engine_dense.spef
+DENSE_GDS := $(DENSE_FINAL)/ufd_engine_dense.gds
+DENSE_PNG := $(DENSE_FINAL)/ufd_engine_dense.png
+DENSE_PLACED_DEF := $(DENSE_DIR)/detail_place/ufd_engine.def
+DENSE_COMMON = $(FLOW_COMMON) flow/dense/settings.tcl $(KIT_UPDATE_VIEWS)
+DENSE_STAGE = FLOW_LEVEL=dense $(LAYOUT_STAGE)
+dense_script = $(firstword $(wildcard flow/dense/$(1).tcl) flow/$(1).tcl)
 LAYOUT_PNG := build/detail_place/ufd_engine.png
 CHECK_FLOORPLAN := python3 scripts/check_floorplan.py
 
@@ -1082,18 +1095,6 @@ eco2-ir-worst: $(BUMP_WORST_CONFIG)
 # views and a smaller outline. Its stages run the released scripts under its own settings
 # (flow/dense/settings.tcl), or its own script where flow/dense has one, and keep their databases under
 # build/dense. No file that the released levels read depends on this level.
-DENSE_DIR := build/dense
-DENSE_FINAL := $(DENSE_DIR)/final
-DENSE_ODB := $(DENSE_FINAL)/ufd_engine_dense.odb
-DENSE_DEF := $(DENSE_FINAL)/ufd_engine_dense.def
-DENSE_LAYOUT_NETLIST := $(DENSE_FINAL)/ufd_engine_dense.v
-DENSE_SPEF := $(DENSE_FINAL)/ufd_engine_dense.spef
-DENSE_GDS := $(DENSE_FINAL)/ufd_engine_dense.gds
-DENSE_PNG := $(DENSE_FINAL)/ufd_engine_dense.png
-DENSE_PLACED_DEF := $(DENSE_DIR)/detail_place/ufd_engine.def
-DENSE_COMMON := $(FLOW_COMMON) flow/dense/settings.tcl $(KIT_UPDATE_VIEWS)
-DENSE_STAGE = FLOW_LEVEL=dense $(LAYOUT_STAGE)
-dense_script = $(firstword $(wildcard flow/dense/$(1).tcl) flow/$(1).tcl)
 
 .PHONY: dense-place dense-route dense dense-gds dense-image
 
