@@ -1303,7 +1303,8 @@ are the released scripts under ``flow/dense/settings.tcl``.
   that no channel pours its wires into the strip between the keep-out and
   the row.
 - West edge. The FIFO register files stand stacked, flush with the west edge,
-  2.16 um above the south row, with their pins facing east.
+  3.36 um above the south row (2.16 um rounded up to the macro grid), with
+  their pins facing east.
 - Logic. Between the rows lies a band 35.3 um tall. The placer puts the four
   lanes in the band east of the keep-out and the east corner, next to
   ``cluster_out`` at the east edge. ``union_find`` fills the band west of the
