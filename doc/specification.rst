@@ -1403,8 +1403,8 @@ derivative (commit 17062e2), before the clock tree and repair.
      - 6,847 um2 placed, 7,214 um2 after the tree and repair
      - 57.9%
 
-The regions stay between 41% and 65% at every trial's placement, and at
-most 64.6% on the routed layout (``make dense-regions-routed``). The released
+No region other than the channels went over 65.0% at the placements of the
+trials we checked, and the routed layout reaches at most 64.6% (``make dense-regions-routed``). The released
 layout's average is 41% of its free area.
 
 Power grid

@@ -13,18 +13,21 @@ banks, eight root-table banks and two link FIFO register files.
 The picture is the routed design: root table along the north edge, index and
 directory banks along the south edge on both sides of the sensor keep-out,
 FIFO register files at the west edge, link pins west and record pins east.
+The derivative of release 1.2 is drawn in runs/ufd_engine_dense_routed.png.
 
-**Release 1.1: three levels signed off.** One `make signoff` on a clean
-checkout of commit 6d194fe rebuilt the frozen design to GDS, the kit-update
-ECO on it and the error-cause ECO on that, and gave SIGNOFF PASS for
-`ufd_engine`, `ufd_engine_eco` and `ufd_engine_eco2`, with the project's own
-checks passing on all three and both ECOs meeting their measures.
-`signoff run --release` then passed on the three configurations
-(runs/release_1_1.rst). From release 1.1 the chip top takes `ufd_engine_eco2`,
-which adds the causes of the error flag in WINDOW_END bits 5:2 as a functional
-ECO on the routed database of `ufd_engine_eco` (Integration of ufd_engine,
-sections Error causes and Release 1.1). RTL freeze is at commit cb8d4d3, and
-the outline is fixed at 198.045 x 132.030 um (26,147.9 um2).
+**Release 1.2: four levels signed off.** One `make signoff` on a clean
+checkout of commit 17062e2 rebuilt the frozen design to GDS, the kit-update
+ECO on it, the error-cause ECO on that, and the new derivative
+`ufd_engine_dense`, and gave SIGNOFF PASS for all four, with the project's own
+checks passing on each. The three released levels rebuilt with the SHA-256 of
+release 1.1, and `signoff run --release` passed on the four configurations
+(runs/release_1_2.rst). `ufd_engine_dense` is the function of release 1.1 on a
+185.490 x 123.660 um die (22,937.7 um2, 12% less), laid out afresh for the
+next chip, and its drop is signed off at the worst offset of the chip's bump
+grid (Specification of ufd_engine, section Derivative of release 1.2). The
+current chip keeps taking `ufd_engine_eco2` (Integration of ufd_engine,
+section Release 1.2: the derivative). RTL freeze is at commit cb8d4d3, and the
+released outline is fixed at 198.045 x 132.030 um (26,147.9 um2).
 
 ## Targets
 
@@ -66,8 +69,28 @@ integration notes (section Power and bump map).
 
 ## What is signed off and what is open
 
-Signed off: the three databases, at the locked limits, which are equal for the
-three levels, from one `make signoff`. Open or estimated:
+Signed off: the four databases, at their locked limits, which are equal for
+the four levels but for the derivative's die goal, from one `make signoff`.
+Open or estimated:
+
+- The derivative's global route ends with 3 routing cells one track over the
+  capacity left after the reserve for detailed routing, all with free tracks,
+  at macro pin edges. The plan asks for none before detailed routing. Trial
+  9 and every grid that kept the routes clear missed the 3% drop at the worst
+  bump offset, and every grid that met it left one to six such cells.
+  Detailed routing finished each of them with no violation (runs/dense.rst).
+- The derivative's drop at the worst bump offset, 2.92% on VDD and 2.78% on
+  VSS, leaves the chip 0.08% and 0.22% of the supply for its own drop above
+  the bumps within a 3% budget. At the worst offset `ufd_engine_eco2` drops
+  3.39% and 3.78% from whole pads, so the current chip must keep the released
+  bump offset: an array pitch of 200 x 200 um, or 200 x 150 um with VDD and
+  VSS swapped in alternate rows (runs/bump_offsets.rst).
+- `window_ctrl` sits west of the keep-out in the derivative, not east of it
+  as the plan put it: held east, it overflowed the routes over the keep-out
+  (runs/dense.rst, trial 10).
+- The unit benches build with Verilator, not with the team's simulator.
+- CI takes about 24 minutes, most of it in the unit benches and the function
+  checks of the two RTL sets.
 
 - The SRAM views are typical only, so every figure on SRAM paths, the macro
   power and the drop are estimates.
@@ -91,8 +114,8 @@ three levels, from one `make signoff`. Open or estimated:
   the block. Its wiring is to be agreed with the chip top.
 - The locked `cells = 100000` is a ceiling at twice the planned 50,000 cells,
   not a misstatement of the requirements' "about 50,000 placed cells". The
-  block places 49,188 cells (49,261 with the error causes) against that
-  estimate. The locked limits set no port budget for clocks, resets, scan or
+  block places 49,188 cells (49,261 with the error causes, 50,540 in the
+  derivative) against that estimate. The locked limits set no port budget for clocks, resets, scan or
   shift mode, and the project's configuration adds one for every port.
 
 ## Build and test
@@ -103,33 +126,42 @@ The test command, which CI runs, is
 
 It runs the reference model's tests, checks the generated test cases against
 their generator, runs the unit benches of the released RTL (`make unit`: the
-front end, the core and union_find), runs the lock, design, bench, coverage
-and mutant checks of the `signoff` command, takes the design through
-synthesis, floorplan, scan, power grid and placement, checks the placed design
-against the floorplan and scan targets, runs every own check on its bad input
-in tests/cases, proves the placed netlist equal to the RTL and runs
-`signoff --early` on the placed DEF of the two released configurations and on
-the patched synthesis of the third.
-It also applies the release 1.1 patch to a copy, runs the patched model's
-tests, the unit benches of the front end and the core (`make eco2-unit`) and
-the function checks of `ufd_engine_eco2` on it. CI's run of db0c4ab took 30
-minutes, of which the unit benches took 14.
+front end, the core and union_find) and of the patched copy (`make
+eco2-unit`) side by side, runs the lock, design, bench, coverage and mutant
+checks of the `signoff` command on the released RTL and on the patched copy,
+takes the design and the derivative through synthesis, floorplan, scan, power
+grid and placement, checks each placement against its floorplan and scan
+targets and the derivative's regions against its area budget, runs every own
+check on its bad input in tests/cases, proves the placed netlist equal to the
+RTL and runs `signoff --early` on the placed DEF of the two released
+configurations and of the derivative and on the patched synthesis of
+`ufd_engine_eco2`. CI's run of 314056f on a clean checkout took 24 minutes, beside the release
+run.
 
 `make gds` builds the routed, merged GDS, `make eco` the kit-update ECO on it,
-`make eco2` the error-cause ECO on that, and `make signoff` rebuilds the three
-levels, runs the `signoff` command on each with `--record`, and runs the
-project's own checks, the ECOs' measures and the stream comparison (71
-minutes in the release run, with CI beside it). `make handoff` writes the
-views for the chip top (GDS, LEF, Liberty and SPEF for SS, TT and FF, netlist,
-SDC and the pin order) of each level into `build/handoff/LEVEL/`, and checks
-the sensor keep-out in every abstract. `make handoff-timing` compares the
-Liberty views with the block's flat timing (Integration of ufd_engine, section
-Hand-off views).
+`make eco2` the error-cause ECO on that, `make dense` the derivative, and
+`make signoff` rebuilds the four levels, runs the `signoff` command on each
+with `--record`, runs the project's own checks on each, the ECOs' measures,
+the stream comparison and the derivative's floorplan, region and bump checks,
+and compares the released views with the hashes of release 1.1 (@@SIGNOFFTIME
+in the release run). `make handoff` writes the views for the chip top (GDS,
+LEF, Liberty and SPEF for SS, TT and FF, netlist, SDC and the pin order) of
+each level into `build/handoff/LEVEL/`, and checks the sensor keep-out in
+every abstract. `make handoff-timing` compares the Liberty views with the
+block's flat timing (Integration of ufd_engine, section Hand-off views).
 
 `make released-hashes` compares the SHA-256 of the routed DEF and netlist of
-the three levels in `build/` with `runs/release_1_1_hashes.txt`, the hashes of
-the release 1.1 build of 6d194fe. It builds nothing and is not part of CI,
-which does not route, so it is run after `make signoff`.
+the three released levels in `build/` with `runs/release_1_1_hashes.txt`, the
+hashes of the release 1.1 build of 6d194fe. It builds nothing and is not part
+of CI, which does not route.
+
+`make dense` runs the released layout stages under `flow/dense/settings.tcl`,
+with the derivative's own macro script, into `build/dense/`. `make
+dense-bumps` scans the chip's bump grid over every offset to the routed
+derivative and fails unless `signoff/ufd_engine_dense_bumps.toml` holds the
+worst offset's feed points. `make check-floorplan-dense` and `make
+dense-regions` check its floorplan and its area budget, and `make own-checks
+LEVEL=ufd_engine_dense` runs the own checks on it.
 
 `make kit-update` reads the installed kit and writes the kit update's views
 into `build/kit_update/`: the banned cells, the raised RC settings and
@@ -163,10 +195,10 @@ simulation and equivalence tools and the steps each one runs are listed in
 | `model/` | the reference model and the window-cycle estimate |
 | `tests/` | generated test cases with their generator, unit testbenches |
 | `constraints/` | SDC for the func and shift modes |
-| `flow/` | layout stages and the ECO scripts in OpenROAD Tcl |
+| `flow/` | layout stages and the ECO scripts in OpenROAD Tcl, the derivative's settings and macro script in `flow/dense/` |
 | `scripts/` | the project's own checks |
 | `tools/` | the tool include, the synthesis script and the tools note |
-| `signoff/` | sign-off configuration of the three levels and the locked limits |
+| `signoff/` | sign-off configuration of the four levels, the bump maps and the locked limits |
 | `eco/` | the release 1.1 patch and the note on both ECOs |
 | `doc/` | specification, interface, design review, integration notes, test plan |
 | `runs/` | run table, run records and report excerpts |
