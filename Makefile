@@ -606,7 +606,9 @@ xprop: $(OWN_RTL) scripts/xprop.py scripts/xprop_tb.sv tests/cases/workload.stim
 	$(call xprop,$(OWN_RTL) $(wildcard macros/*.v),$(OWN_DIR)/xprop,$(OWN_DIR)/xprop.txt)
 
 KIT_CHECK_INPUTS := scripts/kit_readiness.tcl scripts/kit_views.tcl flow/dont_use.tcl $(KIT_UPDATE_VIEWS)
-KIT_CHECK_VIEWS := KIT_VIEWS=$(OWN_VIEWS) KIT_RAISED_RULES=$(KIT_UPDATE_DIR)/rcx_patterns.rules
+# The derivative is laid out on the kit update's views, so no banned instance may stand in it.
+KIT_CHECK_VIEWS := KIT_VIEWS=$(OWN_VIEWS) KIT_RAISED_RULES=$(KIT_UPDATE_DIR)/rcx_patterns.rules \
+  KIT_NO_BANNED=$(if $(filter ufd_engine_dense,$(LEVEL)),1,0)
 
 kit-readiness: $(OWN_DEF) $(KIT_CHECK_INPUTS)
 	@mkdir -p $(OWN_DIR)
@@ -679,6 +681,12 @@ test-kit-readiness: $(PLACED_DEF) tests/cases/bad_kit_layout.tcl $(KIT_CHECK_INP
 	done
 	@grep -q "^banned_fill 5 (fill and decap 5, taps 0)$$" $(OWN_DIR)/bad_kit/kit_readiness.txt \
 	  && echo "caught: banned fill and decap" || { echo "missed: banned fill and decap"; exit 1; }
+	@if KIT_DEF=$(OWN_DIR)/bad_kit/bad_kit.def KIT_REPORT=$(OWN_DIR)/bad_kit/kit_readiness_dense.txt \
+	    KIT_SCRATCH=$(OWN_SCRATCH)/bad_kit $(KIT_CHECK_VIEWS) KIT_NO_BANNED=1 $(LAYOUT_STAGE) scripts/kit_readiness.tcl \
+	    > $(OWN_DIR)/bad_kit/check_dense.log 2>&1; then \
+	  echo "kit_readiness passed banned instances on a level of the kit update"; exit 1; fi
+	@grep -q "^FAIL [0-9]* banned instances on a level of the kit update" $(OWN_DIR)/bad_kit/kit_readiness_dense.txt \
+	  && echo "caught: banned instances on a level of the kit update" || { echo "missed: banned instances on the derivative"; exit 1; }
 
 test-keepout-routing: tests/cases/bad_keepout.def scripts/keepout_routing.tcl doc/interface.rst
 	@mkdir -p $(OWN_DIR)/bad_keepout

@@ -5,6 +5,21 @@ set ::clock_tree_built 1
 read_sdc $sdc
 set_propagated_clock [all_clocks]
 
+# FILL SWAPS
+# A level may swap fill cells for others of the same size, which have no signal pins and need no
+# routing: each pair names the master to replace and its replacement.
+foreach {banned replacement} $fill_swaps {
+  set master [[ord::get_db] findMaster $replacement]
+  set swapped 0
+  foreach inst [[block] getInsts] {
+    if {[[$inst getMaster] getName] eq $banned} {
+      $inst swapMaster $master
+      incr swapped
+    }
+  }
+  puts "fill swaps: $swapped $banned to $replacement"
+}
+
 # FINAL VIEWS
 # Written ahead of extraction, which drops the router's patches from the database.
 file mkdir $build_root/final

@@ -120,6 +120,8 @@ foreach flavour {L R SL} {
   }
 }
 
+set fill_swaps {}                     ;# fill master and its replacement, swapped in the final views
+
 # DETAILED ROUTE
 set bottom_routing_layer M2             ;# M1 only for pin access
 set top_routing_layer M7

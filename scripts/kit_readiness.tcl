@@ -116,6 +116,11 @@ if {$banned_logic_pct >= $banned_limit_pct || $banned_all_pct >= $banned_limit_p
   note "FAIL banned SLVT share over the target"
   incr failures
 }
+# A level laid out on the kit update's own views may hold no banned instance at all.
+if {[info exists ::env(KIT_NO_BANNED)] && $::env(KIT_NO_BANNED) && $banned_count} {
+  note "FAIL $banned_count banned instances on a level of the kit update"
+  incr failures
+}
 
 # SETUP WITH THE RAISED CAPACITANCE
 # A routed layout is extracted with the kit update's rules, whose M1 to M5 coupling and fringe
