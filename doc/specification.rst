@@ -1432,6 +1432,14 @@ The grid keeps the released layers and widths with two changes:
   carries wires east and west across the keep-out, and nothing inside it
   draws current.
 
+Fill
+~~~~
+
+The kit update bans the one-site SLVT filler, which the filler placement
+takes for a one-site gap between two SLVT cells. The derivative places it as
+the released levels do and swaps each one for the RVT filler of the same size
+in its final stage, so that no banned instance remains.
+
 Clock tree
 ~~~~~~~~~~
 

@@ -263,6 +263,26 @@ with none missed the drop. Detailed routing finished every one of these
 layouts with no violation, so the derivative was routed with them, and they
 stay open in the README.
 
+Banned filler
+-------------
+
+The release run's own checks on commit 17062e2 counted 151 one-site SLVT
+fillers (FILLERxp5_ASAP7_75t_SL) in the derivative, a cell that the kit update
+bans; the readiness check then let banned fill pass on every level. It now
+fails any banned instance on the derivative. Leaving the filler out failed the
+fill stage:
+
+.. code-block:: text
+
+   [ERROR DPL-0002] Could not fill gap of 1 sites (0.05x0.27 um) at (64.37, 2.97) um between rebuffer4950 and u_core.u_spatial_index.g_bank\[0\].held\[25\]$_DFF_P_
+
+since the filler placement closes a one-site gap between two SLVT cells with
+that filler alone. Taking no SLVT cells in the derivative's repairs filled the
+rows but left two router violations (Lef58EolKeepOut on M2 at a flop's pin)
+and +127.2 ps of setup. The final stage now swaps each of the 151 fillers for
+the RVT filler of the same size (commit d7c6ebb). Fillers have no signal pin,
+so the routes and every other cell are those of 17062e2.
+
 Failed on the way
 -----------------
 
@@ -274,3 +294,7 @@ Failed on the way
   it worse (7, 21 and 21 cells).
 - Drop checks on placed layouts cannot run: sign-off's power comes from
   extracted wires.
+- make left the derivative's GDS older than its DEF once in a working build:
+  the DEF is a second output of the final stage without a recipe of its own,
+  so make did not see it change, and a drop check on that GDS failed LVS. A
+  clean checkout builds both.

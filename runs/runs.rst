@@ -222,3 +222,14 @@ clocks and placement-estimated wires.
      - 50,540
      - 7,214
      - dense.rst
+   * - release 1.2: make signoff of the four levels, then the derivative again
+     - 17062e2, d7c6ebb
+     - sign-off, --release
+     - +197.1 / not recorded (derivative)
+     - 0
+     - +15.0 (FF, derivative)
+     - 3 cells (derivative)
+     - 0
+     - 50,540 (derivative)
+     - 7,214
+     - release_1_2.rst

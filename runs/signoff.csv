@@ -14,6 +14,21 @@ ufd_engine,setup_slack_ns,0.196699
 ufd_engine,synth_cells,41398
 ufd_engine,timed_endpoints,44000
 ufd_engine,wire_length_um,394420
+ufd_engine_dense,bench_cycles,143504
+ufd_engine_dense,bench_window_cycles,2156
+ufd_engine_dense,cell_area_um2,7214.08
+ufd_engine_dense,core_area_um2,21614.4
+ufd_engine_dense,die_area_um2,22937.7
+ufd_engine_dense,excepted_endpoints,102
+ufd_engine_dense,exceptions,16
+ufd_engine_dense,hold_slack_ns,0.015039
+ufd_engine_dense,max_delays_ns,6.25
+ufd_engine_dense,period_ns,1.25
+ufd_engine_dense,power_mw,126.51
+ufd_engine_dense,setup_slack_ns,0.197124
+ufd_engine_dense,synth_cells,41630
+ufd_engine_dense,timed_endpoints,44073
+ufd_engine_dense,wire_length_um,407916
 ufd_engine_eco,bench_cycles,143504
 ufd_engine_eco,bench_window_cycles,2156
 ufd_engine_eco,cell_area_um2,7054.02

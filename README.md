@@ -31,47 +31,55 @@ released outline is fixed at 198.045 x 132.030 um (26,147.9 um2).
 
 ## Targets
 
-All figures are from the release run: `make signoff` on a clean checkout of
-commit 6d194fe, which ran `signoff run --record` on the three configurations
-and every own check (runs/release_1_1.rst). `ufd_engine` is timed with the kit,
-the two ECO levels with the kit update's Liberty and extraction rules. The
-released levels' figures equal those of release 1.0 (runs/release.rst), and
-the error-cause ECO's those of its own run (runs/eco2.rst).
+All figures are from the release runs on clean checkouts (runs/release_1_2.rst).
+`make signoff` on commit 17062e2 ran `signoff run --record` on the four
+configurations and every own check, and `signoff run --release` passed on the
+three released ones. The derivative's figures are from `make signoff-dense` and
+`signoff run --release` on commit d7c6ebb, which swaps the derivative's banned
+one-site SLVT fillers and leaves everything else of 17062e2 as it is; the
+released levels rebuilt there with the same hashes. `ufd_engine` is timed with
+the kit, the other levels with the kit update's Liberty and extraction rules.
+The released levels' figures equal those of release 1.1.
 
-| target | limit | ufd_engine | ufd_engine_eco | ufd_engine_eco2 |
-|---|---|---|---|---|
-| core clock setup, SS 0.63 V 100 C, 5% OCV | 1.25 ns | +196.7 ps | +190.0 ps | +135.4 ps |
-| hold, FF and SS, both modes | no violation, FF at least 15 ps for the ECOs | +16.1 ps (FF), +43.7 ps (SS) | +16.9 ps (FF), +44.3 ps (SS) | +16.7 ps (FF), +44.3 ps (SS) |
-| shift mode, 100 MHz on both clocks | met | +1,067 ps setup | +1,065 ps setup | +1,065 ps setup |
-| port budgets, syn 1.4 ns, clu 0.5 ns | met | met, port register skew 8.2 ps | met, 8.8 ps | met, 8.8 ps |
-| window cycles, d = 31, W = 32, 0.1% noise | at most 12,800 | 2,156 | 2,156 | 2,156 |
-| placed cells | about 50,000 | 49,188 (41,398 synthesized) | 49,188 | 49,261 (41,630 synthesized) |
-| SLVT instances | at most 28% | 0.02% | 0.02% | 0.02% |
-| banned cells of the kit update | none in the ECOs | 3 one-site fillers, no logic | 0 | 0 |
-| standard cells changed or moved by the ECO | kit update: under 6%; error causes: under 1% of logic, under 6% with fill | | 3 of 124,146 (0.00%), 0 of 49,188 logic | 445 of 124,146 (0.36%), 125 of 49,188 logic (0.25%), 0 moved |
-| SRAMs and start cells at their places | all | | 22 macros | 22 macros, every start cell |
-| clock tree of the start | no buffer added or moved | | | 821 tree cells kept, 18 new sinks |
-| record streams against the released RTL | equal but WINDOW_END bits 5:2 | | | 14 of 14 runs, 11,775 records |
-| outline | 1.5:1 at 54% starting utilization, at most 26,148 um2 | 198.045 x 132.030 um, 26,147.9 um2, 54.0% | the same | the same |
-| keep-out 20 x 30 um at 55% W, 40% H | no cells, no routing below M5 | none | none | none |
-| pin sides | link west, clusters east, scan south | as required | as required | as required |
-| scan chains | every chain shifts | 8 of 8, no mismatch | 8 of 8, no mismatch | 8 of 8, no mismatch, chain 6 at 1,507 flops |
-| static IR drop | 3% | 2.24% VDD, 1.60% VSS | 2.25% VDD, 1.60% VSS | 2.25% VDD, 1.60% VSS |
-| clock pin slew at TT | 60 ps | 26.6 ps | 27.2 ps | 29.5 ps |
-| DRC, LVS, routing | clean | 0 beyond stock rules, LVS clean, 0 router markers | the same | the same |
-| coverage | 90% lines and branches | 99.6%, 99.0% | 99.6%, 99.0% | 99.6%, 99.0% |
-| mutants | 85% of 30, 70% of 20 | 29 of 30, 16 of 20 | 29 of 30, 16 of 20 | 29 of 30, 17 of 20 |
+| target | limit | ufd_engine | ufd_engine_eco | ufd_engine_eco2 | ufd_engine_dense |
+|---|---|---|---|---|---|
+| core clock setup, SS 0.63 V 100 C, 5% OCV | 1.25 ns | +196.7 ps | +190.0 ps | +135.4 ps | +197.1 ps |
+| hold, FF and SS, both modes | no violation, FF at least 15 ps but for ufd_engine | +16.1 ps (FF), +43.7 ps (SS) | +16.9 ps (FF), +44.3 ps (SS) | +16.7 ps (FF), +44.3 ps (SS) | +15.0 ps (FF), +37.9 ps (SS) |
+| shift mode, 100 MHz on both clocks | met | +1,067 ps setup | +1,065 ps setup | +1,065 ps setup | +1,056 ps setup |
+| port budgets, syn 1.4 ns, clu 0.5 ns | met | met, port register skew 8.2 ps | met, 8.8 ps | met, 8.8 ps | met, 5.1 ps |
+| window cycles, d = 31, W = 32, 0.1% noise | at most 12,800 | 2,156 | 2,156 | 2,156 | 2,156 |
+| placed cells | about 50,000 | 49,188 (41,398 synthesized) | 49,188 | 49,261 (41,630 synthesized) | 50,540 (41,630 synthesized) |
+| SLVT instances | at most 28% | 0.02% | 0.02% | 0.02% | 0.78% |
+| banned cells of the kit update | none but in ufd_engine | 3 one-site fillers, no logic | 0 | 0 | 0 (151 one-site SLVT fillers swapped for RVT ones) |
+| standard cells changed or moved by the ECO | kit update: under 6%; error causes: under 1% of logic, under 6% with fill | | 3 of 124,146 (0.00%), 0 of 49,188 logic | 445 of 124,146 (0.36%), 125 of 49,188 logic (0.25%), 0 moved | |
+| SRAMs and start cells at their places | all | | 22 macros | 22 macros, every start cell | |
+| clock tree of the start | no buffer added or moved | | | 821 tree cells kept, 18 new sinks | |
+| record streams against the released RTL | equal but WINDOW_END bits 5:2 | | | 14 of 14 runs, 11,775 records | the function of ufd_engine_eco2 |
+| outline | 1.5:1; 54% starting utilization at the released levels; die at most 26,148 um2, 23,000 um2 for the derivative | 198.045 x 132.030 um, 26,147.9 um2, 54.0% | the same | the same | 185.490 x 123.660 um, 22,937.7 um2, 61.6% |
+| keep-out 20 x 30 um at 55% W, 40% H | no cells, no routing below M5 | none | none | none | none |
+| pin sides | link west, clusters east, scan south | as required | as required | as required | as required |
+| scan chains | every chain shifts | 8 of 8, no mismatch | 8 of 8, no mismatch | 8 of 8, no mismatch, chain 6 at 1,507 flops | 8 of 8, no mismatch |
+| static IR drop | 3% | 2.24% VDD, 1.60% VSS | 2.25% VDD, 1.60% VSS | 2.25% VDD, 1.60% VSS | 2.92% VDD, 2.78% VSS at the worst bump offset |
+| clock pin slew at TT, sign-off's figure | 60 ps | 26.6 ps | 27.2 ps | 29.5 ps | 23.9 ps |
+| slew at every clock-tree pin, SS, TT and FF, both modes (clock report) | 60 ps | 58.9 ps (SS, root buffer input) | 58.9 ps | 58.9 ps | 49.7 ps (SS, a lane clock gate) |
+| global route before detailed routing | no overflow | 1 cell one track over the reserve | the start's | the start's | 3 cells one track over the reserve |
+| DRC, LVS, routing | clean | 0 beyond stock rules, LVS clean, 0 router markers | the same | the same | 0 beyond stock rules, LVS clean, 0 router markers |
+| coverage | 90% lines and branches | 99.6%, 99.0% | 99.6%, 99.0% | 99.6%, 99.0% | 99.6%, 99.0% |
+| mutants | 85% of 30, 70% of 20 | 29 of 30, 16 of 20 | 29 of 30, 16 of 20 | 29 of 30, 17 of 20 | 29 of 30, 17 of 20 |
 
 The drop takes each macro's Liberty power plus the 3 mW of the locked limits,
 117.9 mW for the 22 macros, about 5.4 mW each, which is stricter than the
-specification's 3 mW per macro. It assumes the chip's bump map of the
-integration notes (section Power and bump map).
+specification's 3 mW per macro. At the released levels it assumes the chip's
+bump map of the integration notes (section Power and bump map); the
+derivative's is taken at the worst offset of the chip's 50 um bump grid, where
+three whole pads of each net fall on the block.
 
 ## What is signed off and what is open
 
 Signed off: the four databases, at their locked limits, which are equal for
-the four levels but for the derivative's die goal, from one `make signoff`.
-Open or estimated:
+the four levels but for the derivative's die goal. One `make signoff` on a
+clean checkout of 17062e2 passed at all four; the derivative was signed off
+again on d7c6ebb after its banned fillers were swapped. Open or estimated:
 
 - The derivative's global route ends with 3 routing cells one track over the
   capacity left after the reserve for detailed routing, all with free tracks,
@@ -79,6 +87,8 @@ Open or estimated:
   9 and every grid that kept the routes clear missed the 3% drop at the worst
   bump offset, and every grid that met it left one to six such cells.
   Detailed routing finished each of them with no violation (runs/dense.rst).
+  The released layout's global route, rebuilt unchanged, also ends with one
+  such cell.
 - The derivative's drop at the worst bump offset, 2.92% on VDD and 2.78% on
   VSS, leaves the chip 0.08% and 0.22% of the supply for its own drop above
   the bumps within a 3% budget. At the worst offset `ufd_engine_eco2` drops
@@ -143,8 +153,8 @@ run.
 `make signoff` rebuilds the four levels, runs the `signoff` command on each
 with `--record`, runs the project's own checks on each, the ECOs' measures,
 the stream comparison and the derivative's floorplan, region and bump checks,
-and compares the released views with the hashes of release 1.1 (@@SIGNOFFTIME
-in the release run). `make handoff` writes the views for the chip top (GDS,
+and compares the released views with the hashes of release 1.1 (73 minutes
+in the release run of 17062e2). `make handoff` writes the views for the chip top (GDS,
 LEF, Liberty and SPEF for SS, TT and FF, netlist, SDC and the pin order) of
 each level into `build/handoff/LEVEL/`, and checks the sensor keep-out in
 every abstract. `make handoff-timing` compares the Liberty views with the
