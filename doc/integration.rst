@@ -949,4 +949,12 @@ the same.
    * - views
      - GDS, LEF, Liberty and SPEF at SS, TT and FF, netlist, SDC by mode and
        pin order, from ``make handoff`` into build/handoff/ufd_engine_dense/,
-       timed with the kit update's Liberty and extraction rules
+       timed with the kit update's Liberty and extraction rules. The LEF
+       leaves the keep-out open below M5, and the port arcs of the Liberty
+       views are within 0.7 ps of the block's flat timing (release run of
+       d7c6ebb).
+
+Release 1.2 is signed off from commits 17062e2 (the four levels) and d7c6ebb
+(the derivative again, without the kit update's banned filler), as
+runs/release_1_2.rst records. Take the derivative's views from ``make
+handoff`` of d7c6ebb or later.

@@ -20,7 +20,7 @@ two steps, both on clean checkouts with an empty home folder:
    filler). Commit d7c6ebb swaps them in the derivative's final stage and
    makes the check fail any banned instance there. On a clean checkout of
    d7c6ebb, ``make signoff-dense`` (17 min) signed the derivative off again
-   with ``--record``, ``signoff run --release`` followed on it, and a second
+   with ``--record``, ``signoff run --release`` followed on it (15 min), and a second
    clean checkout rebuilt the three released levels, whose routed DEFs and
    netlists hash-equal release 1.1's (``make released-hashes``). The
    derivative's ``--release`` on 17062e2 was stopped once the banned filler
@@ -52,7 +52,7 @@ two steps, both on clean checkouts with an empty home folder:
      - SIGNOFF PASS, 29 passed (17062e2)
      - SIGNOFF PASS, 30 passed (17062e2)
      - SIGNOFF PASS, 30 passed (17062e2)
-     - running when this record was written (d7c6ebb)
+     - SIGNOFF PASS, 29 passed, record within 2% (d7c6ebb)
    * - routed DEF and netlist against release 1.1
      - equal (17062e2 and d7c6ebb)
      - equal (17062e2 and d7c6ebb)
@@ -110,7 +110,10 @@ tree, whose inner slew is aimed at 30 ps, and 11,700 um more wire. Its hold at
 FF, +15.0 ps in sign-off's figure, meets the 15 ps target with 0.04 ps to
 spare; the flow's own extraction read +18.0 ps.
 
+On d7c6ebb, ``make handoff handoff-timing`` then wrote every view of the four
+levels again (326 s). The four abstracts passed the keep-out check, and the
+derivative's port arcs are within 0.7 ps of its flat timing at SS, TT and FF.
+
 Not run: a whole ``make signoff`` of the four levels on d7c6ebb, since the
 change touches only the derivative and the released levels rebuilt with the
-same hashes there; ``make handoff`` of the derivative on d7c6ebb ran on its
-own, after the release run.
+same hashes there.

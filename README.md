@@ -20,8 +20,11 @@ checkout of commit 17062e2 rebuilt the frozen design to GDS, the kit-update
 ECO on it, the error-cause ECO on that, and the new derivative
 `ufd_engine_dense`, and gave SIGNOFF PASS for all four, with the project's own
 checks passing on each. The three released levels rebuilt with the SHA-256 of
-release 1.1, and `signoff run --release` passed on the four configurations
-(runs/release_1_2.rst). `ufd_engine_dense` is the function of release 1.1 on a
+release 1.1, and `signoff run --release` passed on them. Commit d7c6ebb then
+swapped 151 one-site SLVT fillers of the derivative, a cell that the kit
+update bans, and the derivative passed `make signoff-dense` and `signoff run
+--release` on a clean checkout of that commit, where the released levels
+again rebuilt with the same hashes (runs/release_1_2.rst). `ufd_engine_dense` is the function of release 1.1 on a
 185.490 x 123.660 um die (22,937.7 um2, 12% less), laid out afresh for the
 next chip, and its drop is signed off at the worst offset of the chip's bump
 grid (Specification of ufd_engine, section Derivative of release 1.2). The
