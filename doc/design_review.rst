@@ -336,8 +336,8 @@ release 1.2 run.
        sign-off bump map. The released stage scripts got branches that only
        the derivative's settings reach (rows cut around the keep-out, the
        placer's routability aim, the tree's inner slew, a clock port buffer,
-       straps kept off the keep-out), and every released setting keeps its
-       value.
+       straps kept off the keep-out, a fill swap in the final stage), and
+       every released setting keeps its value.
      - ``make released-hashes``: the routed DEFs and netlists of the three
        released levels, built from a clean checkout, hash-equal to those of
        release 1.1 (6d194fe), and their sign-off records within 2% in the

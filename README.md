@@ -98,6 +98,8 @@ again on d7c6ebb after its banned fillers were swapped. Open or estimated:
   3.39% and 3.78% from whole pads, so the current chip must keep the released
   bump offset: an array pitch of 200 x 200 um, or 200 x 150 um with VDD and
   VSS swapped in alternate rows (runs/bump_offsets.rst).
+- The derivative's hold at FF is +15.0 ps in sign-off's figure (15.04 ps),
+  0.04 ps over its target; the flow's own extraction reads +18.0 ps.
 - `window_ctrl` sits west of the keep-out in the derivative, not east of it
   as the plan put it: held east, it overflowed the routes over the keep-out
   (runs/dense.rst, trial 10).
