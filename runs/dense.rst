@@ -263,6 +263,55 @@ with none missed the drop. Detailed routing finished every one of these
 layouts with no violation, so the derivative was routed with them, and they
 stay open in the README.
 
+Worst paths and repair
+----------------------
+
+Timing of the final layout in the flow, at SS for setup and FF for hold on
+core_clk, before and after each repair:
+
+.. list-table::
+   :header-rows: 1
+
+   * - point
+     - setup, SS
+     - hold, FF
+   * - global route, before its repair
+     - +45.4 ps
+     - +8.7 ps
+   * - global route, after it
+     - +149.3 ps
+     - +15.0 ps
+   * - detailed route, extracted, before the routed repair
+     - +173.2 ps
+     - +11.0 ps
+   * - after the routed repair (hold to 18 ps)
+     - +173.2 ps
+     - +18.0 ps
+   * - sign-off, release run of d7c6ebb
+     - +197.1 ps
+     - +15.0 ps
+
+The worst setup paths in sign-off (timing/func/SS/setup.rpt of the release run)
+are a lane's query pipeline and the union-find engines' find loop, each
+about 18 cells:
+
+.. code-block:: text
+
+   0.1971 u_core.g_lane[2].u_growth_lane.pipe3[12]$_DFF_P_ -> u_core.g_lane[2].u_growth_lane.query4[5]$_DFFE_PP_
+   0.1972 u_core.u_union_find.g_engine[6].u_engine.node[9]$_DFF_P_ -> u_core.u_union_find.g_engine[6].u_engine.req_target[7]$_DFF_P_
+   0.1986 u_core.u_union_find.g_engine[2].u_engine.node[10]$_DFF_P_ -> u_core.u_union_find.g_engine[2].u_engine.req_write$_DFF_P_
+
+and the worst hold paths at FF end at the dispatcher and ``lane_xbar``:
+
+.. code-block:: text
+
+   0.0150 u_core.u_cluster_out.clu_data[5]$_DFFE_PP_ -> u_core.u_dispatcher.flight_id[60]$_DFF_P_
+   0.0154 u_core.u_spatial_index.g_request[6].held_addr[0]$_DFF_P_ -> u_core.u_lane_xbar.idx_owner[16]$_DFF_P_
+   0.0156 u_core.u_row_directory.fifo_data[107]$_DFFE_PP_ -> u_core.u_dispatcher.return_id[7]$_DFF_P_
+
+Sign-off reads hold about 3 ps lower than the flow's own extraction after the
+routed repair, as at the released levels.
+
 Banned filler
 -------------
 
