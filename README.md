@@ -104,7 +104,7 @@ again on d7c6ebb after its banned fillers were swapped. Open or estimated:
   as the plan put it: held east, it overflowed the routes over the keep-out
   (runs/dense.rst, trial 10).
 - The unit benches build with Verilator, not with the team's simulator.
-- CI takes about 24 minutes, most of it in the unit benches and the function
+- CI takes about 22 minutes, most of it in the unit benches and the function
   checks of the two RTL sets.
 
 - The SRAM views are typical only, so every figure on SRAM paths, the macro
@@ -150,8 +150,7 @@ targets and the derivative's regions against its area budget, runs every own
 check on its bad input in tests/cases, proves the placed netlist equal to the
 RTL and runs `signoff --early` on the placed DEF of the two released
 configurations and of the derivative and on the patched synthesis of
-`ufd_engine_eco2`. CI's run of 314056f on a clean checkout took 24 minutes, beside the release
-run.
+`ufd_engine_eco2`. CI's run of ae2cc67 on a clean checkout took 21 minutes.
 
 `make gds` builds the routed, merged GDS, `make eco` the kit-update ECO on it,
 `make eco2` the error-cause ECO on that, `make dense` the derivative, and
