@@ -54,12 +54,10 @@ KIT_UPDATE_VIEWS := $(KIT_BANNED) $(KIT_UPDATE_DIR)/setRC.tcl $(KIT_UPDATE_DIR)/
 kit-update: $(KIT_BANNED)
 	@cat $(KIT_UPDATE_DIR)/kit_update.log
 
-$(KIT_BANNED): scripts/kit_update.py
+$(KIT_UPDATE_VIEWS) &: scripts/kit_update.py
 	@mkdir -p $(KIT_UPDATE_DIR)
 	python3 scripts/kit_update.py --platform $(FLOW_HOME)/platforms/asap7 --out $(KIT_UPDATE_DIR) --threads 3 \
 	  > $(KIT_UPDATE_DIR)/kit_update.log 2>&1 || { cat $(KIT_UPDATE_DIR)/kit_update.log; exit 1; }
-
-$(KIT_UPDATE_DIR)/setRC.tcl $(KIT_UPDATE_DIR)/rcx_patterns.rules: $(KIT_BANNED)
 
 # SYNTHESIS
 synth: $(NETLIST)
@@ -76,9 +74,10 @@ $(NETLIST): $(RTL) tools/synth.tcl flow/dont_use.tcl constraints/func.sdc | $(KI
 	@grep -h "FLOW-040" $(SYNTH_DIR)/synth.log || true
 
 # LAYOUT STAGES
-# Each stage reads the database of the one before it and writes its own.
+# Each stage reads the database of the one before it and writes its own, and any other outputs with it.
+# stage: NUMBER STAGE INPUTS [MORE OUTPUTS]
 define stage
-build/$(2)/$(2).odb: flow/$(1)_$(2).tcl $(3) $(FLOW_COMMON) | $(KIT_BANNED)
+build/$(2)/$(2).odb $(4) &: flow/$(1)_$(2).tcl $(3) $(FLOW_COMMON) | $(KIT_BANNED)
 	@mkdir -p build/$(2)
 	$(LAYOUT_STAGE) flow/$(1)_$(2).tcl > build/$(2)/$(2).log 2>&1 || { tail -30 build/$(2)/$(2).log; exit 1; }
 endef
@@ -91,14 +90,12 @@ $(eval $(call stage,5,taps,build/pins/pins.odb))
 $(eval $(call stage,6,power,build/taps/taps.odb))
 $(eval $(call stage,7,global_place,build/power/power.odb))
 $(eval $(call stage,8,scan_stitch,build/global_place/global_place.odb))
-$(eval $(call stage,9,detail_place,build/scan_stitch/scan_stitch.odb))
+$(eval $(call stage,9,detail_place,build/scan_stitch/scan_stitch.odb,$(PLACED_DEF) $(PLACED_NETLIST)))
 
 floorplan: build/power/power.odb
 
 place: build/detail_place/detail_place.odb
 	@cat build/detail_place/summary.txt
-
-$(PLACED_DEF) $(PLACED_NETLIST): build/detail_place/detail_place.odb
 
 # The stages from the clock tree on time the SS, TT and FF corners together.
 $(eval $(call stage,10,cts,build/detail_place/detail_place.odb flow/corners.tcl))
@@ -120,6 +117,7 @@ FINAL_DIR := build/final
 FINAL_ODB := $(FINAL_DIR)/ufd_engine.odb
 FINAL_DEF := $(FINAL_DIR)/ufd_engine.def
 FINAL_NETLIST := $(FINAL_DIR)/ufd_engine.v
+FINAL_SPEF := $(FINAL_DIR)/ufd_engine.spef
 FINAL_GDS := $(FINAL_DIR)/ufd_engine.gds
 FINAL_PNG := $(FINAL_DIR)/ufd_engine.png
 PYTHON_EXE ?= python3
@@ -129,11 +127,9 @@ MACRO_MASTERS := fakeram7_256x32 fakeram7_256x34 fakeregfile_64x64
 final: $(FINAL_ODB)
 	@cat $(FINAL_DIR)/timing.txt $(FINAL_DIR)/clocks.txt $(FINAL_DIR)/summary.txt
 
-$(FINAL_ODB): flow/16_final.tcl build/route_repair/route_repair.odb flow/corners.tcl $(FLOW_COMMON) | $(KIT_BANNED)
+$(FINAL_ODB) $(FINAL_DEF) $(FINAL_NETLIST) $(FINAL_SPEF) &: flow/16_final.tcl build/route_repair/route_repair.odb flow/corners.tcl $(FLOW_COMMON) | $(KIT_BANNED)
 	@mkdir -p $(FINAL_DIR)
 	$(LAYOUT_STAGE) flow/16_final.tcl > $(FINAL_DIR)/final.log 2>&1 || { tail -30 $(FINAL_DIR)/final.log; exit 1; }
-
-$(FINAL_DEF) $(FINAL_NETLIST): $(FINAL_ODB)
 
 # The macros have no layout of their own, so they stay empty cells in the GDS.
 gds: $(FINAL_GDS)
@@ -168,11 +164,9 @@ ECO_PNG := $(ECO_DIR)/ufd_engine_eco.png
 eco: $(ECO_DIR)/timing_shift.txt
 	@cat $(ECO_DIR)/summary.txt $(ECO_DIR)/timing.txt $(ECO_DIR)/timing_shift.txt
 
-$(ECO_ODB): flow/eco_kit_update.tcl flow/routed_eco.tcl flow/corners.tcl $(FINAL_ODB) $(KIT_UPDATE_VIEWS) $(FLOW_COMMON)
+$(ECO_ODB) $(ECO_DEF) $(ECO_NETLIST) $(ECO_DIR)/ufd_engine_eco.spef $(ECO_DIR)/before_repair.spef &: flow/eco_kit_update.tcl flow/routed_eco.tcl flow/corners.tcl $(FINAL_ODB) $(KIT_UPDATE_VIEWS) $(FLOW_COMMON)
 	@mkdir -p $(ECO_DIR)
 	$(LAYOUT_STAGE) flow/eco_kit_update.tcl > $(ECO_DIR)/eco.log 2>&1 || { tail -30 $(ECO_DIR)/eco.log; exit 1; }
-
-$(ECO_DEF) $(ECO_NETLIST) $(ECO_DIR)/ufd_engine_eco.spef $(ECO_DIR)/before_repair.spef: $(ECO_ODB)
 
 $(ECO_DIR)/timing_shift_before.txt: $(FINAL_ODB) $(ECO_DIR)/before_repair.spef flow/eco_shift.tcl constraints/shift.sdc
 	SHIFT_DATABASE=$(FINAL_ODB) SHIFT_SPEF=$(ECO_DIR)/before_repair.spef SHIFT_REPORT=$@ \
@@ -229,13 +223,10 @@ ufd_engine_dense_RTL := $(addprefix build/eco2/src/,$(RTL))
 handoff_views = $(addprefix build/handoff/$(1)/$(1),.gds .v .lef .pins $(foreach corner,$(HANDOFF_CORNERS),_$(corner).lib _$(corner).spef)) \
   $(addprefix build/handoff/$(1)/,func.sdc shift.sdc)
 HANDOFF_VIEWS := $(foreach level,$(HANDOFF_LEVELS),$(call handoff_views,$(level)))
-FINAL_SPEF := $(FINAL_DIR)/ufd_engine.spef
 
 handoff: $(HANDOFF_VIEWS) abstract-keepout
 	@for view in $(HANDOFF_VIEWS); do test -s $$view || { echo "empty hand-off view: $$view"; exit 1; }; done
 	@ls -l $(HANDOFF_VIEWS)
-
-$(FINAL_SPEF): $(FINAL_ODB)
 
 $(HANDOFF_SDC): constraints/func.sdc
 	@mkdir -p $(@D)
@@ -1106,9 +1097,9 @@ eco2-ir-worst: $(BUMP_WORST_CONFIG)
 
 .PHONY: dense-place dense-route dense dense-gds dense-image
 
-# dense_stage: NUMBER STAGE INPUTS
+# dense_stage: NUMBER STAGE INPUTS [MORE OUTPUTS]
 define dense_stage
-$(DENSE_DIR)/$(2)/$(2).odb: $(call dense_script,$(1)_$(2)) $(3) $(DENSE_COMMON)
+$(DENSE_DIR)/$(2)/$(2).odb $(4) &: $(call dense_script,$(1)_$(2)) $(3) $(DENSE_COMMON)
 	@mkdir -p $(DENSE_DIR)/$(2)
 	$(DENSE_STAGE) $(call dense_script,$(1)_$(2)) > $(DENSE_DIR)/$(2)/$(2).log 2>&1 \
 	  || { tail -30 $(DENSE_DIR)/$(2)/$(2).log; exit 1; }
@@ -1122,15 +1113,13 @@ $(eval $(call dense_stage,5,taps,$(DENSE_DIR)/pins/pins.odb))
 $(eval $(call dense_stage,6,power,$(DENSE_DIR)/taps/taps.odb))
 $(eval $(call dense_stage,7,global_place,$(DENSE_DIR)/power/power.odb))
 $(eval $(call dense_stage,8,scan_stitch,$(DENSE_DIR)/global_place/global_place.odb))
-$(eval $(call dense_stage,9,detail_place,$(DENSE_DIR)/scan_stitch/scan_stitch.odb))
+$(eval $(call dense_stage,9,detail_place,$(DENSE_DIR)/scan_stitch/scan_stitch.odb,$(DENSE_PLACED_DEF)))
 $(eval $(call dense_stage,10,cts,$(DENSE_DIR)/detail_place/detail_place.odb flow/corners.tcl))
 $(eval $(call dense_stage,11,repair,$(DENSE_DIR)/cts/cts.odb flow/corners.tcl))
 $(eval $(call dense_stage,12,global_route,$(DENSE_DIR)/repair/repair.odb flow/corners.tcl))
 $(eval $(call dense_stage,13,fill,$(DENSE_DIR)/global_route/global_route.odb))
 $(eval $(call dense_stage,14,detail_route,$(DENSE_DIR)/fill/fill.odb flow/corners.tcl))
 $(eval $(call dense_stage,15,route_repair,$(DENSE_DIR)/detail_route/detail_route.odb flow/corners.tcl flow/routed_eco.tcl))
-
-$(DENSE_PLACED_DEF): $(DENSE_DIR)/detail_place/detail_place.odb
 
 dense-place: $(DENSE_DIR)/detail_place/detail_place.odb
 	@cat $(DENSE_DIR)/floorplan/outline.txt $(DENSE_DIR)/detail_place/summary.txt
@@ -1139,11 +1128,9 @@ dense-route: $(DENSE_DIR)/route_repair/route_repair.odb
 	@cat $(DENSE_DIR)/global_route/timing.txt $(DENSE_DIR)/global_route/overflow.txt \
 	  $(DENSE_DIR)/detail_route/violations.txt $(DENSE_DIR)/route_repair/summary.txt
 
-$(DENSE_ODB): $(call dense_script,16_final) $(DENSE_DIR)/route_repair/route_repair.odb flow/corners.tcl $(DENSE_COMMON)
+$(DENSE_ODB) $(DENSE_DEF) $(DENSE_LAYOUT_NETLIST) $(DENSE_SPEF) &: $(call dense_script,16_final) $(DENSE_DIR)/route_repair/route_repair.odb flow/corners.tcl $(DENSE_COMMON)
 	@mkdir -p $(DENSE_FINAL)
 	$(DENSE_STAGE) $(call dense_script,16_final) > $(DENSE_FINAL)/final.log 2>&1 || { tail -30 $(DENSE_FINAL)/final.log; exit 1; }
-
-$(DENSE_DEF) $(DENSE_LAYOUT_NETLIST) $(DENSE_SPEF): $(DENSE_ODB)
 
 dense: $(DENSE_GDS) $(DENSE_PNG)
 	@cat $(DENSE_FINAL)/timing.txt $(DENSE_FINAL)/clocks.txt $(DENSE_FINAL)/summary.txt
