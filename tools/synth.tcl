@@ -5,10 +5,20 @@ set_thread_count 5
 
 # LIBRARIES
 # Standard cells at SS first, since the first library sets the units (ps, fF); the macros' typical views last.
+# A level on the kit update names the update's folder, whose Liberty and layer RC replace the kit's.
+set kit_folder ""
+if {[info exists env(SYNTH_KIT_FOLDER)]} {
+  set kit_folder $env(SYNTH_KIT_FOLDER)
+}
 foreach vt {LVT RVT SLVT} {
   foreach group {AO_%s_SS_nldm_211120.lib.gz INVBUF_%s_SS_nldm_220122.lib.gz OA_%s_SS_nldm_211120.lib.gz
                  SIMPLE_%s_SS_nldm_211120.lib.gz SEQ_%s_SS_nldm_220123.lib} {
-    read_liberty $platform/lib/NLDM/asap7sc7p5t_[format $group $vt]
+    set file asap7sc7p5t_[format $group $vt]
+    if {$kit_folder eq ""} {
+      read_liberty $platform/lib/NLDM/$file
+    } else {
+      read_liberty $kit_folder/lib/[file rootname [file rootname $file]].lib
+    }
   }
 }
 foreach macro {fakeram7_256x32 fakeram7_256x34 fakeregfile_64x64} {
@@ -22,7 +32,11 @@ foreach flavour {L R SL} {
 foreach macro {fakeram7_256x32 fakeram7_256x34 fakeregfile_64x64} {
   read_lef $platform/lef/$macro.lef
 }
-flow_source $platform/setRC.tcl
+if {$kit_folder eq ""} {
+  flow_source $platform/setRC.tcl
+} else {
+  flow_source $kit_folder/setRC.tcl
+}
 
 # CELLS
 # The Q-output flops have no scan twin (the scan flops have QN only), the scan flops come in after the
