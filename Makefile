@@ -1205,11 +1205,12 @@ signoff-dense: $(DENSE_GDS) $(DENSE_PNG)
 	  exit $$status
 
 # RELEASED LEVELS
-# The routed DEF and netlist of each released level must keep the SHA-256 of the release 1.1 build.
+# The routed DEF and netlist of each released level must keep the SHA-256 of the release 1.2 build.
 # The target reads the views as they stand and builds none of them, so a missing view fails it.
 .PHONY: released-hashes test-released-hashes
-RELEASED_HASHES := runs/release_1_1_hashes.txt
-RELEASED_VIEWS := $(FINAL_DEF) $(FINAL_NETLIST) $(ECO_DEF) $(ECO_NETLIST) $(ECO2_DEF) $(ECO2_LAYOUT_NETLIST)
+RELEASED_HASHES := runs/release_1_2_hashes.txt
+RELEASED_VIEWS := $(FINAL_DEF) $(FINAL_NETLIST) $(ECO_DEF) $(ECO_NETLIST) $(ECO2_DEF) $(ECO2_LAYOUT_NETLIST) $(DENSE_DEF) \
+  $(DENSE_LAYOUT_NETLIST)
 RELEASED_DIR := build/own/released_hashes
 
 # released_hashes: LIST ROOT REPORT
@@ -1235,6 +1236,6 @@ test-released-hashes: tests/cases/bad_released_hashes.txt $(addprefix $(RELEASED
 	  cat $(RELEASED_BAD_DIR)/bad.txt; echo "the hash check passed a list with a wrong hash"; exit 1; fi
 	@grep -q '^FAIL $(ECO_NETLIST) differs: ' $(RELEASED_BAD_DIR)/bad.txt \
 	  && test "$$(grep -c '^FAIL' $(RELEASED_BAD_DIR)/bad.txt)" = 1 \
-	  && grep -qx 'released views equal to the list: 5 of 6' $(RELEASED_BAD_DIR)/bad.txt \
+	  && grep -qx 'released views equal to the list: 7 of 8' $(RELEASED_BAD_DIR)/bad.txt \
 	  || { cat $(RELEASED_BAD_DIR)/bad.txt; echo "the hash check did not name the wrong hash alone"; exit 1; }
 	@echo "released hashes: the wrong hash of $(ECO_NETLIST) fails the check"

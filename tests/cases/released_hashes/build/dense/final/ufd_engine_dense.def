@@ -1,0 +1,1 @@
+stand-in for build/dense/final/ufd_engine_dense.def
