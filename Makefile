@@ -28,6 +28,23 @@ DENSE_PLACED_DEF := $(DENSE_DIR)/detail_place/ufd_engine.def
 DENSE_COMMON = $(FLOW_COMMON) flow/dense/settings.tcl $(KIT_UPDATE_VIEWS)
 DENSE_STAGE = FLOW_LEVEL=dense $(LAYOUT_STAGE)
 dense_script = $(firstword $(wildcard flow/dense/$(1).tcl) flow/$(1).tcl)
+# The speed grade of release 1.3, whose stages are defined further down.
+FAST_DIR := build/fast
+FAST_FINAL := $(FAST_DIR)/final
+FAST_SYNTH_DIR := $(FAST_DIR)/synth
+FAST_NETLIST := $(FAST_SYNTH_DIR)/ufd_engine.v
+FAST_CONSTRAINTS := constraints/fast
+FAST_ODB := $(FAST_FINAL)/ufd_engine_fast.odb
+FAST_DEF := $(FAST_FINAL)/ufd_engine_fast.def
+FAST_LAYOUT_NETLIST := $(FAST_FINAL)/ufd_engine_fast.v
+FAST_SPEF := $(FAST_FINAL)/ufd_engine_fast.spef
+FAST_GDS := $(FAST_FINAL)/ufd_engine_fast.gds
+FAST_PNG := $(FAST_FINAL)/ufd_engine_fast.png
+FAST_PLACED_DEF := $(FAST_DIR)/detail_place/ufd_engine.def
+FAST_PLACED_NETLIST := $(FAST_DIR)/detail_place/ufd_engine.v
+FAST_COMMON = $(FLOW_COMMON) flow/fast/settings.tcl $(FAST_CONSTRAINTS)/func.sdc $(KIT_UPDATE_VIEWS)
+FAST_STAGE = FLOW_LEVEL=fast $(LAYOUT_STAGE)
+fast_script = $(firstword $(wildcard flow/fast/$(1).tcl) flow/$(1).tcl)
 LAYOUT_PNG := build/detail_place/ufd_engine.png
 CHECK_FLOORPLAN := python3 scripts/check_floorplan.py
 
@@ -1203,6 +1220,46 @@ signoff-dense: $(DENSE_GDS) $(DENSE_PNG)
 	  $(MAKE) --no-print-directory check-floorplan-dense || status=1; \
 	  $(MAKE) --no-print-directory dense-regions-routed || status=1; \
 	  exit $$status
+
+# CROSSING AND RESET BOUNDS
+# Each level's constraints must bound the raw resets within the core period of their mode, and the
+# crossings between the clocks within the level's functional core period: the released levels by
+# constraints/ under their own limits, the speed grade by constraints/fast under its own.
+.PHONY: bound-check test-bound-check
+BOUND_DIR := build/own/bounds
+BOUND_LEVELS := ufd_engine:constraints ufd_engine_eco:constraints ufd_engine_eco2:constraints \
+  ufd_engine_dense:constraints ufd_engine_fast:$(FAST_CONSTRAINTS)
+
+# check_bounds: LIMITS FUNC_SDC SHIFT_SDC REPORT
+check_bounds = python3 scripts/check_bounds.py --limits $(1) --mode func=$(2) --mode shift=$(3) --report $(4)
+
+bound-check: scripts/check_bounds.py constraints/func.sdc constraints/shift.sdc $(FAST_CONSTRAINTS)/func.sdc \
+    $(FAST_CONSTRAINTS)/shift.sdc $(foreach entry,$(BOUND_LEVELS),signoff/$(firstword $(subst :, ,$(entry))).limits.toml)
+	@mkdir -p $(BOUND_DIR)
+	@status=0; for entry in $(BOUND_LEVELS); do \
+	  level=$${entry%%:*}; folder=$${entry#*:}; \
+	  $(call check_bounds,signoff/$$level.limits.toml,$$folder/func.sdc,$$folder/shift.sdc,$(BOUND_DIR)/$$level.txt) > /dev/null \
+	    || { grep "^FAIL" $(BOUND_DIR)/$$level.txt; status=1; }; \
+	  echo "$$level: $$(tail -n1 $(BOUND_DIR)/$$level.txt)"; \
+	done; exit $$status
+
+# The released bounds of 1,250 ps must fail under the speed grade's limits, and the case with one
+# crossing bound at 1,250 ps among the speed grade's own constraints must fail on that bound alone.
+test-bound-check: scripts/check_bounds.py tests/cases/bad_bounds.sdc constraints/func.sdc constraints/shift.sdc \
+    $(FAST_CONSTRAINTS)/shift.sdc signoff/ufd_engine_fast.limits.toml
+	@mkdir -p $(BOUND_DIR)/bad
+	@if $(call check_bounds,signoff/ufd_engine_fast.limits.toml,constraints/func.sdc,constraints/shift.sdc,$(BOUND_DIR)/bad/released.txt) \
+	    > /dev/null; then cat $(BOUND_DIR)/bad/released.txt; echo "the bound check passed the released bounds at 1.0 ns"; exit 1; fi
+	@grep -q "^FAIL func: crossing bound from core_clk to link_clk of 1250 ps, over the core period of 1000 ps" $(BOUND_DIR)/bad/released.txt \
+	  && grep -q "^FAIL func: reset bound from core_rst_n link_rst_n of 1250 ps" $(BOUND_DIR)/bad/released.txt \
+	  && grep -q "^FAIL shift: crossing bound from link_clk to core_clk of 1250 ps" $(BOUND_DIR)/bad/released.txt \
+	  || { cat $(BOUND_DIR)/bad/released.txt; echo "the bound check did not name the released bounds"; exit 1; }
+	@if $(call check_bounds,signoff/ufd_engine_fast.limits.toml,tests/cases/bad_bounds.sdc,$(FAST_CONSTRAINTS)/shift.sdc,$(BOUND_DIR)/bad/case.txt) \
+	    > /dev/null; then cat $(BOUND_DIR)/bad/case.txt; echo "the bound check passed a crossing bound of 1,250 ps"; exit 1; fi
+	@test "$$(grep -c '^FAIL' $(BOUND_DIR)/bad/case.txt)" = 1 \
+	  && grep -q "^FAIL func: crossing bound from link_clk to core_clk of 1250 ps, over the core period of 1000 ps" $(BOUND_DIR)/bad/case.txt \
+	  || { cat $(BOUND_DIR)/bad/case.txt; echo "the bound check did not name the one bad bound alone"; exit 1; }
+	@echo "bound check: the released bounds and the case's bound of 1,250 ps fail at the 1.0 ns level"
 
 # RELEASED LEVELS
 # The routed DEF and netlist of each released level must keep the SHA-256 of the release 1.2 build.
