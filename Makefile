@@ -206,11 +206,12 @@ $(ECO_PNG): $(ECO_DEF) flow/image.tcl
 
 # HAND-OFF VIEWS
 # Every level gets the same views: the signed-off block from build/final, the kit-update ECO from
-# build/eco, the error-cause ECO from build/eco2 and the derivative from build/dense/final, all but the
-# first timed with the kit update's Liberty and RC. Each Liberty view is written in a session of its own, from the functional constraints without
+# build/eco, the error-cause ECO from build/eco2, the derivative from build/dense/final and the speed
+# grade from build/fast/final, all but the first timed with the kit update's Liberty and RC. Each
+# Liberty view is written in a session of its own, from the level's functional constraints without
 # their driving cells, so that no driving cell can enter the model's arcs.
 .PHONY: handoff abstract-keepout handoff-timing
-HANDOFF_LEVELS := ufd_engine ufd_engine_eco ufd_engine_eco2 ufd_engine_dense
+HANDOFF_LEVELS := ufd_engine ufd_engine_eco ufd_engine_eco2 ufd_engine_dense ufd_engine_fast
 HANDOFF_CORNERS := SS TT FF
 HANDOFF_SDC := build/handoff/func_model.sdc
 HANDOFF_THREADS := 2
@@ -229,12 +230,25 @@ ufd_engine_eco2_RC := build/kit_update/setRC.tcl
 ufd_engine_dense_SOURCE := build/dense/final
 ufd_engine_dense_LIBERTY := build/kit_update/lib
 ufd_engine_dense_RC := build/kit_update/setRC.tcl
+ufd_engine_fast_SOURCE := $(FAST_FINAL)
+ufd_engine_fast_LIBERTY := build/kit_update/lib
+ufd_engine_fast_RC := build/kit_update/setRC.tcl
 
 # A level's own scan chains and RTL where they differ from the released ones.
 ufd_engine_eco2_CHAINS := build/eco2/chains.txt
 ufd_engine_eco2_RTL := $(addprefix build/eco2/src/,$(RTL))
 ufd_engine_dense_CHAINS := build/dense/scan_stitch/chains.txt
 ufd_engine_dense_RTL := $(addprefix build/eco2/src/,$(RTL))
+ufd_engine_fast_CHAINS := $(FAST_DIR)/scan_stitch/chains.txt
+ufd_engine_fast_RTL := $(addprefix build/eco2/src/,$(RTL))
+
+# A level's own constraints and flow settings where it has them, and the model constraints written from
+# them: the released levels share constraints/ and build/handoff/func_model.sdc.
+ufd_engine_fast_CONSTRAINTS := $(FAST_CONSTRAINTS)
+ufd_engine_fast_MODEL_SDC := build/handoff/ufd_engine_fast/func_model.sdc
+ufd_engine_fast_FLOW_LEVEL := fast
+level_constraints = $(or $($(1)_CONSTRAINTS),constraints)
+level_model_sdc = $(or $($(1)_MODEL_SDC),$(HANDOFF_SDC))
 
 # handoff_views: LEVEL
 handoff_views = $(addprefix build/handoff/$(1)/$(1),.gds .v .lef .pins $(foreach corner,$(HANDOFF_CORNERS),_$(corner).lib _$(corner).spef)) \
@@ -249,12 +263,16 @@ $(HANDOFF_SDC): constraints/func.sdc
 	@mkdir -p $(@D)
 	sed -e '/set_driving_cell/d' $< > $@
 
+$(ufd_engine_fast_MODEL_SDC): $(FAST_CONSTRAINTS)/func.sdc
+	@mkdir -p $(@D)
+	sed -e '/set_driving_cell/d' $< > $@
+
 # handoff_session: LEVEL VIEW (lef, pins or a corner)
 define handoff_session
 	@mkdir -p build/handoff/$(1) build/handoff/work/$(1)
 	HANDOFF_LEVEL=$(1) HANDOFF_VIEW=$(2) HANDOFF_DIR=build/handoff/$(1) HANDOFF_WORK=build/handoff/work/$(1) \
 	  HANDOFF_DATABASE=$($(1)_SOURCE)/$(1).odb HANDOFF_SPEF=$($(1)_SOURCE)/$(1).spef HANDOFF_LIBERTY=$($(1)_LIBERTY) \
-	  HANDOFF_RC=$($(1)_RC) HANDOFF_SDC=$(HANDOFF_SDC) HANDOFF_THREADS=$(HANDOFF_THREADS) \
+	  HANDOFF_RC=$($(1)_RC) HANDOFF_SDC=$(call level_model_sdc,$(1)) HANDOFF_THREADS=$(HANDOFF_THREADS) \
 	  $(LAYOUT_STAGE) flow/handoff.tcl > build/handoff/work/$(1)/$(2).log 2>&1 || { tail -20 build/handoff/work/$(1)/$(2).log; exit 1; }
 endef
 
@@ -268,7 +286,7 @@ build/handoff/$(1)/$(1)_%.spef: $($(1)_SOURCE)/$(1).spef
 	@mkdir -p $$(@D)
 	cp $$< $$@
 
-build/handoff/$(1)/func.sdc build/handoff/$(1)/shift.sdc: build/handoff/$(1)/%: constraints/%
+build/handoff/$(1)/func.sdc build/handoff/$(1)/shift.sdc: build/handoff/$(1)/%: $(call level_constraints,$(1))/%
 	@mkdir -p $$(@D)
 	cp $$< $$@
 
@@ -279,7 +297,7 @@ build/handoff/$(1)/$(1).pins: $($(1)_SOURCE)/$(1).odb flow/handoff.tcl flow/comm
 	$(call handoff_session,$(1),pins)
 
 build/handoff/$(1)/$(1)_%.lib: $($(1)_SOURCE)/$(1).odb $($(1)_SOURCE)/$(1).spef $($(1)_RC) $(wildcard $($(1)_LIBERTY)/*.lib) \
-    $(HANDOFF_SDC) flow/handoff.tcl flow/common.tcl
+    $(call level_model_sdc,$(1)) flow/handoff.tcl flow/common.tcl
 	$(call handoff_session,$(1),$$*)
 endef
 $(foreach level,$(HANDOFF_LEVELS),$(eval $(call handoff_level,$(level))))
@@ -305,6 +323,7 @@ HANDOFF_TIMING := $(foreach level,$(HANDOFF_LEVELS),build/handoff/work/$(level)/
 # view_timing: LEVEL CORNER MODE (flat or view)
 define view_timing
 	TIMING_MODE=$(3) TIMING_CORNER=$(2) TIMING_THREADS=$(HANDOFF_THREADS) TIMING_REPORT=build/handoff/work/$(1)/$(3)_$(2).txt \
+	  TIMING_SDC=$(call level_constraints,$(1))/func.sdc \
 	  TIMING_FLAT=build/handoff/work/$(1)/flat_$(2).txt TIMING_LIBERTY=$($(1)_LIBERTY) TIMING_RC=$($(1)_RC) \
 	  TIMING_DATABASE=$($(1)_SOURCE)/$(1).odb TIMING_SPEF=$($(1)_SOURCE)/$(1).spef TIMING_NETLIST=$($(1)_SOURCE)/$(1).v \
 	  TIMING_VIEW=build/handoff/$(1)/$(1)_$(2).lib TIMING_VIEW_LEF=build/handoff/$(1)/$(1).lef \
@@ -325,20 +344,22 @@ handoff-timing: $(HANDOFF_TIMING)
 	@for report in $(HANDOFF_TIMING); do echo "$$report:"; cat $$report; done
 
 # SIGN-OFF
-# Four levels: the frozen design, the kit update's ECO on its database, the error-cause ECO on that
-# one's, and the derivative of release 1.2, which is laid out afresh. The released levels' routed
-# views must keep the hashes of release 1.1. A whole run of the sign-off command takes about 20 to
-# 25 minutes and up to 30 GB, so the runs go one after the other. Every run and every own check goes on after a failure, and any
-# failure fails the target.
+# Five levels: the frozen design, the kit update's ECO on its database, the error-cause ECO on that
+# one's, the derivative of release 1.2 and the speed grade of release 1.3, both laid out afresh. The
+# four released levels' routed views must keep the hashes of release 1.2. A whole run of the sign-off
+# command takes about 20 to 25 minutes and up to 30 GB, so the runs go one after the other. Every run
+# and every own check goes on after a failure, and any failure fails the target.
 SIGNOFF_THREADS := 6
 .PHONY: signoff signoff-frozen signoff-eco
 
-signoff: $(FINAL_GDS) $(FINAL_PNG) $(ECO_GDS) $(ECO_PNG) $(ECO_DIR)/timing_shift.txt eco2 $(DENSE_GDS) $(DENSE_PNG)
+signoff: $(FINAL_GDS) $(FINAL_PNG) $(ECO_GDS) $(ECO_PNG) $(ECO_DIR)/timing_shift.txt eco2 $(DENSE_GDS) $(DENSE_PNG) \
+    $(FAST_GDS) $(FAST_PNG) $(FAST_DESIGN)
 	@status=0; \
 	  $(MAKE) --no-print-directory signoff-frozen || status=1; \
 	  $(MAKE) --no-print-directory signoff-eco || status=1; \
 	  $(MAKE) --no-print-directory signoff-eco2 || status=1; \
 	  $(MAKE) --no-print-directory signoff-dense || status=1; \
+	  $(MAKE) --no-print-directory signoff-fast || status=1; \
 	  $(MAKE) --no-print-directory released-hashes || status=1; \
 	  exit $$status
 
@@ -378,11 +399,12 @@ equiv: $(PLACED_NETLIST) $(NETLIST)
 
 # Every configuration: the ECOs' and the derivative's timing corners read the kit update's Liberty,
 # and the error-cause ECO, which CI does not place, is held to its limits on its synthesized netlist.
-early: $(PLACED_DEF) $(KIT_UPDATE_VIEWS) $(ECO2_NETLIST) $(DENSE_PLACED_DEF)
+early: $(PLACED_DEF) $(KIT_UPDATE_VIEWS) $(ECO2_NETLIST) $(DENSE_PLACED_DEF) $(FAST_PLACED_DEF) $(FAST_DESIGN)
 	signoff run signoff/ufd_engine.toml --early $(PLACED_DEF) --out build/early
 	signoff run signoff/ufd_engine_eco.toml --early $(PLACED_DEF) --out build/early_eco
 	signoff run signoff/ufd_engine_eco2.toml --early $(ECO2_NETLIST) --out build/early_eco2
 	signoff run signoff/ufd_engine_dense.toml --early $(DENSE_PLACED_DEF) --out build/early_dense
+	signoff run signoff/ufd_engine_fast.toml --early $(FAST_PLACED_DEF) --out build/early_fast
 
 check-floorplan: $(PLACED_DEF)
 	$(CHECK_FLOORPLAN) --def $(PLACED_DEF) --chains build/scan_stitch/chains.txt \
@@ -409,7 +431,7 @@ test-flow-check: build/detail_place/detail_place.odb tests/cases/bad_floorplan_d
 	done
 
 ci: flow-check test-flow-check check-floorplan test-check-floorplan test-own-checks early equiv check-floorplan-dense \
-  dense-regions
+  dense-regions check-floorplan-fast bound-check test-bound-check test-dropin
 
 # PICTURES
 image: $(LAYOUT_PNG)
@@ -429,7 +451,7 @@ clean:
 	  build/global_place build/scan_stitch build/detail_place build/cts build/repair build/global_route build/fill \
 	  build/detail_route build/route_repair build/final build/eco build/kit_update build/signoff build/equiv build/early build/early_eco \
 	  build/bad_floorplan.log build/bad_flow build/bad_flow.log build/handoff build/own build/eco2 build/early_eco2 \
-	  build/dense build/early_dense build/unit
+	  build/dense build/early_dense build/unit build/fast build/early_fast
 
 # TESTS
 # The reference model's own tests, the generated cases against their generator, the unit benches and
@@ -581,6 +603,8 @@ endif
 SCAN_CHAINS := $(or $($(LEVEL)_CHAINS),build/scan_stitch/chains.txt)
 OWN_RTL := $(or $($(LEVEL)_RTL),$(RTL))
 OWN_CHECKS := scan-shift xprop kit-readiness keepout-routing clock-report
+# A level with its own flow settings is checked against them.
+OWN_FLOW_LEVEL := $(if $($(LEVEL)_FLOW_LEVEL),FLOW_LEVEL=$($(LEVEL)_FLOW_LEVEL))
 
 # Every check runs, and the target fails if one of them did.
 own-checks:
@@ -616,13 +640,13 @@ xprop: $(OWN_RTL) scripts/xprop.py scripts/xprop_tb.sv tests/cases/workload.stim
 KIT_CHECK_INPUTS := scripts/kit_readiness.tcl scripts/kit_views.tcl flow/dont_use.tcl $(KIT_UPDATE_VIEWS)
 # The derivative is laid out on the kit update's views, so no banned instance may stand in it.
 KIT_CHECK_VIEWS := KIT_VIEWS=$(OWN_VIEWS) KIT_RAISED_RULES=$(KIT_UPDATE_DIR)/rcx_patterns.rules \
-  KIT_NO_BANNED=$(if $(filter ufd_engine_dense,$(LEVEL)),1,0)
+  KIT_NO_BANNED=$(if $(filter ufd_engine_dense ufd_engine_fast,$(LEVEL)),1,0)
 
 kit-readiness: $(OWN_DEF) $(KIT_CHECK_INPUTS)
 	@mkdir -p $(OWN_DIR)
 	@rm -f $(OWN_DIR)/kit_readiness.txt
 	KIT_DEF=$(OWN_DEF) KIT_REPORT=$(OWN_DIR)/kit_readiness.txt KIT_SCRATCH=$(OWN_SCRATCH)/kit_readiness $(KIT_CHECK_VIEWS) \
-	  $(LAYOUT_STAGE) scripts/kit_readiness.tcl > $(OWN_DIR)/kit_readiness.log 2>&1 \
+	  $(OWN_FLOW_LEVEL) $(LAYOUT_STAGE) scripts/kit_readiness.tcl > $(OWN_DIR)/kit_readiness.log 2>&1 \
 	  || { grep -h "FAIL\|rror" $(OWN_DIR)/kit_readiness.txt $(OWN_DIR)/kit_readiness.log | head -20; exit 1; }
 	@cat $(OWN_DIR)/kit_readiness.txt
 
@@ -630,7 +654,7 @@ keepout-routing: $(OWN_DEF) scripts/keepout_routing.tcl doc/interface.rst
 	@mkdir -p $(OWN_DIR)
 	@rm -f $(OWN_DIR)/keepout_routing.txt
 	KEEPOUT_DEF=$(OWN_DEF) KEEPOUT_STAGE=$(OWN_STAGE) KEEPOUT_REPORT=$(OWN_DIR)/keepout_routing.txt \
-	  $(LAYOUT_STAGE) scripts/keepout_routing.tcl > $(OWN_DIR)/keepout_routing.log 2>&1 \
+	  $(OWN_FLOW_LEVEL) $(LAYOUT_STAGE) scripts/keepout_routing.tcl > $(OWN_DIR)/keepout_routing.log 2>&1 \
 	  || { grep -h "FAIL\|rror" $(OWN_DIR)/keepout_routing.txt $(OWN_DIR)/keepout_routing.log | head -20; exit 1; }
 	@cat $(OWN_DIR)/keepout_routing.txt
 
@@ -642,7 +666,7 @@ define clock_report
 	@status=0; for corner in $(CLOCK_CORNERS); do \
 	  rm -f $(2)/$$corner.txt $(2)/$$corner.log; \
 	  CLOCK_DEF=$(1) CLOCK_CORNER=$$corner CLOCK_REPORT=$(2)/$$corner.txt CLOCK_SCRATCH=$(OWN_SCRATCH)/$(notdir $(2)) \
-	    KIT_VIEWS=$(OWN_VIEWS) $(LAYOUT_STAGE) scripts/clock_report.tcl > $(2)/$$corner.log 2>&1 || status=1; \
+	    KIT_VIEWS=$(OWN_VIEWS) $(OWN_FLOW_LEVEL) $(LAYOUT_STAGE) scripts/clock_report.tcl > $(2)/$$corner.log 2>&1 || status=1; \
 	  test -f $(2)/$$corner.txt || echo "clock report $$corner: FAIL (no report, see $(2)/$$corner.log)" > $(2)/$$corner.txt; \
 	done; \
 	cat $(addprefix $(2)/,$(CLOCK_CORNERS:=.txt)) > $(3); \
@@ -1219,6 +1243,160 @@ signoff-dense: $(DENSE_GDS) $(DENSE_PNG)
 	  $(MAKE) --no-print-directory own-checks LEVEL=ufd_engine_dense || status=1; \
 	  $(MAKE) --no-print-directory check-floorplan-dense || status=1; \
 	  $(MAKE) --no-print-directory dense-regions-routed || status=1; \
+	  exit $$status
+
+# RELEASE 1.3: THE SPEED GRADE
+# ufd_engine_fast implements the patched copy's function afresh from a synthesis at the 1 GHz core
+# clock, on the kit update's views, in the released outline. Its stages run the released scripts under
+# its own settings (flow/fast/settings.tcl) and constraints (constraints/fast), or its own script where
+# flow/fast has one, and keep their databases under build/fast. Each stage's outputs are one group, so
+# that a stage that runs again rebuilds all of them.
+.PHONY: fast-synth fast-place fast-route fast fast-gds fast-image
+
+fast-synth: $(FAST_NETLIST)
+
+# The sign-off's design file is the patched copy's, with the core clock at the level's period, so that
+# the bench and the workload run at 1 GHz.
+FAST_DESIGN := $(FAST_DIR)/design.json
+
+$(FAST_DESIGN): $(ECO2_PATCHED) scripts/design_period.py
+	@mkdir -p $(@D)
+	python3 scripts/design_period.py --design $(ECO2_SRC)/design.json --clock core_clk --period-ns 1.0 --out $@
+
+$(FAST_NETLIST): private SYNTH_DIR := $(FAST_SYNTH_DIR)
+$(FAST_NETLIST): $(ECO2_PATCHED) tools/synth.tcl flow/dont_use.tcl $(FAST_CONSTRAINTS)/func.sdc $(KIT_UPDATE_VIEWS)
+	rm -rf $(FAST_SYNTH_DIR)
+	mkdir -p $(FAST_SYNTH_DIR)/reports
+	SYNTH_KIT_FOLDER=$(KIT_UPDATE_DIR) $(SYNTHESIZE) $@ $(FAST_SYNTH_DIR)/stages $(FAST_SYNTH_DIR)/reports \
+	  $(FAST_CONSTRAINTS)/func.sdc $(ECO2_RTL) > $(FAST_SYNTH_DIR)/synth.log 2>&1 || { tail -30 $(FAST_SYNTH_DIR)/synth.log; exit 1; }
+	@grep -h "FLOW-040" $(FAST_SYNTH_DIR)/synth.log || true
+
+# fast_stage: NUMBER STAGE INPUTS [MORE OUTPUTS]
+define fast_stage
+$(FAST_DIR)/$(2)/$(2).odb $(4) &: $(call fast_script,$(1)_$(2)) $(3) $(FAST_COMMON)
+	@mkdir -p $(FAST_DIR)/$(2)
+	$(FAST_STAGE) $(call fast_script,$(1)_$(2)) > $(FAST_DIR)/$(2)/$(2).log 2>&1 \
+	  || { tail -30 $(FAST_DIR)/$(2)/$(2).log; exit 1; }
+endef
+
+$(eval $(call fast_stage,1,floorplan,$(FAST_NETLIST)))
+$(eval $(call fast_stage,2,scan_swap,$(FAST_DIR)/floorplan/floorplan.odb))
+$(eval $(call fast_stage,3,macros,$(FAST_DIR)/scan_swap/scan_swap.odb))
+$(eval $(call fast_stage,4,pins,$(FAST_DIR)/macros/macros.odb flow/fast/pins.tcl))
+$(eval $(call fast_stage,5,taps,$(FAST_DIR)/pins/pins.odb))
+$(eval $(call fast_stage,6,power,$(FAST_DIR)/taps/taps.odb))
+$(eval $(call fast_stage,7,global_place,$(FAST_DIR)/power/power.odb))
+$(eval $(call fast_stage,8,scan_stitch,$(FAST_DIR)/global_place/global_place.odb))
+$(eval $(call fast_stage,9,detail_place,$(FAST_DIR)/scan_stitch/scan_stitch.odb,$(FAST_PLACED_DEF) $(FAST_PLACED_NETLIST)))
+$(eval $(call fast_stage,10,cts,$(FAST_DIR)/detail_place/detail_place.odb flow/corners.tcl))
+$(eval $(call fast_stage,11,repair,$(FAST_DIR)/cts/cts.odb flow/corners.tcl))
+$(eval $(call fast_stage,12,global_route,$(FAST_DIR)/repair/repair.odb flow/corners.tcl))
+$(eval $(call fast_stage,13,fill,$(FAST_DIR)/global_route/global_route.odb))
+$(eval $(call fast_stage,14,detail_route,$(FAST_DIR)/fill/fill.odb flow/corners.tcl))
+$(eval $(call fast_stage,15,route_repair,$(FAST_DIR)/detail_route/detail_route.odb flow/corners.tcl flow/routed_eco.tcl))
+
+fast-place: $(FAST_DIR)/detail_place/detail_place.odb
+	@cat $(FAST_DIR)/floorplan/outline.txt $(FAST_DIR)/detail_place/summary.txt
+
+fast-route: $(FAST_DIR)/route_repair/route_repair.odb
+	@cat $(FAST_DIR)/global_route/timing.txt $(FAST_DIR)/global_route/overflow.txt \
+	  $(FAST_DIR)/detail_route/violations.txt $(FAST_DIR)/route_repair/summary.txt
+
+$(FAST_ODB) $(FAST_DEF) $(FAST_LAYOUT_NETLIST) $(FAST_SPEF) &: $(call fast_script,16_final) $(FAST_DIR)/route_repair/route_repair.odb \
+    flow/corners.tcl $(FAST_COMMON)
+	@mkdir -p $(FAST_FINAL)
+	$(FAST_STAGE) $(call fast_script,16_final) > $(FAST_FINAL)/final.log 2>&1 || { tail -30 $(FAST_FINAL)/final.log; exit 1; }
+
+fast: $(FAST_GDS) $(FAST_PNG)
+	@cat $(FAST_FINAL)/timing.txt $(FAST_FINAL)/clocks.txt $(FAST_FINAL)/summary.txt
+
+fast-gds: $(FAST_GDS)
+
+$(FAST_GDS): $(FAST_DEF) flow/merge_gds.py
+	$(call merge_gds,$(FAST_DEF),$@,$(FAST_FINAL)/gds.log)
+
+fast-image: $(FAST_PNG)
+
+$(FAST_PNG): $(FAST_DEF) flow/image.tcl
+	LAYOUT_DEF=$(FAST_DEF) LAYOUT_PNG=$@ openroad -exit flow/image.tcl > $(FAST_FINAL)/image.log 2>&1
+	@echo $@
+
+# The small picture of the speed grade in runs/, about 640 pixels wide.
+.PHONY: fast-picture
+fast-picture: $(FAST_DEF) flow/image.tcl
+	LAYOUT_DEF=$(FAST_DEF) LAYOUT_PNG=runs/ufd_engine_fast_routed.png LAYOUT_RESOLUTION=0.31 \
+	  openroad -exit flow/image.tcl > $(FAST_FINAL)/picture.log 2>&1
+	@echo runs/ufd_engine_fast_routed.png
+
+# RELEASE 1.3: CHECKS OF THE SPEED GRADE
+# The floorplan check holds the speed grade to its own settings and limits, which keep the released
+# outline, keep-out, pin sides, macros and chains.
+.PHONY: check-floorplan-fast fast-paths fast-pin-table dropin test-dropin signoff-fast
+
+check-floorplan-fast: $(FAST_PLACED_DEF)
+	$(CHECK_FLOORPLAN) --level fast --def $(FAST_PLACED_DEF) --chains $(FAST_DIR)/scan_stitch/chains.txt \
+	  --outline $(FAST_DIR)/floorplan/outline.txt --kept $(FAST_DIR)/scan_swap/kept_flops.txt
+
+# The worst setup path of each path class at SS: after the scan stitch (the first placement, before
+# any repair, with scan flops, clock gates, derates and uncertainty in), after placement's repair,
+# after the tree's repair and after the repairs on the global routes.
+FAST_PATH_STAGES := scan_stitch detail_place repair global_route
+FAST_PATHS := $(FAST_DIR)/paths
+
+fast-paths: $(foreach stage,$(FAST_PATH_STAGES),$(FAST_DIR)/$(stage)/$(stage).odb) scripts/path_classes.tcl
+	@mkdir -p $(FAST_PATHS)
+	@for stage in $(FAST_PATH_STAGES); do \
+	  PATHS_STAGE=$$stage PATHS_REPORT=$(FAST_PATHS)/$$stage.txt $(FAST_STAGE) scripts/path_classes.tcl \
+	    > $(FAST_PATHS)/$$stage.log 2>&1 || { tail -20 $(FAST_PATHS)/$$stage.log; exit 1; }; \
+	  cat $(FAST_PATHS)/$$stage.txt; \
+	done
+
+# The committed pin table must be the one that the routed layout of ufd_engine_eco2 gives.
+fast-pin-table: $(ECO2_DEF) scripts/pin_table.py
+	@mkdir -p $(FAST_DIR)
+	@python3 scripts/pin_table.py --def $(ECO2_DEF) --out $(FAST_DIR)/pins.tcl
+	@diff -q $(FAST_DIR)/pins.tcl flow/fast/pins.tcl > /dev/null \
+	  || { echo "flow/fast/pins.tcl is not the table of $(ECO2_DEF): copy $(FAST_DIR)/pins.tcl"; exit 1; }
+	@echo "flow/fast/pins.tcl equals the table of $(ECO2_DEF)"
+
+# DROP-IN
+# ufd_engine_fast replaces ufd_engine_eco2 in the chip: the same outline, keep-out, pins and pin order,
+# no metal over the keep-out outside eco2's, and the same clock arrival within 10 ps at each corner.
+DROPIN_DIR := build/own/ufd_engine_fast
+DROPIN_REFERENCE := build/handoff/ufd_engine_eco2/ufd_engine_eco2
+DROPIN_CANDIDATE := build/handoff/ufd_engine_fast/ufd_engine_fast
+DROPIN_CASE := tests/cases/dropin
+
+# check_dropin: REFERENCE_DEF REFERENCE_VIEWS REFERENCE_CLOCKS CANDIDATE_DEF CANDIDATE_VIEWS CANDIDATE_CLOCKS REPORT
+check_dropin = $(PYTHON_EXE) scripts/check_dropin.py --tech-lef $(TECH_LEF) \
+  --reference-def $(1) --reference-lef $(2).lef --reference-pins $(2).pins --reference-clocks $(3) \
+  --candidate-def $(4) --candidate-lef $(5).lef --candidate-pins $(5).pins --candidate-clocks $(6) \
+  --report $(7) > $(basename $(7)).log 2>&1
+
+dropin: $(ECO2_DEF) $(DROPIN_REFERENCE).lef $(DROPIN_REFERENCE).pins $(ECO2_DIR)/clocks.txt \
+    $(FAST_DEF) $(DROPIN_CANDIDATE).lef $(DROPIN_CANDIDATE).pins $(FAST_FINAL)/clocks.txt \
+    scripts/check_dropin.py scripts/check_abstract.py flow/settings.tcl
+	@mkdir -p $(DROPIN_DIR)
+	@$(call check_dropin,$(ECO2_DEF),$(DROPIN_REFERENCE),$(ECO2_DIR)/clocks.txt,$(FAST_DEF),$(DROPIN_CANDIDATE),$(FAST_FINAL)/clocks.txt,$(DROPIN_DIR)/dropin.txt) \
+	  || { grep -h "^FAIL" $(DROPIN_DIR)/dropin.txt | cut -c1-300 | head -20; tail -n1 $(DROPIN_DIR)/dropin.txt; exit 1; }
+	@tail -n1 $(DROPIN_DIR)/dropin.txt
+
+# The case's candidate has a moved pin, a missing supply pin, a signal wire on M6 over the keep-out and
+# a core clock 12 ps late at TT; its generator confirms that each break was named and the rest passed.
+test-dropin: $(wildcard $(DROPIN_CASE)/*) tests/cases/bad_dropin.py scripts/check_dropin.py scripts/check_abstract.py
+	@mkdir -p $(DROPIN_DIR)/bad_dropin
+	@if $(call check_dropin,$(DROPIN_CASE)/reference.def,$(DROPIN_CASE)/reference,$(DROPIN_CASE)/reference_clocks.txt,$(DROPIN_CASE)/candidate.def,$(DROPIN_CASE)/candidate,$(DROPIN_CASE)/candidate_clocks.txt,$(DROPIN_DIR)/bad_dropin/dropin.txt); then \
+	  cat $(DROPIN_DIR)/bad_dropin/dropin.txt; echo "check_dropin passed a candidate that is no drop-in"; exit 1; fi
+	@python3 tests/cases/bad_dropin.py --expect $(DROPIN_DIR)/bad_dropin/dropin.txt
+
+signoff-fast: $(FAST_GDS) $(FAST_PNG) $(FAST_DESIGN)
+	@status=0; \
+	  signoff run signoff/ufd_engine_fast.toml -j $(SIGNOFF_THREADS) --record --out build/signoff/ufd_engine_fast || status=1; \
+	  $(MAKE) --no-print-directory own-checks LEVEL=ufd_engine_fast || status=1; \
+	  $(MAKE) --no-print-directory check-floorplan-fast || status=1; \
+	  $(MAKE) --no-print-directory bound-check || status=1; \
+	  $(MAKE) --no-print-directory fast-pin-table || status=1; \
+	  $(MAKE) --no-print-directory dropin || status=1; \
 	  exit $$status
 
 # CROSSING AND RESET BOUNDS

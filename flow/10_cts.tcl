@@ -94,6 +94,51 @@ foreach {port master} $clock_port_buffers {
   puts [format "  %s: %s at %.1f %.1f" $port $master $x $y]
 }
 
+# CLOCK ARRIVAL
+# A level may aim a clock's mean register arrival at SS at a figure, where the chip has timed its ports
+# against another level's arrival. Each buffer of the list is tried on the net that the port buffer
+# drives, and the one that brings the estimate closest to the aim stays, or none.
+if {[llength $clock_arrival_aim]} {
+  set ::clock_tree_built 1
+  read_sdc $sdc
+  set_propagated_clock [all_clocks]
+}
+foreach {clock aim} $clock_arrival_aim {
+  set port_buffer ""
+  foreach inst [[block] getInsts] {
+    if {[string match clkbuf_port_$clock* [$inst getName]]} {
+      set port_buffer $inst
+    }
+  }
+  if {$port_buffer eq ""} {
+    error "no port buffer of $clock to aim its arrival from"
+  }
+  set port_net [[[$port_buffer findITerm Y] getNet] getName]
+  set location [lmap value [$port_buffer getLocation] {microns $value}]
+  estimate_parasitics -placement
+  set best [mean_clock_arrival $clock SS]
+  set best_master ""
+  puts [format "clock arrival: %s %.1f ps at SS, aim %.1f ps" $clock $best $aim]
+  foreach master $clock_arrival_buffers {
+    begin_trial
+    insert_buffer -buffer_cell $master -net $port_net -location $location -buffer_name clkbuf_aim_$clock \
+      -net_name clknet_aim_$clock
+    estimate_parasitics -placement
+    set arrival [mean_clock_arrival $clock SS]
+    end_trial -undo
+    puts [format "  with %s: %.1f ps" $master $arrival]
+    if {abs($arrival - $aim) < abs($best - $aim)} {
+      set best $arrival
+      set best_master $master
+    }
+  }
+  if {$best_master ne ""} {
+    insert_buffer -buffer_cell $best_master -net $port_net -location $location -buffer_name clkbuf_aim_$clock \
+      -net_name clknet_aim_$clock
+  }
+  puts [format "clock arrival: %s %.1f ps at SS with %s" $clock $best [expr {$best_master eq "" ? "the tree alone" : $best_master}]]
+}
+
 global_connect
 detailed_placement
 check_placement -verbose

@@ -16,6 +16,15 @@ foreach inst [macros] {
   }
 }
 
+# KEEP-OUT
+# A level may keep signals off the keep-out on layers that the grid alone may use there. The obstructions
+# stay through routing and its repairs, and the final stage takes them off again.
+set keepout_box [[lindex [[block] getBlockages] 0] getBBox]
+foreach layer $keepout_signal_free_layers {
+  odb::dbObstruction_create [block] [[[ord::get_db] getTech] findLayer $layer] \
+    [$keepout_box xMin] [$keepout_box yMin] [$keepout_box xMax] [$keepout_box yMax]
+}
+
 # GLOBAL ROUTE
 file mkdir $build_root/global_route
 file delete $build_root/global_route/congestion.rpt $build_root/global_route/congestion_repaired.rpt
@@ -33,6 +42,12 @@ repair_design
 repair_timing -setup -setup_margin $setup_margin
 repair_hold $hold_margin $setup_margin
 detailed_placement
+# The first route's congestion markers stay in the database, and a route that ends without overflow
+# stores none, so its report would repeat the old ones. They are cleared ahead of the repaired route.
+set first_markers [[block] findMarkerCategory "Global route"]
+if {$first_markers ne "NULL"} {
+  odb::dbMarkerCategory_destroy $first_markers
+}
 global_route -end_incremental -congestion_report_file $build_root/global_route/congestion_repaired.rpt
 check_placement -verbose
 

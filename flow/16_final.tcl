@@ -20,6 +20,19 @@ foreach {banned replacement} $fill_swaps {
   puts "fill swaps: $swapped $banned to $replacement"
 }
 
+# KEEP-OUT
+# The signal obstructions over the keep-out from M5 up come off, so that the views show only the metal
+# that stands there.
+set keepout_box [[lindex [[block] getBlockages] 0] getBBox]
+foreach obstruction [[block] getObstructions] {
+  set bounds [$obstruction getBBox]
+  if {[[$bounds getTechLayer] getName] in $keepout_signal_free_layers && [$bounds xMin] == [$keepout_box xMin]
+      && [$bounds yMin] == [$keepout_box yMin] && [$bounds xMax] == [$keepout_box xMax] && [$bounds yMax] == [$keepout_box yMax]} {
+    puts "removed the [[$bounds getTechLayer] getName] signal obstruction over the keep-out"
+    odb::dbObstruction_destroy $obstruction
+  }
+}
+
 # FINAL VIEWS
 # Written ahead of extraction, which drops the router's patches from the database.
 file mkdir $build_root/final

@@ -38,6 +38,12 @@ foreach inst [macros] {
 }
 puts "closed stretches: $exclusions"
 
-place_pins -hor_layers $pin_layer_horizontal -ver_layers $pin_layer_vertical {*}$exclusions
+# A level that must keep another level's pins takes every pin from a table of that layout's places.
+if {$pin_table eq ""} {
+  place_pins -hor_layers $pin_layer_horizontal -ver_layers $pin_layer_vertical {*}$exclusions
+} else {
+  source $pin_table
+  puts "pins from $pin_table"
+}
 
 save_stage pins

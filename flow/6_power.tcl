@@ -42,12 +42,15 @@ add_pdn_connect -grid macros -layers {M7 M8}
 
 # KEEP-OUT
 # A level may keep the grid's straps off the keep-out on some layers, where the wires that cross it
-# need the tracks. Obstructions there make the grid skip it, and go again once the grid is built.
+# need the tracks, and off a margin around it. Obstructions there make the grid skip it, and go again
+# once the grid is built.
 set keepout_box [[lindex [[block] getBlockages] 0] getBBox]
+set margin [database_units $grid_keepout_margin]
 set keepout_obstructions {}
 foreach layer $grid_keepout_free_layers {
   lappend keepout_obstructions [odb::dbObstruction_create [block] [[[ord::get_db] getTech] findLayer $layer] \
-    [$keepout_box xMin] [$keepout_box yMin] [$keepout_box xMax] [$keepout_box yMax]]
+    [expr {[$keepout_box xMin] - $margin}] [expr {[$keepout_box yMin] - $margin}] \
+    [expr {[$keepout_box xMax] + $margin}] [expr {[$keepout_box yMax] + $margin}]]
 }
 
 pdngen

@@ -4,6 +4,7 @@ set build_root build
 set kit_update_folder ""             ;# the kit update's views, empty for the kit as installed
 set threads 5
 set sdc constraints/func.sdc
+set shift_sdc constraints/shift.sdc
 set netlist build/synth/ufd_engine.v
 set macro_masters {fakeram7_256x32 fakeram7_256x34 fakeregfile_64x64}
 set dont_use_cells {DFFHQx4_* DFFLQx4_*}   ;# Q-output flops, which have no scan twin
@@ -46,6 +47,7 @@ set pin_edges {
 set pin_layer_horizontal M4
 set pin_layer_vertical M5
 set pin_macro_clearance 2.0           ;# um of edge kept free beside a macro that touches it
+set pin_table ""                      ;# place_pin commands for every signal pin, empty to place them afresh
 
 # TAPS
 set tap_master TAPCELL_ASAP7_75t_R
@@ -68,6 +70,7 @@ set macro_grid_halo 0.54              ;# um, inside the row halo so that core st
 set cut_pitch_m6_m7 0.078
 set cut_pitch_m8_m9 0.114
 set grid_keepout_free_layers {}         ;# layers on which no strap crosses the keep-out
+set grid_keepout_margin 0.0             ;# um around the keep-out that those layers also leave free
 
 # SCAN
 set asynchronous_inputs {core_rst_n link_rst_n}
@@ -98,6 +101,8 @@ set clock_max_slew ""                   ;# ps anywhere in the tree; empty for th
 set clock_cluster_size 24
 set macro_clock_buffer BUFx16f_ASAP7_75t_L
 set clock_port_buffers {}               ;# port and buffer master pairs, for a buffer just inside the pin
+set clock_arrival_aim {}                ;# clock and mean register arrival at SS in ps, behind a port buffer
+set clock_arrival_buffers {}            ;# buffers tried behind the port buffer to meet that aim
 
 # REPAIR AFTER THE TREE
 set port_buffer BUFx4_ASAP7_75t_R
@@ -109,6 +114,7 @@ set hold_margin 15                      ;# ps kept at the fast corner; extractio
 # Share of each layer's tracks held back for the detailed router. M6 gives up less, since its supply
 # straps, dense over the macros, already take a third of its tracks.
 set routing_adjustments {M2-M7 0.25 M6 0.10}
+set keepout_signal_free_layers {}     ;# layers from M5 up on which no signal crosses the keep-out
 
 # FILL
 # Decaps first, then fillers, each in every threshold so that the implants stay whole. The one-site

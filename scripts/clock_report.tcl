@@ -233,7 +233,7 @@ foreach check {setup hold} {
 # and are not read. The tree is built to the sink slew target at SS, and the same limit holds here at
 # every corner. A pin without a slew fails, since a zero or a missing figure means it was not timed.
 set slew_limit $clock_max_sink_slew
-set clock_modes [list func $sdc shift constraints/shift.sdc]
+set clock_modes [list func $sdc shift $shift_sdc]
 set tree_pins {}
 dict for {clock nets} $tree_nets {
   set pins {}

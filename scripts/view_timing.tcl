@@ -49,7 +49,7 @@ foreach macro $macro_masters {
 if {$mode eq "flat"} {
   read_db $::env(TIMING_DATABASE)
   set ::clock_tree_built 1
-  read_sdc constraints/func.sdc
+  read_sdc $::env(TIMING_SDC)
   source $::env(TIMING_RC)
   set_propagated_clock [all_clocks]
   read_spef $::env(TIMING_SPEF)
@@ -87,7 +87,7 @@ if {$mode eq "view"} {
   read_verilog $wrapper
   link_design view_top
 
-  set constraints [open constraints/func.sdc]
+  set constraints [open $::env(TIMING_SDC)]
   foreach line [split [read $constraints] \n] {
     if {[regexp {^(create_clock|set_clock_uncertainty|set_case_analysis|set_timing_derate|set_driving_cell|set_load)\s} $line]} {
       eval $line
