@@ -28,6 +28,10 @@ set clock_port_buffers {core_clk BUFx12f_ASAP7_75t_L}
 # The tree's own arrival moved between 230 and 264 ps at SS from one floorplan trial to the next. The
 # aim is ufd_engine_eco2's 244.5 ps, which the finished layout came within 2 ps of at each trial.
 set clock_arrival_aim {core_clk 244.5}
+# Without an inner slew aim the tree grew eight levels deep, and its arrival of 270 ps at SS was over
+# the aim, which buffers can only raise. An aim of 40 ps at the tree's inner pins gave seven levels
+# and 243 ps.
+set clock_max_slew 40
 set clock_arrival_buffers {BUFx4f_ASAP7_75t_R BUFx6f_ASAP7_75t_R BUFx12f_ASAP7_75t_R BUFx12f_ASAP7_75t_L}
 
 # POWER
