@@ -348,18 +348,19 @@ handoff-timing: $(HANDOFF_TIMING)
 # one's, the derivative of release 1.2 and the speed grade of release 1.3, both laid out afresh. The
 # four released levels' routed views must keep the hashes of release 1.2. A whole run of the sign-off
 # command takes about 20 to 25 minutes and up to 30 GB, so the runs go one after the other. Every run
-# and every own check goes on after a failure, and any failure fails the target.
+# and every own check goes on after a failure, and any failure fails the target. The newest level goes
+# first.
 SIGNOFF_THREADS := 6
 .PHONY: signoff signoff-frozen signoff-eco
 
 signoff: $(FINAL_GDS) $(FINAL_PNG) $(ECO_GDS) $(ECO_PNG) $(ECO_DIR)/timing_shift.txt eco2 $(DENSE_GDS) $(DENSE_PNG) \
     $(FAST_GDS) $(FAST_PNG) $(FAST_DESIGN)
 	@status=0; \
+	  $(MAKE) --no-print-directory signoff-fast || status=1; \
 	  $(MAKE) --no-print-directory signoff-frozen || status=1; \
 	  $(MAKE) --no-print-directory signoff-eco || status=1; \
 	  $(MAKE) --no-print-directory signoff-eco2 || status=1; \
 	  $(MAKE) --no-print-directory signoff-dense || status=1; \
-	  $(MAKE) --no-print-directory signoff-fast || status=1; \
 	  $(MAKE) --no-print-directory released-hashes || status=1; \
 	  exit $$status
 

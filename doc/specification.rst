@@ -526,6 +526,10 @@ period (1.25 ns) with no hold check, so the bits of a Gray pointer reach the
 other side within one core period of each other. The configuration registers
 live in the core domain, and nothing else crosses.
 
+At the speed grade of release 1.3 the core period is 1.0 ns, and its own
+constraints bound these paths, and the raw resets in the functional mode, at
+1.0 ns (section Speed grade of release 1.3).
+
 Resets
 ~~~~~~
 
@@ -1450,3 +1454,193 @@ the 60 ps to which the clock report holds every pin of the tree. An aim of
 50 ps was enough at the released grid, but the dense M7 straps leave the
 clock's wires fewer M7 tracks, and the routed trunk then reached 79 ps. At
 30 ps the worst pin of the tree is 49.7 ps at SS.
+
+Speed grade of release 1.3
+--------------------------
+
+A window's clusters are committed about 2,156 core cycles after its seal, 2.7
+us at 800 MHz. A chip that waits for the decoder before its next logical
+operation takes ``ufd_engine_fast``, a 1 GHz bin of the same engine, in which
+the window closes in 2.16 us. It implements release 1.1's function (the
+patched copy that ``ufd_engine_eco2`` reads) afresh from a synthesis at a
+1.0 ns core clock, on the kit update's views, in ``ufd_engine_eco2``'s
+outline. The RTL, the four lanes, the testbench and its cases are unchanged,
+and the released levels keep their settings, scripts, constraints and
+databases.
+
+Targets
+~~~~~~~
+
+The targets are the released levels' with three changes and two additions:
+
+- ``core_clk`` at 1.0 ns in the functional mode, with the released 5% OCV,
+  25 ps setup and 8 ps hold uncertainty. The link clock, scan shift and the
+  port budgets stay (``syn_*`` 1.4 ns on ``link_clk``, ``clu_*`` 500 ps on
+  ``core_clk``).
+- Hold of at least 15 ps at FF in sign-off's figure.
+- Static drop at the released bump map no higher than ``ufd_engine_eco2``'s
+  2.25% on VDD and 1.60% on VSS (review row S1).
+- The outline, keep-out, every pin's layer and place, the pin order and the
+  M9 supply pins of ``ufd_engine_eco2``. Inside the keep-out every shape from
+  M5 up is one of ``ufd_engine_eco2``'s (S2).
+- The mean register clock arrival of each clock at SS, TT and FF within 10 ps
+  of ``ufd_engine_eco2``'s (S4): 244.5, 179.7 and 143.3 ps for ``core_clk``,
+  63.0, 46.4 and 37.5 ps for ``link_clk``.
+
+What changes for the chip is the clock period and the supply current. The
+integration notes give both.
+
+Timing budget at 1.0 ns
+~~~~~~~~~~~~~~~~~~~~~~~
+
+At 800 MHz the sign-off's worst paths end in a wall at about +197 ps: a
+lane's query pipeline, the find loop's second cycle and the lane distance
+test, each about 18 cells of mostly small RVT gates. The shorter period takes
+250 ps from every path. At SS an LVT NAND2x1 is about 20% faster than the RVT
+one and an SLVT one about 32%, and upsizing adds to that.
+
+.. list-table::
+   :header-rows: 1
+
+   * - path
+     - budget at 1.0 ns
+     - made of
+   * - SRAM read to its return register
+     - 735 ps after the macro's output
+     - 240 ps derated clock-to-output, then steering into the return
+       register; the most room of any class
+   * - find loop, second cycle
+     - 925 ps
+     - flop, compare, bank steering, arbitration, the 8-way fan-out along the
+       root-table row and 50 ps of SRAM setup; it cannot be pipelined
+   * - lane distance test and query pipeline
+     - 950 ps
+     - about 18 cells from the query registers to the hit flags
+   * - ``clu_*`` outputs and ``clu_ready``
+     - 475 ps inside the block
+     - 500 ps from the mean register arrival, 25 ps uncertainty
+   * - ``syn_*``
+     - 1.3 ns inside the block
+     - 1.4 ns on ``link_clk``, 100 ps uncertainty
+
+Each budget is the period less the setup uncertainty and the capture
+register's setup, at SS with 5% derates.
+
+Closure by path class
+~~~~~~~~~~~~~~~~~~~~~
+
+Synthesis runs at the 1 GHz clock and picks each cell's threshold and drive
+for its path. The first placement, after the scan stitch and before any
+repair, with scan flops, clock gates, OCV and uncertainty in and ideal clocks,
+had these worst paths at SS (``make fast-paths``, commit 6f540b1):
+
+.. list-table::
+   :header-rows: 1
+
+   * - class
+     - slack (ps)
+     - worst path
+   * - find loop, second cycle
+     - -114.1
+     - engine 1 ``req_write`` to root table 4's address
+   * - index and directory control
+     - -118.1
+     - directory ``flight_slot`` to ``fifo_count``
+   * - into the lanes
+     - -36.2
+     - index bank 7's held word to lane 3's hit flag
+   * - lane pipeline
+     - -21.0
+     - lane 2 ``serve_valid`` to ``room``
+   * - dispatcher and window control
+     - -6.2
+     - ``round_g`` to the dispatcher's ``far_limit``
+   * - SRAM read to its return register
+     - +54.0
+     - root table 7 to engine 0
+   * - ``clu_ready`` and ``clu_*``
+     - +148.2 and +198.0
+     - into and out of ``cluster_out``
+   * - all core_clk paths
+     - -155.6
+     - engine 1 through the arbitration to engine 4
+
+The plan by class:
+
+- Find loop. Closed by cell choice, sizing and placement: the union-find
+  engines stay under the root-table row, and the repairs after placement,
+  after the tree and on the global routes choose threshold and drive by
+  slack. No macro moves.
+- Lanes, index and directory control. Repair by sizing and threshold on the
+  failing paths. No path class needed a retiming patch.
+- Ports. Met with margin; the port buffers of the released levels stay.
+- Useful skew is not used.
+
+The repairs by stage (the worst path at SS over all classes, ``make
+fast-paths``): -155.6 ps before repair, +84.6 ps after placement's repair,
++72.9 ps after the tree's repair, +59.5 ps after the repair on the global
+routes. The run record gives the routed and signed-off figures.
+
+Crossings and resets at 1.0 ns
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The level has its own constraints (``constraints/fast``). Every bound that
+follows from the core period is 1.0 ns there: the raw resets' bound in the
+functional mode, and the Gray pointer and handshake bounds between the clocks
+in both modes. At 1.25 ns the read pointer could change on consecutive 1.0 ns
+edges while its bits differed by up to 1.25 ns, so a link edge could capture
+a code two steps ahead. The reset bound in shift mode stays at half the shift
+period. ``scripts/check_bounds.py`` fails a crossing bound above the level's
+core period and a reset bound above its mode's core period, for each of the
+five levels (``make bound-check``). The hand-off SDC and Liberty views of the
+level come from its own constraints.
+
+Vt policy
+~~~~~~~~~
+
+LVT and SLVT go where a path needs them: synthesis chooses each cell's
+threshold for its path, and the repairs change thresholds by slack. No cell is
+swapped by a blanket rule. The repair on the global routes sizes all cells
+together for slack and area, so some faster cells also land on paths that
+met. The kit update's
+bans hold (no smallest-drive SLVT cell, no SLVT sequential cell), and SLVT
+stays within 28% of the instances. The run record gives the mix.
+
+Drop-in for ufd_engine_eco2
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+What stays identical for the chip, and how the layout keeps it:
+
+- Outline, rows, keep-out and macro places: the released floorplan and macro
+  scripts, unchanged.
+- Pins and pin order: ``flow/fast/pins.tcl`` places every signal pin where
+  ``ufd_engine_eco2``'s routed layout has it. ``scripts/pin_table.py`` writes
+  it, and ``make fast-pin-table`` fails if it differs from the table of that
+  layout. A fresh pin placement follows the netlist and moved 75 of the 218.
+- Supply pins and the M8 and M9 mesh: as released.
+- Metal over the keep-out: signals are kept off the keep-out from M5 to M7
+  from global routing to the final stage, and the M7 straps stop at its edges.
+  What remains there is the released M5, M6, M8 and M9 grid, a subset of
+  ``ufd_engine_eco2``'s shapes. The 278 nets that crossed the keep-out at
+  ``ufd_engine_eco2`` go round it, and the rows stop 2.16 um from it to give
+  their detour room.
+- Clock arrival: a BUFx12f stands just inside the ``core_clk`` pin, as in the
+  derivative, and the tree's inner slew is aimed at 40 ps. The clock stage
+  then tries a buffer behind the port buffer against the aim of 244.5 ps at
+  SS and keeps the one closest to it, or none.
+
+``scripts/check_dropin.py`` compares the two levels' routed DEFs, abstracts,
+pin order files and clock summaries (``make dropin``), and fails on the case
+in ``tests/cases/dropin`` (``make test-dropin``).
+
+Power grid
+~~~~~~~~~~
+
+At 1 GHz the macros draw about a tenth more. With the released grid the drop
+at the released bump map was 2.55% on VDD and 1.77% on VSS, at the south-east
+corner and beside the north row's west end. M8 and M9 stay as released, since
+the M9 straps are the supply pins. M7 carries current north and south under
+the mesh, so it gets four times the released straps in the core (a pair every
+2.7 um) and twice over the macros (every 2.16 um), each 0.544 um wide. Three
+times in the core with twice over the macros left 1.62% on VSS; four times
+gives 2.11% and 1.48%.
