@@ -1390,6 +1390,25 @@ test-dropin: $(wildcard $(DROPIN_CASE)/*) tests/cases/bad_dropin.py scripts/chec
 	  cat $(DROPIN_DIR)/bad_dropin/dropin.txt; echo "check_dropin passed a candidate that is no drop-in"; exit 1; fi
 	@python3 tests/cases/bad_dropin.py --expect $(DROPIN_DIR)/bad_dropin/dropin.txt
 
+# The drop at the worst offset of the chip's bump grid, for the integration notes, as for eco2.
+.PHONY: fast-ir-worst
+FAST_BUMPS := $(FAST_DIR)/bumps
+FAST_IR_CONFIG := $(FAST_BUMPS)/ufd_engine_fast.toml
+
+$(FAST_BUMPS)/sources.toml: $(FAST_DEF) scripts/bump_worst.py
+	@mkdir -p $(@D)
+	@$(call bump_worst,$(FAST_DEF),$(@D)) || { cat $(@D)/report.txt; exit 1; }
+	@sed -n '/^chosen offset/,$$p' $(@D)/report.txt
+
+$(FAST_IR_CONFIG): signoff/ufd_engine_fast.toml $(FAST_BUMPS)/sources.toml
+	sed 's#"signoff/ufd_engine_bumps.toml"#"$(FAST_BUMPS)/sources.toml"#' signoff/ufd_engine_fast.toml > $@.run
+	@grep -q '"$(FAST_BUMPS)/sources.toml"' $@.run || { echo "the level's configuration no longer includes the bump map"; exit 1; }
+	signoff validate $@.run > /dev/null
+	mv $@.run $@
+
+fast-ir-worst: $(FAST_IR_CONFIG) $(FAST_GDS) $(FAST_DESIGN)
+	signoff run $(FAST_IR_CONFIG) --only ir -j 4 --out build/signoff/fast_ir_worst
+
 signoff-fast: $(FAST_GDS) $(FAST_PNG) $(FAST_DESIGN)
 	@status=0; \
 	  signoff run signoff/ufd_engine_fast.toml -j $(SIGNOFF_THREADS) --record --out build/signoff/ufd_engine_fast || status=1; \

@@ -353,3 +353,75 @@ release 1.2 run.
        (``make check-floorplan`` at 54.0%, ``make check-floorplan-dense`` at
        61.6% and a die of 22,937.7 um2), and the released outline refused at
        the derivative's goal (``make test-region-density``)
+
+A fifth review covered the release 1.3 plan, the 1 GHz speed grade
+``ufd_engine_fast`` as a drop-in for ``ufd_engine_eco2``. Its rows are S1 to
+S4. Their results are those of the speed grade's runs in the run record Speed
+grade of release 1.3 and of the release 1.3 run.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 34 8 30 24
+
+   * - id
+     - failing case
+     - severity
+     - fix, or reason for none
+     - covered by
+   * - S1
+     - Each SRAM clock pin takes 1.345 pJ an edge, so at 1 GHz the macros'
+       power rises from about 118 to 130 mW and the block's from 126 to
+       140 mW. With the released grid the drop is about 2.5% on VDD and 1.8%
+       on VSS. It still meets 3%, but the chip's share above the bumps shrinks
+       while its current rises, so a chip that changes only its clock can
+       exceed 3% in sum.
+     - serious
+     - The block's drop at the released bump map stays at or below
+       ``ufd_engine_eco2``'s 2.25% and 1.60%, with four times the released M7
+       straps in the core and twice over the macros. M8 and M9 stay. The
+       integration notes give the power at 1 GHz, and make no claim that only
+       the clock changes.
+     - sign-off ir and power of ``ufd_engine_fast`` (RESULT_S1)
+   * - S2
+     - The abstract shows the block's M5 to M9 metal inside the keep-out
+       exactly, and the chip routes the sensor's supply up through its gaps.
+       A fresh route puts the signals that cross the keep-out on other M5 to
+       M7 tracks, so a via stack in one of ``ufd_engine_eco2``'s gaps shorts
+       to a new wire. A check of the opening below M5 alone passes.
+     - serious
+     - Signals are kept off the keep-out from M5 to M7 from the power stage
+       to the final stage, and the M7 straps stop at its edges, so that every
+       shape there from M5 up is one of ``ufd_engine_eco2``'s. The drop-in
+       check compares those shapes.
+     - ``make dropin`` (RESULT_S2), seen to fail on
+       tests/cases/dropin (``make test-dropin``)
+   * - S3
+     - The released constraints bound the raw resets and the crossings at
+       1,250 ps. At 1.0 ns the Gray read pointer can change on consecutive
+       edges while its bits differ by up to 1.25 ns, so a link edge can
+       capture a code two steps ahead and the writer overwrites an unread
+       beat. The limits set no maximum delay, so sign-off accepts it, and the
+       hand-off SDC and Liberty would come from the 1,250 ps constraints.
+     - serious
+     - The level has its own constraints with every period-derived bound at
+       1.0 ns. A check fails any crossing or reset bound above the level's
+       core period. The hand-off SDC and Liberty come from the level's own
+       constraints, and the specification's crossing section restates the
+       bounds.
+     - ``make bound-check`` on all five levels (passes), seen to fail on the
+       released bounds under the 1.0 ns limits and on
+       tests/cases/bad_bounds.sdc (``make test-bound-check``); the level's
+       hand-off SDC
+   * - S4
+     - Port budgets count from the mean register clock arrival. A chip that
+       balanced its tree and fixed hold on ``clu_*`` against
+       ``ufd_engine_eco2`` expects its arrival, 244.5 ps at SS. A new tree
+       with a port buffer moves it by tens of ps: earlier, and ``clu_data``
+       changes sooner than the chip's hold fixes assume; later, and the chip
+       loses that much of its 500 ps.
+     - serious for integration
+     - The clock stage builds the tree at each of two inner slews, keeps the
+       earlier, and tries buffers behind the port buffer against the aim of
+       244.5 ps at SS. The mean register arrival of each clock at SS, TT and
+       FF must be within 10 ps of ``ufd_engine_eco2``'s.
+     - the arrivals of ``make dropin`` (RESULT_S4)

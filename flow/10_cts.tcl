@@ -20,13 +20,41 @@ foreach inst [macros] {
 puts "clock tree: [llength $macro_clocks] macro clock pins taken off"
 
 # TREE
-# A level may also bound the slew inside the tree, at the inputs of its buffers.
-set slew_options {}
-if {$clock_max_slew ne ""} {
-  lappend slew_options -max_slew $clock_max_slew
+# A level may also bound the slew inside the tree, at the inputs of its buffers. A level that aims a
+# clock's arrival may name several bounds: each tree is built, timed at SS and taken back, and the one
+# with the earliest mean register arrival is built, since buffers behind the port can only add to it.
+proc build_tree {slew} {
+  global clock_root_buffer clock_buffers clock_max_skew clock_max_sink_slew clock_cluster_size
+  set slew_options {}
+  if {$slew ne ""} {
+    lappend slew_options -max_slew $slew
+  }
+  clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers -max_skew $clock_max_skew \
+    -max_sink_slew $clock_max_sink_slew -sink_clustering_size $clock_cluster_size -apply_ndr none {*}$slew_options
 }
-clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers -max_skew $clock_max_skew \
-  -max_sink_slew $clock_max_sink_slew -sink_clustering_size $clock_cluster_size -apply_ndr none {*}$slew_options
+
+set tree_slew [lindex $clock_max_slew 0]
+if {[llength $clock_max_slew] > 1} {
+  set aim_clock [lindex $clock_arrival_aim 0]
+  set earliest 1e9
+  foreach slew $clock_max_slew {
+    begin_trial
+    build_tree $slew
+    set ::clock_tree_built 1
+    read_sdc $sdc
+    set_propagated_clock [all_clocks]
+    estimate_parasitics -placement
+    set arrival [mean_clock_arrival $aim_clock SS]
+    end_trial -undo
+    puts [format "clock tree: %s at %.1f ps at SS with an inner slew of %s ps" $aim_clock $arrival $slew]
+    if {$arrival < $earliest} {
+      set earliest $arrival
+      set tree_slew $slew
+    }
+  }
+}
+build_tree $tree_slew
+puts "clock tree: inner slew of [expr {$tree_slew eq {} ? {the libraries} : "$tree_slew ps"}]"
 
 # HANGING THE MACROS
 # Each macro clock pin gets a buffer of its own beside the nearest leaf buffer of its tree, fed from the

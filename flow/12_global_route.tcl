@@ -16,15 +16,6 @@ foreach inst [macros] {
   }
 }
 
-# KEEP-OUT
-# A level may keep signals off the keep-out on layers that the grid alone may use there. The obstructions
-# stay through routing and its repairs, and the final stage takes them off again.
-set keepout_box [[lindex [[block] getBlockages] 0] getBBox]
-foreach layer $keepout_signal_free_layers {
-  odb::dbObstruction_create [block] [[[ord::get_db] getTech] findLayer $layer] \
-    [$keepout_box xMin] [$keepout_box yMin] [$keepout_box xMax] [$keepout_box yMax]
-}
-
 # GLOBAL ROUTE
 file mkdir $build_root/global_route
 file delete $build_root/global_route/congestion.rpt $build_root/global_route/congestion_repaired.rpt

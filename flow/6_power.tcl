@@ -59,4 +59,11 @@ foreach obstruction $keepout_obstructions {
   odb::dbObstruction_destroy $obstruction
 }
 
+# A level may keep signals off the keep-out from M5 up. Their obstructions go in once the grid stands,
+# so that placement's routing estimates see them too, and the final stage takes them off.
+foreach layer $keepout_signal_free_layers {
+  odb::dbObstruction_create [block] [[[ord::get_db] getTech] findLayer $layer] \
+    [$keepout_box xMin] [$keepout_box yMin] [$keepout_box xMax] [$keepout_box yMax]
+}
+
 save_stage power

@@ -28,11 +28,13 @@ set clock_port_buffers {core_clk BUFx12f_ASAP7_75t_L}
 # The tree's own arrival moved between 230 and 264 ps at SS from one floorplan trial to the next. The
 # aim is ufd_engine_eco2's 244.5 ps, which the finished layout came within 2 ps of at each trial.
 set clock_arrival_aim {core_clk 244.5}
+set clock_arrival_buffers {BUFx4f_ASAP7_75t_R BUFx6f_ASAP7_75t_R BUFx12f_ASAP7_75t_R BUFx12f_ASAP7_75t_L}
 # Without an inner slew aim the tree grew eight levels deep, and its arrival of 270 ps at SS was over
 # the aim, which buffers can only raise. An aim of 40 ps at the tree's inner pins gave seven levels
-# and 243 ps.
-set clock_max_slew 40
-set clock_arrival_buffers {BUFx4f_ASAP7_75t_R BUFx6f_ASAP7_75t_R BUFx12f_ASAP7_75t_R BUFx12f_ASAP7_75t_L}
+# and 243 ps, but 283 ps after the next floorplan change, where 30 ps gave 233 ps. The clock stage
+# builds a tree at each of these inner slews and keeps the earliest. Above 40 ps the routed trunk
+# under the dense M7 straps would pass the 60 ps that the clock report allows (as in the derivative).
+set clock_max_slew {30 40}
 
 # POWER
 # At 1 GHz the macros draw about a tenth more, and with the released grid the drop at the released bump
@@ -45,12 +47,9 @@ set strap_m7 {width 0.544 spacing 0.806 pitch 2.7 offset 1.0}
 set macro_strap_m7 {width 0.544 spacing 0.536 pitch 2.16 offset 1.0}
 set grid_keepout_free_layers {M7}
 
-# PLACEMENT
-# Each trial at the placer's own aim left a few routing cells one or two tracks over at the keep-out's
-# corners and the north row's pin edges. Aiming at 90% lets the placer widen the crowded spots.
-set place_routability_target 0.9
-
-# GLOBAL ROUTE
+# ROUTING OVER THE KEEP-OUT
 # The chip's sensor wiring passes through the gaps of ufd_engine_eco2's metal over the keep-out, so no
-# signal of this level may cross it from M5 to M7. M8 and M9 carry only the grid.
+# signal of this level may cross it from M5 to M7. M8 and M9 carry only the grid. The obstructions
+# stand from the power stage on: put in only at global routing, they were unknown to the placer, and
+# the detours round the keep-out overflowed at its corners in every trial.
 set keepout_signal_free_layers {M5 M6 M7}
