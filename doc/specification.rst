@@ -1532,7 +1532,7 @@ Closure by path class
 Synthesis runs at the 1 GHz clock and picks each cell's threshold and drive
 for its path. The first placement, after the scan stitch and before any
 repair, with scan flops, clock gates, OCV and uncertainty in and ideal clocks,
-had these worst paths at SS (``make fast-paths``, commit 6f540b1):
+had these worst paths at SS (``make fast-paths``, commit d1f7153):
 
 .. list-table::
    :header-rows: 1
@@ -1540,30 +1540,30 @@ had these worst paths at SS (``make fast-paths``, commit 6f540b1):
    * - class
      - slack (ps)
      - worst path
-   * - find loop, second cycle
-     - -114.1
-     - engine 1 ``req_write`` to root table 4's address
-   * - index and directory control
-     - -118.1
-     - directory ``flight_slot`` to ``fifo_count``
-   * - into the lanes
-     - -36.2
-     - index bank 7's held word to lane 3's hit flag
-   * - lane pipeline
-     - -21.0
-     - lane 2 ``serve_valid`` to ``room``
+   * - bank arbitration into the engines
+     - -83.1
+     - root table 5's ``eng_last`` to engine 6's ``req_target``
    * - dispatcher and window control
-     - -6.2
-     - ``round_g`` to the dispatcher's ``far_limit``
+     - -61.3
+     - ``window_ctrl``'s ``round_g`` counter back to itself
+   * - index and directory control
+     - +24.9
+     - ``defect_extract``'s ``tok_mask`` to the index's ``held_count``
+   * - other root-table inputs
+     - +52.9
+     - root table 5's ``eng_last`` to its address
+   * - lane pipeline (query, distance test)
+     - +70.9
+     - lane 1 ``pipe3`` to ``query4``
    * - SRAM read to its return register
-     - +54.0
-     - root table 7 to engine 0
+     - +93.3
+     - root table 7 to engine 3
+   * - find loop, second cycle
+     - +147.3
+     - engine 0 ``req_write`` to root table 5's address
    * - ``clu_ready`` and ``clu_*``
-     - +148.2 and +198.0
+     - +177.0 and +190.9
      - into and out of ``cluster_out``
-   * - all core_clk paths
-     - -155.6
-     - engine 1 through the arbitration to engine 4
 
 The plan by class:
 
@@ -1571,15 +1571,16 @@ The plan by class:
   engines stay under the root-table row, and the repairs after placement,
   after the tree and on the global routes choose threshold and drive by
   slack. No macro moves.
-- Lanes, index and directory control. Repair by sizing and threshold on the
-  failing paths. No path class needed a retiming patch.
+- Arbitration, window control, lanes, index and directory control. Repair by
+  sizing and threshold. No path class needed a retiming patch.
 - Ports. Met with margin; the port buffers of the released levels stay.
 - Useful skew is not used.
 
 The repairs by stage (the worst path at SS over all classes, ``make
-fast-paths``): -155.6 ps before repair, +84.6 ps after placement's repair,
-+72.9 ps after the tree's repair, +59.5 ps after the repair on the global
-routes. The run record gives the routed and signed-off figures.
+fast-paths``): -83.1 ps before repair, +83.1 ps after placement's repair,
++49.9 ps after the tree's repair, +57.6 ps after the repair on the global
+routes. The run record gives each class after each repair, and the routed and
+signed-off figures.
 
 Crossings and resets at 1.0 ns
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -1643,4 +1644,11 @@ the M9 straps are the supply pins. M7 carries current north and south under
 the mesh, so it gets four times the released straps in the core (a pair every
 2.7 um) and twice over the macros (every 2.16 um), each 0.544 um wide. Three
 times in the core with twice over the macros left 1.62% on VSS; four times
-gives 2.11% and 1.48%.
+gives 2.14% and 1.54% on the signed-off layout.
+
+Fill
+~~~~
+
+As in the derivative, the one-site SLVT filler that the filler placement puts
+between two SLVT cells, a cell that the kit update bans, is swapped for the RVT
+filler of the same size in the final stage.

@@ -49,6 +49,7 @@ set classes [list \
   "SRAM read to its return register" [list -from [concat $root_tables $index_banks $directory_banks]] \
   "find loop, second cycle (engine to root table)" [list -from $engines -to [input_pins $root_tables]] \
   "root-table writes and other inputs" [list -to [input_pins $root_tables]] \
+  "bank arbitration into the engines" [list -from [registers_under u_core.u_union_find.g_bank*] -to $engines] \
   "lane requests into index and directory" [list -to [input_pins [concat $index_banks $directory_banks]]] \
   "lane pipeline (query, distance test)" [list -from $lanes -to $lanes] \
   "into the lanes" [list -to $lanes] \
@@ -74,7 +75,8 @@ foreach {name options} $classes {
   lappend lines [format "%-48s %9.1f %9.1f  %s -> %s" $name [get_property $path slack] \
     [get_property $path arrival] [get_full_name [get_property $path startpoint]] \
     [get_full_name [get_property $path endpoint]]]
-  lappend details "# $name" [report_checks -path_delay max {*}$options -fields {fanout} -digits 1 -format full_clock_expanded]
+  with_output_to_variable report {report_checks -path_delay max {*}$options -fields {fanout} -digits 1 -format full_clock_expanded}
+  lappend details "# $name" $report
 }
 set channel [open $report_path w]
 puts $channel [join $lines \n]

@@ -53,3 +53,9 @@ set grid_keepout_free_layers {M7}
 # stand from the power stage on: put in only at global routing, they were unknown to the placer, and
 # the detours round the keep-out overflowed at its corners in every trial.
 set keepout_signal_free_layers {M5 M6 M7}
+
+# FILL
+# The filler placement closes a one-site gap between two SLVT cells with the one-site SLVT filler,
+# which the kit update bans. As in the derivative, it is swapped for the RVT filler of the same size
+# in the final views; a filler has no signal pin, so the routes stay.
+set fill_swaps {FILLERxp5_ASAP7_75t_SL FILLERxp5_ASAP7_75t_R}
