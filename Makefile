@@ -42,6 +42,7 @@ FAST_GDS := $(FAST_FINAL)/ufd_engine_fast.gds
 FAST_PNG := $(FAST_FINAL)/ufd_engine_fast.png
 FAST_PLACED_DEF := $(FAST_DIR)/detail_place/ufd_engine.def
 FAST_PLACED_NETLIST := $(FAST_DIR)/detail_place/ufd_engine.v
+FAST_DESIGN := $(FAST_DIR)/design.json
 FAST_COMMON = $(FLOW_COMMON) flow/fast/settings.tcl $(FAST_CONSTRAINTS)/func.sdc $(KIT_UPDATE_VIEWS)
 FAST_STAGE = FLOW_LEVEL=fast $(LAYOUT_STAGE)
 fast_script = $(firstword $(wildcard flow/fast/$(1).tcl) flow/$(1).tcl)
@@ -1258,8 +1259,6 @@ fast-synth: $(FAST_NETLIST)
 
 # The sign-off's design file is the patched copy's, with the core clock at the level's period, so that
 # the bench and the workload run at 1 GHz.
-FAST_DESIGN := $(FAST_DIR)/design.json
-
 $(FAST_DESIGN): $(ECO2_PATCHED) scripts/design_period.py
 	@mkdir -p $(@D)
 	python3 scripts/design_period.py --design $(ECO2_SRC)/design.json --clock core_clk --period-ns 1.0 --out $@
