@@ -381,7 +381,8 @@ grade of release 1.3 and of the release 1.3 run.
        straps in the core and twice over the macros. M8 and M9 stay. The
        integration notes give the power at 1 GHz, and make no claim that only
        the clock changes.
-     - sign-off ir and power of ``ufd_engine_fast`` (RESULT_S1)
+     - sign-off ir and power of ``ufd_engine_fast``: 2.14% on VDD and 1.54%
+       on VSS at 140.3 mW (passes)
    * - S2
      - The abstract shows the block's M5 to M9 metal inside the keep-out
        exactly, and the chip routes the sensor's supply up through its gaps.
@@ -393,8 +394,9 @@ grade of release 1.3 and of the release 1.3 run.
        to the final stage, and the M7 straps stop at its edges, so that every
        shape there from M5 up is one of ``ufd_engine_eco2``'s. The drop-in
        check compares those shapes.
-     - ``make dropin`` (RESULT_S2), seen to fail on
-       tests/cases/dropin (``make test-dropin``)
+     - ``make dropin``: every shape from M5 up over the keep-out lies within
+       ``ufd_engine_eco2``'s, and M8 and M9 there are equal (passes); seen to
+       fail on tests/cases/dropin (``make test-dropin``)
    * - S3
      - The released constraints bound the raw resets and the crossings at
        1,250 ps. At 1.0 ns the Gray read pointer can change on consecutive
@@ -424,4 +426,5 @@ grade of release 1.3 and of the release 1.3 run.
        earlier, and tries buffers behind the port buffer against the aim of
        244.5 ps at SS. The mean register arrival of each clock at SS, TT and
        FF must be within 10 ps of ``ufd_engine_eco2``'s.
-     - the arrivals of ``make dropin`` (RESULT_S4)
+     - the arrivals of ``make dropin``: ``core_clk`` +1.8, +4.9 and +6.9 ps
+       at SS, TT and FF, ``link_clk`` within 0.5 ps (passes)

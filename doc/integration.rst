@@ -958,3 +958,78 @@ Release 1.2 is signed off from commits 17062e2 (the four levels) and d7c6ebb
 (the derivative again, without the kit update's banned filler), as
 runs/release_1_2.rst records. Take the derivative's views from ``make
 handoff`` of d7c6ebb or later.
+
+Release 1.3: the speed grade
+----------------------------
+
+Release 1.3 adds ``ufd_engine_fast``, the function of ``ufd_engine_eco2`` at a
+1.0 ns core clock, for a chip that waits for the decoder before its next
+logical operation: a window's clusters are committed 2.16 us after its seal
+instead of 2.7 us. It drops into ``ufd_engine_eco2``'s place in the current
+chip. The released levels are unchanged: their routed views hash-equal those
+of release 1.2.
+
+What stays identical, and is checked by ``make dropin`` against
+``ufd_engine_eco2``'s routed layout and hand-off views:
+
+- the outline (198.045 x 132.030 um), the keep-out and its opening below M5;
+- every signal pin's layer and place, and the pin order file;
+- the M9 supply pins, and the M8 and M9 mesh;
+- the metal over the keep-out: every shape there from M5 up is one of
+  ``ufd_engine_eco2``'s, so the sensor wiring through its gaps stays valid.
+  The level has less metal there (no signal crosses the keep-out, and no M7
+  strap), never more;
+- the mean register clock arrival of each clock within 10 ps at SS, TT and FF.
+  The table gives the flow's figures on its own extraction, which the check
+  compares; sign-off reads 247.0, 185.4 and 151.0 ps for ``core_clk`` against
+  246.4, 181.2 and 144.6 ps for ``ufd_engine_eco2``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - ``ufd_engine_eco2``
+     - ``ufd_engine_fast``
+   * - core clock
+     - 1.25 ns
+     - 1.0 ns; link clock, scan and port budgets as released
+   * - mean register arrival, ``core_clk``, SS / TT / FF
+     - 244.5 / 179.7 / 143.3 ps
+     - 246.3 / 184.6 / 150.2 ps
+   * - mean register arrival, ``link_clk``, SS / TT / FF
+     - 63.0 / 46.4 / 37.5 ps
+     - 62.5 / 46.2 / 37.5 ps
+   * - power in the workload, TT
+     - 126.2 mW
+     - 140.3 mW, of which 129.7 mW in the macros
+   * - drop at the released bump map
+     - 2.25% VDD, 1.60% VSS
+     - 2.14% VDD, 1.54% VSS
+   * - drop at the worst offset of the bump grid (information)
+     - 3.39% VDD, 3.78% VSS
+     - 3.22% VDD, 3.56% VSS
+   * - constraints
+     - constraints/func.sdc and shift.sdc
+     - constraints/fast/func.sdc and shift.sdc: ``core_clk`` at 1,000 ps, and
+       the reset and crossing bounds at 1,000 ps
+
+What the chip must do:
+
+- Re-time at 1 GHz. The port budgets count from the same mean arrival, so the
+  chip's tree balance and its hold fixes at ``clu_*`` carry over within the
+  arrival figures above, but every path of the chip into and out of the block
+  has 250 ps less.
+- Carry the higher supply current. At 1 GHz the block draws about 11% more of
+  ``ufd_engine_eco2``'s current, mostly in the SRAMs' clock pins. Its drop at
+  the released bump map is no higher than ``ufd_engine_eco2``'s, so the
+  chip's share of a 3% budget above the bumps stays 0.75% on VDD and 1.40% on
+  VSS, but the chip's own drop rises with the 16 engines' current, and the
+  chip must recompute it. Nothing in this release says that only the clock
+  changes.
+- Use the level's own SDC. The hand-off SDC and Liberty views of
+  ``ufd_engine_fast`` come from constraints/fast, whose Gray pointer and reset
+  bounds are 1.0 ns.
+
+The views are written by ``make handoff`` into build/handoff/ufd_engine_fast/:
+GDS, LEF, Liberty and SPEF at SS, TT and FF, netlist, SDC by mode and pin
+order, timed with the kit update's Liberty and extraction rules.

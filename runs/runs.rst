@@ -233,3 +233,36 @@ clocks and placement-estimated wires.
      - 50,540 (derivative)
      - 7,214
      - release_1_2.rst
+   * - speed grade: first placement, before repair
+     - d1f7153
+     - scan stitch (global placement)
+     - -83.1 / not recorded
+     - not recorded
+     - not timed
+     - not routed
+     - not run
+     - 47,499 after placement's repair
+     - 6,865 after placement's repair
+     - fast.rst
+   * - speed grade: 18 floorplan, grid and clock trials
+     - bf8c1e0 to d1f7153
+     - global route, 8 routed
+     - +42.9 to +92.3 (global route)
+     - 0
+     - +15.0 (FF, flow)
+     - 0 to 13 cells
+     - 0 where routed
+     - 50,474 to 51,135 where routed
+     - 7,141 to 7,226 where routed
+     - fast.rst
+   * - speed grade: routed layout, sign-off without the record
+     - d1f7153
+     - routed; sign-off of every check
+     - +83.0 / not recorded
+     - 0
+     - +16.1 (FF)
+     - 3 cells
+     - 0
+     - 51,070
+     - 7,191
+     - fast.rst
