@@ -1619,16 +1619,20 @@ What stays identical for the chip, and how the layout keeps it:
   it, and ``make fast-pin-table`` fails if it differs from the table of that
   layout. A fresh pin placement follows the netlist and moved 75 of the 218.
 - Supply pins and the M8 and M9 mesh: as released.
-- Metal over the keep-out: signals are kept off the keep-out from M5 to M7
-  from global routing to the final stage, and the M7 straps stop at its edges.
+- Metal over the keep-out: obstructions keep signals off the keep-out from M5
+  to M7 from the power stage, where the placer's routing estimates see them,
+  to the final stage, which takes them off. The M7 straps stop at its edges.
   What remains there is the released M5, M6, M8 and M9 grid, a subset of
   ``ufd_engine_eco2``'s shapes. The 278 nets that crossed the keep-out at
   ``ufd_engine_eco2`` go round it, and the rows stop 2.16 um from it to give
   their detour room.
 - Clock arrival: a BUFx12f stands just inside the ``core_clk`` pin, as in the
-  derivative, and the tree's inner slew is aimed at 40 ps. The clock stage
-  then tries a buffer behind the port buffer against the aim of 244.5 ps at
-  SS and keeps the one closest to it, or none.
+  derivative. The clock stage builds the tree with inner slews of 30 and
+  40 ps and keeps the one with the earlier arrival, since the tree came out
+  six to eight levels deep from one floorplan to the next. It then tries a
+  buffer behind the port buffer against the aim of 244.5 ps at SS and keeps
+  the one closest to it, or none. The final tree took 30 ps (232.5 ps against
+  272.0 at 40 ps) and a BUFx12f, which gave 247.8 ps.
 
 ``scripts/check_dropin.py`` compares the two levels' routed DEFs, abstracts,
 pin order files and clock summaries (``make dropin``), and fails on the case
