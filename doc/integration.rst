@@ -1033,3 +1033,7 @@ What the chip must do:
 The views are written by ``make handoff`` into build/handoff/ufd_engine_fast/:
 GDS, LEF, Liberty and SPEF at SS, TT and FF, netlist, SDC by mode and pin
 order, timed with the kit update's Liberty and extraction rules.
+
+Release 1.3 is signed off from commit ebd4ed3, as runs/release_1_3.rst
+records. Take the speed grade's views from ``make handoff`` of that commit or
+later; the port arcs of its Liberty views are within 0.7 ps of its flat timing.

@@ -291,8 +291,13 @@ fillers swapped) gives, from the flow's own extraction and from sign-off:
      - 51,070, 7,191.5 um2
      - 51,070 placed, 7,191.5 um2
 
-The worst routed paths (the flow's final report at SS) are the lanes' query
-pipeline and the index's ``held_count``, as at global route.
+The last repair is the scripted ECO on the routed database
+(``flow/15_route_repair.tcl``). On extracted wires it found 356 ends under the
+routed hold aim of 18 ps at FF, the worst a scan hop at +12.1 ps (from
+``cluster_out``'s ``pending_record`` into the scan input of an engine's
+``root`` register), and added 378 hold buffers, routed incrementally with no
+violation. Setup at SS stayed at +63.4 ps, and hold at FF rose to +18.1 ps on
+the flow's extraction and +16.1 ps in sign-off's. No setup path needed it.
 
 Vt mix and power against ufd_engine_eco2
 ----------------------------------------

@@ -266,3 +266,14 @@ clocks and placement-estimated wires.
      - 51,070
      - 7,191
      - fast.rst
+   * - release 1.3: make signoff of the five levels, --release on each
+     - ebd4ed3
+     - sign-off, --release
+     - +83.0 / not recorded (speed grade, at 1.0 ns)
+     - 0
+     - +16.1 (FF, speed grade)
+     - 3 cells (speed grade), 0 (ufd_engine)
+     - 0
+     - 51,070 (speed grade)
+     - 7,191
+     - release_1_3.rst

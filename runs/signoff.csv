@@ -59,3 +59,18 @@ ufd_engine_eco2,setup_slack_ns,0.135412
 ufd_engine_eco2,synth_cells,41630
 ufd_engine_eco2,timed_endpoints,44072
 ufd_engine_eco2,wire_length_um,396207
+ufd_engine_fast,bench_cycles,178695
+ufd_engine_fast,bench_window_cycles,2147
+ufd_engine_fast,cell_area_um2,7191.48
+ufd_engine_fast,core_area_um2,24730.3
+ufd_engine_fast,die_area_um2,26147.9
+ufd_engine_fast,excepted_endpoints,100
+ufd_engine_fast,exceptions,16
+ufd_engine_fast,hold_slack_ns,0.016075
+ufd_engine_fast,max_delays_ns,6
+ufd_engine_fast,period_ns,1
+ufd_engine_fast,power_mw,140.312
+ufd_engine_fast,setup_slack_ns,0.082974
+ufd_engine_fast,synth_cells,42286
+ufd_engine_fast,timed_endpoints,44072
+ufd_engine_fast,wire_length_um,408300
