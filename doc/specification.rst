@@ -1471,7 +1471,7 @@ databases.
 Targets
 ~~~~~~~
 
-The targets are the released levels' with three changes and two additions:
+The targets are the released levels', with these changes and additions:
 
 - ``core_clk`` at 1.0 ns in the functional mode, with the released 5% OCV,
   25 ps setup and 8 ps hold uncertainty. The link clock, scan shift and the
@@ -1523,8 +1523,9 @@ one and an SLVT one about 32%, and upsizing adds to that.
      - 1.3 ns inside the block
      - 1.4 ns on ``link_clk``, 100 ps uncertainty
 
-Each budget is the period less the setup uncertainty and the capture
-register's setup, at SS with 5% derates.
+Each budget is the period less the 25 ps setup uncertainty (for the SRAM
+read, also less the macro's clock-to-output), at SS with 5% derates, and the
+capture register's setup comes out of it.
 
 Closure by path class
 ~~~~~~~~~~~~~~~~~~~~~
