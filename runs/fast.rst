@@ -325,9 +325,10 @@ Vt mix and power against ufd_engine_eco2
      - 140.3 mW
 
 Synthesis at 1 GHz took LVT and SLVT cells for its critical cones, and the
-repairs added more by slack. The leakage barely moves, because the SRAMs'
-views hold most of it. Logic and clock tree take 10.6 mW of the workload's
-power, within the specification's 25 mW; the macros' 129.7 mW, against 117.9 mW at 800 MHz, is the rise.
+repairs added more by slack. Sign-off's leakage at TT rises by 0.01 mW; we did
+not split it between the cells and the macros. Logic and clock tree take
+10.6 mW of the workload's power, within the specification's 25 mW. The rise
+is mostly the macros': 129.7 mW at 1 GHz against 117.9 mW at 800 MHz.
 
 Drop
 ----
