@@ -86,3 +86,36 @@ name, copies the changed logic into the database of ``ufd_engine_eco``, proves
 the result equal to the patched RTL, and places and routes only the new cells
 and the nets they touch. The method and its results are in Specification of
 ufd_engine, section Functional ECO.
+
+Gated macro clocks
+------------------
+
+``ufd_engine_lp`` is not an ECO but a level laid out afresh, and its RTL is
+release 1.1's with the macro clocks gated. ufd_engine_lp.patch applies to the
+patched copy of release 1.1: ``make lp-source`` copies build/eco2/src to
+build/lp/src and applies it there, with the same rule on failed hunks and fuzz.
+The released RTL and release 1.1's copy stay as they are.
+
+.. list-table::
+   :header-rows: 1
+
+   * - part
+     - change
+   * - sram_256x32, sram_256x34
+     - a ``clock_gate`` in front of the macro clock, with ``clk_enable`` and
+       ``test_enable`` ports
+   * - regfile_64x64
+     - a ``clock_gate`` in front of the read clock; the write clock runs
+   * - spatial_index, row_directory
+     - each bank's registered request as its enable, and an assertion
+   * - uf_bank, union_find
+     - the bank's requests as its enable, ``scan_en`` to the bank, and an
+       assertion
+   * - link_fifo, ufd_engine
+     - the read clock's enable, ``scan_en`` to the FIFO, and an assertion
+   * - design.json
+     - RTL paths into build/lp/src
+
+The testbench, the model and the cases are release 1.1's, unchanged. The enable
+rules are in Specification of ufd_engine, section Power recovery of release
+1.4.
