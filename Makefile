@@ -46,6 +46,28 @@ FAST_DESIGN := $(FAST_DIR)/design.json
 FAST_COMMON = $(FLOW_COMMON) flow/fast/settings.tcl $(FAST_CONSTRAINTS)/func.sdc $(KIT_UPDATE_VIEWS)
 FAST_STAGE = FLOW_LEVEL=fast $(LAYOUT_STAGE)
 fast_script = $(firstword $(wildcard flow/fast/$(1).tcl) flow/$(1).tcl)
+# The power recovery of release 1.4, whose stages are defined further down.
+LP_DIR := build/lp
+LP_SRC := $(LP_DIR)/src
+LP_PATCH := eco/ufd_engine_lp.patch
+LP_PATCHED := $(LP_SRC)/patch.log
+LP_RTL = $(LP_SRC)/rtl/ufd_pkg.sv $$(LC_ALL=C ls $(LP_SRC)/rtl/*.sv | grep -v '/ufd_pkg\.sv$$')
+LP_FINAL := $(LP_DIR)/final
+LP_SYNTH_DIR := $(LP_DIR)/synth
+LP_NETLIST := $(LP_SYNTH_DIR)/ufd_engine.v
+LP_CONSTRAINTS := $(FAST_CONSTRAINTS)
+LP_ODB := $(LP_FINAL)/ufd_engine_lp.odb
+LP_DEF := $(LP_FINAL)/ufd_engine_lp.def
+LP_LAYOUT_NETLIST := $(LP_FINAL)/ufd_engine_lp.v
+LP_SPEF := $(LP_FINAL)/ufd_engine_lp.spef
+LP_GDS := $(LP_FINAL)/ufd_engine_lp.gds
+LP_PNG := $(LP_FINAL)/ufd_engine_lp.png
+LP_PLACED_DEF := $(LP_DIR)/detail_place/ufd_engine.def
+LP_PLACED_NETLIST := $(LP_DIR)/detail_place/ufd_engine.v
+LP_DESIGN := $(LP_DIR)/design.json
+LP_COMMON = $(FLOW_COMMON) flow/fast/settings.tcl flow/lp/settings.tcl $(LP_CONSTRAINTS)/func.sdc $(KIT_UPDATE_VIEWS)
+LP_STAGE = FLOW_LEVEL=lp $(LAYOUT_STAGE)
+lp_script = $(firstword $(wildcard flow/lp/$(1).tcl) flow/$(1).tcl)
 LAYOUT_PNG := build/detail_place/ufd_engine.png
 CHECK_FLOORPLAN := python3 scripts/check_floorplan.py
 
@@ -212,7 +234,7 @@ $(ECO_PNG): $(ECO_DEF) flow/image.tcl
 # Liberty view is written in a session of its own, from the level's functional constraints without
 # their driving cells, so that no driving cell can enter the model's arcs.
 .PHONY: handoff abstract-keepout handoff-timing
-HANDOFF_LEVELS := ufd_engine ufd_engine_eco ufd_engine_eco2 ufd_engine_dense ufd_engine_fast
+HANDOFF_LEVELS := ufd_engine ufd_engine_eco ufd_engine_eco2 ufd_engine_dense ufd_engine_fast ufd_engine_lp
 HANDOFF_CORNERS := SS TT FF
 HANDOFF_SDC := build/handoff/func_model.sdc
 HANDOFF_THREADS := 2
@@ -234,6 +256,9 @@ ufd_engine_dense_RC := build/kit_update/setRC.tcl
 ufd_engine_fast_SOURCE := $(FAST_FINAL)
 ufd_engine_fast_LIBERTY := build/kit_update/lib
 ufd_engine_fast_RC := build/kit_update/setRC.tcl
+ufd_engine_lp_SOURCE := $(LP_FINAL)
+ufd_engine_lp_LIBERTY := build/kit_update/lib
+ufd_engine_lp_RC := build/kit_update/setRC.tcl
 
 # A level's own scan chains and RTL where they differ from the released ones.
 ufd_engine_eco2_CHAINS := build/eco2/chains.txt
@@ -242,12 +267,17 @@ ufd_engine_dense_CHAINS := build/dense/scan_stitch/chains.txt
 ufd_engine_dense_RTL := $(addprefix build/eco2/src/,$(RTL))
 ufd_engine_fast_CHAINS := $(FAST_DIR)/scan_stitch/chains.txt
 ufd_engine_fast_RTL := $(addprefix build/eco2/src/,$(RTL))
+ufd_engine_lp_CHAINS := $(LP_DIR)/scan_stitch/chains.txt
+ufd_engine_lp_RTL := $(addprefix $(LP_SRC)/,$(RTL))
 
 # A level's own constraints and flow settings where it has them, and the model constraints written from
 # them: the released levels share constraints/ and build/handoff/func_model.sdc.
 ufd_engine_fast_CONSTRAINTS := $(FAST_CONSTRAINTS)
 ufd_engine_fast_MODEL_SDC := build/handoff/ufd_engine_fast/func_model.sdc
 ufd_engine_fast_FLOW_LEVEL := fast
+ufd_engine_lp_CONSTRAINTS := $(LP_CONSTRAINTS)
+ufd_engine_lp_MODEL_SDC := build/handoff/ufd_engine_lp/func_model.sdc
+ufd_engine_lp_FLOW_LEVEL := lp
 level_constraints = $(or $($(1)_CONSTRAINTS),constraints)
 level_model_sdc = $(or $($(1)_MODEL_SDC),$(HANDOFF_SDC))
 
@@ -265,6 +295,10 @@ $(HANDOFF_SDC): constraints/func.sdc
 	sed -e '/set_driving_cell/d' $< > $@
 
 $(ufd_engine_fast_MODEL_SDC): $(FAST_CONSTRAINTS)/func.sdc
+	@mkdir -p $(@D)
+	sed -e '/set_driving_cell/d' $< > $@
+
+$(ufd_engine_lp_MODEL_SDC): $(LP_CONSTRAINTS)/func.sdc
 	@mkdir -p $(@D)
 	sed -e '/set_driving_cell/d' $< > $@
 
@@ -345,25 +379,55 @@ handoff-timing: $(HANDOFF_TIMING)
 	@for report in $(HANDOFF_TIMING); do echo "$$report:"; cat $$report; done
 
 # SIGN-OFF
-# Five levels: the frozen design, the kit update's ECO on its database, the error-cause ECO on that
-# one's, the derivative of release 1.2 and the speed grade of release 1.3, both laid out afresh. The
-# four released levels' routed views must keep the hashes of release 1.2. A whole run of the sign-off
-# command takes about 20 to 25 minutes and up to 30 GB, so the runs go one after the other. Every run
-# and every own check goes on after a failure, and any failure fails the target. The newest level goes
-# first.
-SIGNOFF_THREADS := 6
-.PHONY: signoff signoff-frozen signoff-eco
+# Six levels: the frozen design, the kit update's ECO on its database, the error-cause ECO on that
+# one's, the derivative of release 1.2, the speed grade of release 1.3 and the power recovery of release
+# 1.4, the last three laid out afresh. The five released levels' routed views must keep the hashes of
+# release 1.3. Every level is signed off with --record, the power recovery also over its busy
+# interval, and then every level again under the release bars. A whole run of the sign-off command
+# takes about 20 to 25 minutes and up to 12 GB, so three lanes run side by side, each one run at a
+# time; a level's release run follows its recorded one. Every run and every own check goes on after a
+# failure, and any failure fails the target. The newest level goes first.
+SIGNOFF_THREADS := 5
+SIGNOFF_LANES := signoff-lane-1 signoff-lane-2 signoff-lane-3
+RELEASE_LEVELS := ufd_engine ufd_engine_eco ufd_engine_eco2 ufd_engine_dense ufd_engine_fast ufd_engine_lp
+.PHONY: signoff signoff-frozen signoff-eco $(SIGNOFF_LANES) $(addprefix release-,$(RELEASE_LEVELS))
 
+# Everything that the lanes read is built first, so that no two lanes build the same file.
 signoff: $(FINAL_GDS) $(FINAL_PNG) $(ECO_GDS) $(ECO_PNG) $(ECO_DIR)/timing_shift.txt eco2 $(DENSE_GDS) $(DENSE_PNG) \
-    $(FAST_GDS) $(FAST_PNG) $(FAST_DESIGN)
+    $(FAST_GDS) $(FAST_PNG) $(FAST_DESIGN) $(LP_GDS) $(LP_PNG) $(LP_DESIGN) $(LP_BUSY_CONFIG) \
+    $(foreach level,ufd_engine_eco2 ufd_engine_fast ufd_engine_lp,$(addprefix build/handoff/$(level)/$(level),.lef .pins))
+	@status=0; \
+	  $(MAKE) --no-print-directory -j 3 $(SIGNOFF_LANES) || status=1; \
+	  $(MAKE) --no-print-directory released-hashes || status=1; \
+	  exit $$status
+
+signoff-lane-1:
+	@status=0; \
+	  $(MAKE) --no-print-directory signoff-lp || status=1; \
+	  $(MAKE) --no-print-directory lp-busy || status=1; \
+	  $(MAKE) --no-print-directory release-ufd_engine_lp || status=1; \
+	  $(MAKE) --no-print-directory release-ufd_engine_fast || status=1; \
+	  exit $$status
+
+signoff-lane-2:
 	@status=0; \
 	  $(MAKE) --no-print-directory signoff-fast || status=1; \
 	  $(MAKE) --no-print-directory signoff-frozen || status=1; \
+	  $(MAKE) --no-print-directory release-ufd_engine || status=1; \
+	  $(MAKE) --no-print-directory release-ufd_engine_eco || status=1; \
+	  exit $$status
+
+signoff-lane-3:
+	@status=0; \
 	  $(MAKE) --no-print-directory signoff-eco || status=1; \
 	  $(MAKE) --no-print-directory signoff-eco2 || status=1; \
 	  $(MAKE) --no-print-directory signoff-dense || status=1; \
-	  $(MAKE) --no-print-directory released-hashes || status=1; \
+	  $(MAKE) --no-print-directory release-ufd_engine_eco2 || status=1; \
+	  $(MAKE) --no-print-directory release-ufd_engine_dense || status=1; \
 	  exit $$status
+
+$(addprefix release-,$(RELEASE_LEVELS)): release-%:
+	signoff run signoff/$*.toml --release -j $(SIGNOFF_THREADS) --out build/signoff/release_$*
 
 signoff-frozen: $(FINAL_GDS) $(FINAL_PNG)
 	@status=0; \
@@ -401,12 +465,14 @@ equiv: $(PLACED_NETLIST) $(NETLIST)
 
 # Every configuration: the ECOs' and the derivative's timing corners read the kit update's Liberty,
 # and the error-cause ECO, which CI does not place, is held to its limits on its synthesized netlist.
-early: $(PLACED_DEF) $(KIT_UPDATE_VIEWS) $(ECO2_NETLIST) $(DENSE_PLACED_DEF) $(FAST_PLACED_DEF) $(FAST_DESIGN)
+early: $(PLACED_DEF) $(KIT_UPDATE_VIEWS) $(ECO2_NETLIST) $(DENSE_PLACED_DEF) $(FAST_PLACED_DEF) $(FAST_DESIGN) \
+    $(LP_PLACED_DEF) $(LP_DESIGN)
 	signoff run signoff/ufd_engine.toml --early $(PLACED_DEF) --out build/early
 	signoff run signoff/ufd_engine_eco.toml --early $(PLACED_DEF) --out build/early_eco
 	signoff run signoff/ufd_engine_eco2.toml --early $(ECO2_NETLIST) --out build/early_eco2
 	signoff run signoff/ufd_engine_dense.toml --early $(DENSE_PLACED_DEF) --out build/early_dense
 	signoff run signoff/ufd_engine_fast.toml --early $(FAST_PLACED_DEF) --out build/early_fast
+	signoff run signoff/ufd_engine_lp.toml --early $(LP_PLACED_DEF) --out build/early_lp
 
 check-floorplan: $(PLACED_DEF)
 	$(CHECK_FLOORPLAN) --def $(PLACED_DEF) --chains build/scan_stitch/chains.txt \
@@ -433,7 +499,8 @@ test-flow-check: build/detail_place/detail_place.odb tests/cases/bad_floorplan_d
 	done
 
 ci: flow-check test-flow-check check-floorplan test-check-floorplan test-own-checks early equiv check-floorplan-dense \
-  dense-regions check-floorplan-fast bound-check test-bound-check test-dropin
+  dense-regions check-floorplan-fast bound-check test-bound-check test-dropin check-floorplan-lp gating-proof test-gating-proof \
+  gating-count test-gating-count test-busy-drop
 
 # PICTURES
 image: $(LAYOUT_PNG)
@@ -453,7 +520,7 @@ clean:
 	  build/global_place build/scan_stitch build/detail_place build/cts build/repair build/global_route build/fill \
 	  build/detail_route build/route_repair build/final build/eco build/kit_update build/signoff build/equiv build/early build/early_eco \
 	  build/bad_floorplan.log build/bad_flow build/bad_flow.log build/handoff build/own build/eco2 build/early_eco2 \
-	  build/dense build/early_dense build/unit build/fast build/early_fast
+	  build/dense build/early_dense build/unit build/fast build/early_fast build/lp build/early_lp
 
 # TESTS
 # The reference model's own tests, the generated cases against their generator, the unit benches and
@@ -577,7 +644,7 @@ own-bad-unit-union-find:
 .PHONY: own-checks scan-shift xprop kit-readiness keepout-routing clock-report \
   test-own-checks test-scan-shift test-xprop test-kit-readiness test-keepout-routing test-clock-report test-kit-update \
   test-abstract-keepout
-OWN_SCRATCH := /var/cache/ufd/own
+OWN_SCRATCH = /var/cache/ufd/own/$(or $(LEVEL),ufd_engine)
 OWN_ROUTED_DEF := build/final/ufd_engine.def
 OWN_ROUTED_NETLIST := build/final/ufd_engine.v
 
@@ -642,7 +709,7 @@ xprop: $(OWN_RTL) scripts/xprop.py scripts/xprop_tb.sv tests/cases/workload.stim
 KIT_CHECK_INPUTS := scripts/kit_readiness.tcl scripts/kit_views.tcl flow/dont_use.tcl $(KIT_UPDATE_VIEWS)
 # The derivative is laid out on the kit update's views, so no banned instance may stand in it.
 KIT_CHECK_VIEWS := KIT_VIEWS=$(OWN_VIEWS) KIT_RAISED_RULES=$(KIT_UPDATE_DIR)/rcx_patterns.rules \
-  KIT_NO_BANNED=$(if $(filter ufd_engine_dense ufd_engine_fast,$(LEVEL)),1,0)
+  KIT_NO_BANNED=$(if $(filter ufd_engine_dense ufd_engine_fast ufd_engine_lp,$(LEVEL)),1,0)
 
 kit-readiness: $(OWN_DEF) $(KIT_CHECK_INPUTS)
 	@mkdir -p $(OWN_DIR)
@@ -1418,6 +1485,256 @@ signoff-fast: $(FAST_GDS) $(FAST_PNG) $(FAST_DESIGN)
 	  $(MAKE) --no-print-directory dropin || status=1; \
 	  exit $$status
 
+# RELEASE 1.4: POWER RECOVERY
+# ufd_engine_lp is the speed grade with each SRAM clock and each register file's read clock gated by
+# the registers that hold the bank's accesses. Its patch applies to the patched copy of release 1.1
+# under build/lp/src. Its stages run the released scripts under the speed grade's settings and its own
+# (flow/lp/settings.tcl), with the speed grade's constraints, and keep their databases under build/lp.
+.PHONY: lp-source lp-synth lp-place lp-route lp lp-gds lp-image lp-picture lp-paths check-floorplan-lp
+
+lp-source: $(LP_PATCHED)
+
+$(LP_PATCHED): $(LP_PATCH) $(ECO2_PATCHED)
+	rm -rf $(LP_SRC)
+	mkdir -p $(LP_SRC)
+	cp -r $(addprefix $(ECO2_SRC)/,rtl model tb tests macros design.json) $(LP_SRC)/
+	patch -p1 -F0 --batch --no-backup-if-mismatch -r - -d $(LP_SRC) < $(LP_PATCH) > $(LP_SRC)/patch.run 2>&1 \
+	  || { cat $(LP_SRC)/patch.run; exit 1; }
+	@if grep -Ei "fuzz|reject|fail" $(LP_SRC)/patch.run; then echo "the patch does not apply cleanly"; exit 1; fi
+	mv $(LP_SRC)/patch.run $@
+
+$(LP_DESIGN): $(LP_PATCHED) scripts/design_period.py
+	@mkdir -p $(@D)
+	python3 scripts/design_period.py --design $(LP_SRC)/design.json --clock core_clk --period-ns 1.0 --out $@
+
+lp-synth: $(LP_NETLIST)
+
+$(LP_NETLIST): private SYNTH_DIR := $(LP_SYNTH_DIR)
+$(LP_NETLIST): $(LP_PATCHED) tools/synth.tcl flow/dont_use.tcl $(LP_CONSTRAINTS)/func.sdc $(KIT_UPDATE_VIEWS)
+	rm -rf $(LP_SYNTH_DIR)
+	mkdir -p $(LP_SYNTH_DIR)/reports
+	SYNTH_KIT_FOLDER=$(KIT_UPDATE_DIR) $(SYNTHESIZE) $@ $(LP_SYNTH_DIR)/stages $(LP_SYNTH_DIR)/reports \
+	  $(LP_CONSTRAINTS)/func.sdc $(LP_RTL) > $(LP_SYNTH_DIR)/synth.log 2>&1 || { tail -30 $(LP_SYNTH_DIR)/synth.log; exit 1; }
+	@grep -h "FLOW-040" $(LP_SYNTH_DIR)/synth.log || true
+
+# lp_stage: NUMBER STAGE INPUTS [MORE OUTPUTS]
+define lp_stage
+$(LP_DIR)/$(2)/$(2).odb $(4) &: $(call lp_script,$(1)_$(2)) $(3) $(LP_COMMON)
+	@mkdir -p $(LP_DIR)/$(2)
+	$(LP_STAGE) $(call lp_script,$(1)_$(2)) > $(LP_DIR)/$(2)/$(2).log 2>&1 \
+	  || { tail -30 $(LP_DIR)/$(2)/$(2).log; exit 1; }
+endef
+
+$(eval $(call lp_stage,1,floorplan,$(LP_NETLIST)))
+$(eval $(call lp_stage,2,scan_swap,$(LP_DIR)/floorplan/floorplan.odb))
+$(eval $(call lp_stage,3,macros,$(LP_DIR)/scan_swap/scan_swap.odb))
+$(eval $(call lp_stage,4,pins,$(LP_DIR)/macros/macros.odb flow/fast/pins.tcl))
+$(eval $(call lp_stage,5,taps,$(LP_DIR)/pins/pins.odb))
+$(eval $(call lp_stage,6,power,$(LP_DIR)/taps/taps.odb))
+$(eval $(call lp_stage,7,global_place,$(LP_DIR)/power/power.odb))
+$(eval $(call lp_stage,8,scan_stitch,$(LP_DIR)/global_place/global_place.odb))
+$(eval $(call lp_stage,9,detail_place,$(LP_DIR)/scan_stitch/scan_stitch.odb,$(LP_PLACED_DEF) $(LP_PLACED_NETLIST)))
+$(eval $(call lp_stage,10,cts,$(LP_DIR)/detail_place/detail_place.odb flow/corners.tcl))
+$(eval $(call lp_stage,11,repair,$(LP_DIR)/cts/cts.odb flow/corners.tcl))
+$(eval $(call lp_stage,12,global_route,$(LP_DIR)/repair/repair.odb flow/corners.tcl))
+$(eval $(call lp_stage,13,fill,$(LP_DIR)/global_route/global_route.odb))
+$(eval $(call lp_stage,14,detail_route,$(LP_DIR)/fill/fill.odb flow/corners.tcl))
+$(eval $(call lp_stage,15,route_repair,$(LP_DIR)/detail_route/detail_route.odb flow/corners.tcl flow/routed_eco.tcl))
+
+lp-place: $(LP_DIR)/detail_place/detail_place.odb
+	@cat $(LP_DIR)/floorplan/outline.txt $(LP_DIR)/detail_place/summary.txt
+
+lp-route: $(LP_DIR)/route_repair/route_repair.odb
+	@cat $(LP_DIR)/global_route/timing.txt $(LP_DIR)/global_route/overflow.txt \
+	  $(LP_DIR)/detail_route/violations.txt $(LP_DIR)/route_repair/summary.txt
+
+$(LP_ODB) $(LP_DEF) $(LP_LAYOUT_NETLIST) $(LP_SPEF) &: $(call lp_script,16_final) $(LP_DIR)/route_repair/route_repair.odb \
+    flow/corners.tcl $(LP_COMMON)
+	@mkdir -p $(LP_FINAL)
+	$(LP_STAGE) $(call lp_script,16_final) > $(LP_FINAL)/final.log 2>&1 || { tail -30 $(LP_FINAL)/final.log; exit 1; }
+
+lp: $(LP_GDS) $(LP_PNG)
+	@cat $(LP_FINAL)/timing.txt $(LP_FINAL)/clocks.txt $(LP_FINAL)/summary.txt
+
+lp-gds: $(LP_GDS)
+
+$(LP_GDS): $(LP_DEF) flow/merge_gds.py
+	$(call merge_gds,$(LP_DEF),$@,$(LP_FINAL)/gds.log)
+
+lp-image: $(LP_PNG)
+
+$(LP_PNG): $(LP_DEF) flow/image.tcl
+	LAYOUT_DEF=$(LP_DEF) LAYOUT_PNG=$@ openroad -exit flow/image.tcl > $(LP_FINAL)/image.log 2>&1
+	@echo $@
+
+lp-picture: $(LP_DEF) flow/image.tcl
+	LAYOUT_DEF=$(LP_DEF) LAYOUT_PNG=runs/ufd_engine_lp_routed.png LAYOUT_RESOLUTION=0.31 \
+	  openroad -exit flow/image.tcl > $(LP_FINAL)/picture.log 2>&1
+	@echo runs/ufd_engine_lp_routed.png
+
+check-floorplan-lp: $(LP_PLACED_DEF)
+	$(CHECK_FLOORPLAN) --level lp --def $(LP_PLACED_DEF) --chains $(LP_DIR)/scan_stitch/chains.txt \
+	  --outline $(LP_DIR)/floorplan/outline.txt --kept $(LP_DIR)/scan_swap/kept_flops.txt
+
+# The worst path of each class after each stage, at SS, as for the speed grade.
+LP_PATHS := $(LP_DIR)/paths
+
+lp-paths: $(foreach stage,$(FAST_PATH_STAGES) cts,$(LP_DIR)/$(stage)/$(stage).odb) scripts/path_classes.tcl
+	@mkdir -p $(LP_PATHS)
+	@for stage in scan_stitch detail_place cts repair global_route; do \
+	  PATHS_STAGE=$$stage PATHS_REPORT=$(LP_PATHS)/$$stage.txt $(LP_STAGE) scripts/path_classes.tcl \
+	    > $(LP_PATHS)/$$stage.log 2>&1 || { tail -20 $(LP_PATHS)/$$stage.log; exit 1; }; \
+	  cat $(LP_PATHS)/$$stage.txt; \
+	done
+
+# ufd_engine_lp is a drop-in for ufd_engine_eco2 as the speed grade is.
+.PHONY: dropin-lp signoff-lp
+LP_DROPIN_DIR := build/own/ufd_engine_lp
+LP_DROPIN_CANDIDATE := build/handoff/ufd_engine_lp/ufd_engine_lp
+
+dropin-lp: $(ECO2_DEF) $(DROPIN_REFERENCE).lef $(DROPIN_REFERENCE).pins $(ECO2_DIR)/clocks.txt \
+    $(LP_DEF) $(LP_DROPIN_CANDIDATE).lef $(LP_DROPIN_CANDIDATE).pins $(LP_FINAL)/clocks.txt \
+    scripts/check_dropin.py scripts/check_abstract.py flow/settings.tcl
+	@mkdir -p $(LP_DROPIN_DIR)
+	@$(call check_dropin,$(ECO2_DEF),$(DROPIN_REFERENCE),$(ECO2_DIR)/clocks.txt,$(LP_DEF),$(LP_DROPIN_CANDIDATE),$(LP_FINAL)/clocks.txt,$(LP_DROPIN_DIR)/dropin.txt) \
+	  || { grep -h "^FAIL" $(LP_DROPIN_DIR)/dropin.txt | cut -c1-300 | head -20; tail -n1 $(LP_DROPIN_DIR)/dropin.txt; exit 1; }
+	@tail -n1 $(LP_DROPIN_DIR)/dropin.txt
+
+signoff-lp: $(LP_GDS) $(LP_PNG) $(LP_DESIGN)
+	@status=0; \
+	  signoff run signoff/ufd_engine_lp.toml -j $(SIGNOFF_THREADS) --record --out build/signoff/ufd_engine_lp || status=1; \
+	  $(MAKE) --no-print-directory own-checks LEVEL=ufd_engine_lp || status=1; \
+	  $(MAKE) --no-print-directory check-floorplan-lp || status=1; \
+	  $(MAKE) --no-print-directory dropin-lp || status=1; \
+	  exit $$status
+
+# BUSY INTERVAL
+# The drop is also taken over the workload's longest window, from its seal to its WINDOW_END, and held
+# to ufd_engine_eco2's: the engines of the chip seal together on one round clock, and for the grid a
+# burst of about 2 us is direct current. An RTL run of the workload times the interval, which the
+# gate-level run of sign-off repeats cycle for cycle, and the level's configuration runs again over it.
+.PHONY: lp-busy test-busy-drop
+LP_BUSY := $(LP_DIR)/busy
+LP_BUSY_CONFIG := $(LP_BUSY)/ufd_engine_lp_busy.toml
+LP_BUSY_SIGNOFF := build/signoff/ufd_engine_lp_busy
+BUSY_DROP_LIMITS := --limit VDD=2.25 --limit VSS=1.60
+
+$(LP_BUSY_CONFIG): $(LP_PATCHED) scripts/busy_interval.py scripts/busy_monitor.sv signoff/ufd_engine_lp.toml
+	@mkdir -p $(LP_BUSY)
+	@rm -f $@
+	python3 scripts/busy_interval.py prepare --design $(LP_RTL) $(LP_SRC)/macros/*.v --bench $(LP_SRC)/tb/ufd_engine_tb.sv \
+	  --out $(LP_BUSY)
+	$(call SIMULATE,$(LP_BUSY)/files.f,ufd_engine_tb) +case=workload +seed=1 +period_ns=1 > $(LP_BUSY)/simulation.log 2>&1; \
+	  echo "simulator exit $$?" >> $(LP_BUSY)/simulation.log
+	python3 scripts/busy_interval.py check --log $(LP_BUSY)/simulation.log --period-ns 1.0 --include signoff/ufd_engine_lp.toml \
+	  --config $@.run --report $(LP_BUSY)/interval.txt
+	signoff validate $@.run > /dev/null
+	mv $@.run $@
+
+lp-busy: $(LP_BUSY_CONFIG) $(LP_GDS) $(LP_DESIGN) scripts/check_busy_drop.py
+	@status=0; \
+	  signoff run $(LP_BUSY_CONFIG) --only power,ir -j $(SIGNOFF_THREADS) --out $(LP_BUSY_SIGNOFF) || status=1; \
+	  python3 scripts/check_busy_drop.py --signoff-report $(LP_BUSY_SIGNOFF)/report.json $(BUSY_DROP_LIMITS) \
+	    --report $(LP_BUSY)/drop.txt || status=1; \
+	  exit $$status
+
+# The case's drop of 2.31% on VDD is over eco2's, and its VSS figure is missing.
+test-busy-drop: scripts/check_busy_drop.py tests/cases/bad_busy_report.json
+	@mkdir -p build/own/bad_busy
+	@if python3 scripts/check_busy_drop.py --signoff-report tests/cases/bad_busy_report.json $(BUSY_DROP_LIMITS) \
+	    --report build/own/bad_busy/drop.txt > /dev/null; then echo "the busy drop check passed a drop over eco2's"; exit 1; fi
+	@grep -q "^FAIL VDD: 2.31%" build/own/bad_busy/drop.txt && grep -q "^FAIL VSS: no drop/VSS" build/own/bad_busy/drop.txt \
+	  || { cat build/own/bad_busy/drop.txt; echo "the busy drop check did not name both faults"; exit 1; }
+	@echo "busy drop check: the case's VDD drop and missing VSS figure fail"
+
+# CLOCK GATING
+# The gating proof takes each bank group of the power-recovery RTL from its reset through k-induction,
+# with formal models of the clock gate and the macros, in a copy of the RTL under build/own/gating.
+# The count runs one case of the bench with a monitor bound to every macro, which counts the edges of
+# its clock pin against its accesses.
+.PHONY: gating-proof test-gating-proof gating-count test-gating-count gating-count-workload
+GATING_DIR := build/own/gating
+GATING_FORMAL := tests/gating/gating.sby tests/gating/gating_cells.sv tests/gating/gating_probe.sv \
+  tests/gating/gating_formal.v scripts/gating_proof.py
+GATING_MONITOR := tests/gating/gating_monitor.sv tests/gating/gating_binds.sv
+GATING_CELL_MODELS := $(FLOW_HOME)/platforms/asap7/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v
+GATING_SHORT_RUN := +case=latency +seed=11
+GATING_WORKLOAD_RUN := +case=workload +seed=1
+
+# gating_proof: FOLDER [PATCH]
+define gating_proof
+	@rm -rf $(1)
+	@mkdir -p $(1)
+	@cp -r $(LP_SRC)/rtl $(1)/rtl
+	$(if $(2),patch -p1 -F0 --batch --no-backup-if-mismatch -d $(1) < $(2) > $(1)/patch.log 2>&1 \
+	  || { cat $(1)/patch.log; exit 1; })
+	@ln -s $(CURDIR)/tests/gating $(1)/checks
+	@cp tests/gating/gating.sby $(1)/gating.sby
+	(cd $(1) && sby -f -j 4 gating.sby > sby.log 2>&1); echo "sby exit $$?" >> $(1)/sby.log
+	python3 scripts/gating_proof.py --run $(1) --report $(1)/proof.txt > /dev/null \
+	  || { grep -E "^(FAIL|ERROR)" $(1)/proof.txt; tail -n1 $(1)/proof.txt; exit 1; }
+	@grep -E "^PASS" $(1)/proof.txt; tail -n1 $(1)/proof.txt
+endef
+
+gating-proof: $(LP_PATCHED) $(GATING_FORMAL)
+	$(call gating_proof,$(GATING_DIR)/proof)
+
+# The index banks' enable taken a cycle ahead must fail that group's own assertion, with a trace
+# from reset, while the three other groups still pass.
+test-gating-proof: $(LP_PATCHED) $(GATING_FORMAL) tests/cases/bad_gating.patch
+	@mkdir -p $(GATING_DIR)
+	@if $(MAKE) --no-print-directory own-bad-gating-proof > $(GATING_DIR)/bad_proof.log 2>&1; then \
+	  cat $(GATING_DIR)/bad_proof.log; echo "the gating proof passed index banks clocked a cycle ahead"; exit 1; fi
+	@grep -Eq "^FAIL spatial_index: a_(enable|clock)_at_access fails at step [0-9]+ from reset" $(GATING_DIR)/bad_proof/proof.txt \
+	  && test "$$(grep -c '^PASS' $(GATING_DIR)/bad_proof/proof.txt)" = 3 \
+	  && ! grep -q "^ERROR" $(GATING_DIR)/bad_proof/proof.txt \
+	  || { cat $(GATING_DIR)/bad_proof.log; echo "the gating proof failed for another reason"; exit 1; }
+	@grep "^FAIL spatial_index: a_" $(GATING_DIR)/bad_proof/proof.txt
+	@echo "gating proof: the index banks clocked a cycle ahead fail their group's assertion"
+
+.PHONY: own-bad-gating-proof
+own-bad-gating-proof:
+	$(call gating_proof,$(GATING_DIR)/bad_proof,tests/cases/bad_gating.patch)
+
+# gating_count: FOLDER RUN [PATCH]
+# The bench prints its verdict and the simulator exits 0 either way, so the script reads both.
+define gating_count
+	@rm -rf $(1)
+	@mkdir -p $(1)
+	@cp -r $(LP_SRC)/rtl $(1)/rtl
+	$(if $(3),patch -p1 -F0 --batch --no-backup-if-mismatch -d $(1) < $(3) > $(1)/patch.log 2>&1 \
+	  || { cat $(1)/patch.log; exit 1; })
+	@printf '%s\n' $(1)/rtl/ufd_pkg.sv $$(LC_ALL=C ls $(1)/rtl/*.sv | grep -v '/ufd_pkg\.sv$$') \
+	  $$(LC_ALL=C ls $(LP_SRC)/macros/*.v) $(GATING_CELL_MODELS) $(LP_SRC)/tb/ufd_engine_tb.sv $(GATING_MONITOR) > $(1)/files.f
+	$(call SIMULATE,$(1)/files.f,ufd_engine_tb) $(2) +period_ns=1.0 > $(1)/simulation.log 2>&1; \
+	  echo "simulator exit $$?" >> $(1)/simulation.log
+	python3 scripts/gating_count.py --log $(1)/simulation.log --report $(1)/count.txt > /dev/null \
+	  || { grep -E "^FAIL" $(1)/count.txt | cut -c1-200 | head -20; tail -n1 $(1)/count.txt; exit 1; }
+	@sed -n '/^group /,$$p' $(1)/count.txt
+endef
+
+gating-count: $(LP_PATCHED) $(GATING_MONITOR) scripts/gating_count.py
+	$(call gating_count,$(GATING_DIR)/count,$(GATING_SHORT_RUN))
+
+gating-count-workload: $(LP_PATCHED) $(GATING_MONITOR) scripts/gating_count.py
+	$(call gating_count,$(GATING_DIR)/workload,$(GATING_WORKLOAD_RUN))
+
+# A root-table bank clock that runs in every cycle must fail that group alone.
+test-gating-count: $(LP_PATCHED) $(GATING_MONITOR) scripts/gating_count.py tests/cases/bad_gating_count.patch
+	@mkdir -p $(GATING_DIR)
+	@if $(MAKE) --no-print-directory own-bad-gating-count > $(GATING_DIR)/bad_count.log 2>&1; then \
+	  cat $(GATING_DIR)/bad_count.log; echo "the gating count passed root-table banks clocked in every cycle"; exit 1; fi
+	@test "$$(grep -c '^FAIL uf_bank: .* clocked at [0-9]* edges, ce high at [0-9]*$$' $(GATING_DIR)/bad_count/count.txt)" = 8 \
+	  && test "$$(grep -c '^FAIL' $(GATING_DIR)/bad_count/count.txt)" = 8 \
+	  && test "$$(grep -c '^PASS' $(GATING_DIR)/bad_count/count.txt)" = 3 \
+	  || { cat $(GATING_DIR)/bad_count.log; echo "the gating count failed for another reason"; exit 1; }
+	@grep -m1 "^FAIL uf_bank" $(GATING_DIR)/bad_count/count.txt
+	@echo "gating count: root-table banks clocked in every cycle fail the uf_bank group alone"
+
+.PHONY: own-bad-gating-count
+own-bad-gating-count:
+	$(call gating_count,$(GATING_DIR)/bad_count,$(GATING_SHORT_RUN),tests/cases/bad_gating_count.patch)
+
 # CROSSING AND RESET BOUNDS
 # Each level's constraints must bound the raw resets within the core period of their mode, and the
 # crossings between the clocks within the level's functional core period: the released levels by
@@ -1425,7 +1742,7 @@ signoff-fast: $(FAST_GDS) $(FAST_PNG) $(FAST_DESIGN)
 .PHONY: bound-check test-bound-check
 BOUND_DIR := build/own/bounds
 BOUND_LEVELS := ufd_engine:constraints ufd_engine_eco:constraints ufd_engine_eco2:constraints \
-  ufd_engine_dense:constraints ufd_engine_fast:$(FAST_CONSTRAINTS)
+  ufd_engine_dense:constraints ufd_engine_fast:$(FAST_CONSTRAINTS) ufd_engine_lp:$(LP_CONSTRAINTS)
 
 # check_bounds: LIMITS FUNC_SDC SHIFT_SDC REPORT
 check_bounds = python3 scripts/check_bounds.py --limits $(1) --mode func=$(2) --mode shift=$(3) --report $(4)
@@ -1459,12 +1776,13 @@ test-bound-check: scripts/check_bounds.py tests/cases/bad_bounds.sdc constraints
 	@echo "bound check: the released bounds and the case's bound of 1,250 ps fail at the 1.0 ns level"
 
 # RELEASED LEVELS
-# The routed DEF and netlist of each released level must keep the SHA-256 of the release 1.2 build.
+# The routed DEF and netlist of each released level must keep the SHA-256 of the release 1.3 build,
+# whose first four levels kept those of release 1.2.
 # The target reads the views as they stand and builds none of them, so a missing view fails it.
 .PHONY: released-hashes test-released-hashes
-RELEASED_HASHES := runs/release_1_2_hashes.txt
+RELEASED_HASHES := runs/release_1_3_hashes.txt
 RELEASED_VIEWS := $(FINAL_DEF) $(FINAL_NETLIST) $(ECO_DEF) $(ECO_NETLIST) $(ECO2_DEF) $(ECO2_LAYOUT_NETLIST) $(DENSE_DEF) \
-  $(DENSE_LAYOUT_NETLIST)
+  $(DENSE_LAYOUT_NETLIST) $(FAST_DEF) $(FAST_LAYOUT_NETLIST)
 RELEASED_DIR := build/own/released_hashes
 
 # released_hashes: LIST ROOT REPORT
@@ -1490,6 +1808,6 @@ test-released-hashes: tests/cases/bad_released_hashes.txt $(addprefix $(RELEASED
 	  cat $(RELEASED_BAD_DIR)/bad.txt; echo "the hash check passed a list with a wrong hash"; exit 1; fi
 	@grep -q '^FAIL $(ECO_NETLIST) differs: ' $(RELEASED_BAD_DIR)/bad.txt \
 	  && test "$$(grep -c '^FAIL' $(RELEASED_BAD_DIR)/bad.txt)" = 1 \
-	  && grep -qx 'released views equal to the list: 7 of 8' $(RELEASED_BAD_DIR)/bad.txt \
+	  && grep -qx 'released views equal to the list: 9 of 10' $(RELEASED_BAD_DIR)/bad.txt \
 	  || { cat $(RELEASED_BAD_DIR)/bad.txt; echo "the hash check did not name the wrong hash alone"; exit 1; }
 	@echo "released hashes: the wrong hash of $(ECO_NETLIST) fails the check"

@@ -7,13 +7,35 @@ set_wire_rc -clock -layer $clock_wire_layer
 # MACRO CLOCK PINS
 # The tree builder would give the SRAMs and register files a tree of their own, clocked well apart
 # from the registers. Their clock pins come off the tree here and are hung on its leaves below.
+proc net_driver {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return [$iterm getInst]
+    }
+  }
+  return ""
+}
+
 set macro_clocks {}
 foreach inst [macros] {
   foreach iterm [$inst getITerms] {
     set net [$iterm getNet]
     if {$net ne "NULL" && [$iterm isInputSignal] && [string match *clk [[$iterm getMTerm] getName]]} {
-      lappend macro_clocks [list $iterm $net]
-      $iterm disconnect
+      set gate [net_driver $net]
+      if {$gate ne "" && [string match ICG* [[$gate getMaster] getName]]} {
+        # A gated macro clock: its gate comes off the tree with the pin, and both are hung below.
+        if {!$macro_clock_gates} {
+          error "[$inst getName] is clocked through [$gate getName], which this level does not expect"
+        }
+        set gate_clock [$gate findITerm CLK]
+        set root [$gate_clock getNet]
+        $gate_clock disconnect
+        $iterm disconnect
+        lappend macro_clocks [list $iterm $root $gate $net]
+      } else {
+        lappend macro_clocks [list $iterm $net]
+        $iterm disconnect
+      }
     }
   }
 }
@@ -82,9 +104,48 @@ proc tree_leaves {net} {
   return $leaves
 }
 
+# GATED MACRO CLOCKS
+# Behind a clock gate, the gate goes where the buffer of an ungated pin would stand, on a net of the
+# nearest leaf's branch, and drives the macro's own buffer beside the pin. The gate and buffer add
+# about a buffer level or two, so the branch is tapped as many levels up as brings the pin's arrival
+# at SS closest to that of the leaf's registers: the macros keep their timing against the registers
+# that launch into and capture from them.
+proc branch_nets {leaf} {
+  set nets {}
+  set inst $leaf
+  while {$inst ne "" && [string match BUF* [[$inst getMaster] getName]] && [llength $nets] < 4} {
+    set net [[$inst findITerm A] getNet]
+    lappend nets $net
+    set inst [net_driver $net]
+  }
+  return $nets
+}
+
+proc leaf_register_arrival {leaf} {
+  set total 0.0
+  set count 0
+  foreach load [[[$leaf findITerm Y] getNet] getITerms] {
+    if {[[$load getMTerm] getName] eq "CLK" && [[$load getInst] findITerm D] ne "NULL"} {
+      set arrival [clock_arrival [get_pins [$load getName /]] core_clk SS]
+      if {$arrival ne ""} {
+        set total [expr {$total + $arrival}]
+        incr count
+      }
+    }
+  }
+  return [expr {$count ? $total / $count : ""}]
+}
+
+if {$macro_clock_gates} {
+  set ::clock_tree_built 1
+  read_sdc $sdc
+  set_propagated_clock [all_clocks]
+  estimate_parasitics -placement
+}
+
 set hung 0
 foreach entry $macro_clocks {
-  lassign $entry iterm root
+  lassign $entry iterm root gate gate_net
   lassign [$iterm getAvgXY] exists pin_x pin_y
   set nearest ""
   set best 1e18
@@ -97,16 +158,50 @@ foreach entry $macro_clocks {
     }
   }
   set buffer [odb::dbInst_create [block] [[ord::get_db] findMaster $macro_clock_buffer] clkbuf_macro_$hung]
-  $buffer setLocation {*}[$nearest getLocation]
-  $buffer setPlacementStatus PLACED
-  [$buffer findITerm A] connect [[$nearest findITerm A] getNet]
-  set net [odb::dbNet_create [block] clknet_macro_$hung]
-  $net setSigType CLOCK
-  [$buffer findITerm Y] connect $net
-  $iterm connect $net
+  if {$gate eq ""} {
+    $buffer setLocation {*}[$nearest getLocation]
+    $buffer setPlacementStatus PLACED
+    [$buffer findITerm A] connect [[$nearest findITerm A] getNet]
+    set net [odb::dbNet_create [block] clknet_macro_$hung]
+    $net setSigType CLOCK
+    [$buffer findITerm Y] connect $net
+    $iterm connect $net
+    puts [format "  %s/%s on the parent of %s, %.1f um away" [[$iterm getInst] getName] [[$iterm getMTerm] getName] \
+      [$nearest getName] [microns $best]]
+  } else {
+    $buffer setLocation [expr {int($pin_x)}] [expr {int($pin_y)}]
+    $buffer setPlacementStatus PLACED
+    [$buffer findITerm A] connect $gate_net
+    set net [odb::dbNet_create [block] clknet_macro_$hung]
+    $net setSigType CLOCK
+    [$buffer findITerm Y] connect $net
+    $iterm connect $net
+    $gate setLocation {*}[$nearest getLocation]
+    set target [leaf_register_arrival $nearest]
+    set pin [get_pins [$iterm getName /]]
+    set chosen ""
+    set chosen_arrival ""
+    set level 0
+    foreach tap [branch_nets $nearest] {
+      begin_trial
+      [$gate findITerm CLK] connect $tap
+      estimate_parasitics -placement
+      set arrival [clock_arrival $pin core_clk SS]
+      end_trial -undo
+      puts [format "    %d levels above the leaf: %.1f ps, registers %.1f ps" $level $arrival $target]
+      if {$chosen eq "" || abs($arrival - $target) < abs($chosen_arrival - $target)} {
+        set chosen $tap
+        set chosen_arrival $arrival
+        set chosen_level $level
+      }
+      incr level
+    }
+    [$gate findITerm CLK] connect $chosen
+    puts [format "  %s/%s behind %s, %d levels above %s (%.1f um away): %.1f ps at SS against %.1f ps" \
+      [[$iterm getInst] getName] [[$iterm getMTerm] getName] [$gate getName] $chosen_level [$nearest getName] \
+      [microns $best] $chosen_arrival $target]
+  }
   incr hung
-  puts [format "  %s/%s on the parent of %s, %.1f um away" [[$iterm getInst] getName] [[$iterm getMTerm] getName] \
-    [$nearest getName] [microns $best]]
 }
 # CLOCK PORT BUFFERS
 # A level may give a clock port a buffer of its own just inside the pin, so that the driver that the

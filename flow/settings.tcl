@@ -100,6 +100,7 @@ set clock_max_sink_slew 60              ;# ps at the slow corner
 set clock_max_slew ""                   ;# ps anywhere in the tree; empty for the libraries' limits
 set clock_cluster_size 24
 set macro_clock_buffer BUFx16f_ASAP7_75t_L
+set macro_clock_gates 0                  ;# 1 where the RTL gates the macros' clocks
 set clock_port_buffers {}               ;# port and buffer master pairs, for a buffer just inside the pin
 set clock_arrival_aim {}                ;# clock and mean register arrival at SS in ps, behind a port buffer
 set clock_arrival_buffers {}            ;# buffers tried behind the port buffer to meet that aim

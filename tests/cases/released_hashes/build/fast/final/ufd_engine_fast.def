@@ -1,0 +1,1 @@
+stand-in for build/fast/final/ufd_engine_fast.def
