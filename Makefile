@@ -405,6 +405,7 @@ signoff-lane-1:
 	@status=0; \
 	  $(MAKE) --no-print-directory signoff-lp || status=1; \
 	  $(MAKE) --no-print-directory lp-busy || status=1; \
+	  $(MAKE) --no-print-directory lp-power || status=1; \
 	  $(MAKE) --no-print-directory release-ufd_engine_lp || status=1; \
 	  $(MAKE) --no-print-directory release-ufd_engine_fast || status=1; \
 	  exit $$status
@@ -500,7 +501,7 @@ test-flow-check: build/detail_place/detail_place.odb tests/cases/bad_floorplan_d
 
 ci: flow-check test-flow-check check-floorplan test-check-floorplan test-own-checks early equiv check-floorplan-dense \
   dense-regions check-floorplan-fast bound-check test-bound-check test-dropin check-floorplan-lp gating-proof test-gating-proof \
-  gating-count test-gating-count test-busy-drop
+  gating-count test-gating-count test-busy-drop test-lp-compare
 
 # PICTURES
 image: $(LAYOUT_PNG)
@@ -1606,7 +1607,50 @@ signoff-lp: $(LP_GDS) $(LP_PNG) $(LP_DESIGN)
 	  $(MAKE) --no-print-directory own-checks LEVEL=ufd_engine_lp || status=1; \
 	  $(MAKE) --no-print-directory check-floorplan-lp || status=1; \
 	  $(MAKE) --no-print-directory dropin-lp || status=1; \
+	  $(MAKE) --no-print-directory lp-compare || status=1; \
 	  exit $$status
+
+# RECORD STREAMS
+# The level's records must equal ufd_engine_eco2's in every run of every case, to the bit and the
+# core cycle: the gating changes no function.
+.PHONY: lp-compare
+LP_COMPARE := build/own/ufd_engine_lp/record_compare
+
+lp-compare: $(LP_PATCHED) scripts/record_compare.py
+	@mkdir -p $(LP_COMPARE)
+	@rm -f $(LP_COMPARE).txt
+	python3 scripts/record_compare.py prepare --released $(ECO2_SRC)/rtl --patched $(LP_SRC)/rtl --cases $(ECO2_SRC)/tests/cases \
+	  --design $(LP_SRC)/design.json --bench $(LP_SRC)/tb/ufd_engine_tb.sv --macros macros --cells $(ECO2_CELL_MODELS) \
+	  --out $(LP_COMPARE)
+	@while read side run plusargs; do \
+	  $(call SIMULATE,$(LP_COMPARE)/$$side.f,ufd_engine_tb) $$plusargs +records +period_ns=1.0 \
+	    > $(LP_COMPARE)/$$side/$$run.log 2>&1; echo "simulator exit $$?" >> $(LP_COMPARE)/$$side/$$run.log; \
+	done < $(LP_COMPARE)/runs.txt
+	python3 scripts/record_compare.py check --exact --released-name ufd_engine_eco2 --patched-name ufd_engine_lp \
+	  --out $(LP_COMPARE) --report $(LP_COMPARE).txt
+
+# The released RTL and release 1.1's differ in the cause bits of the causes case alone: the exact
+# comparison must fail where the comparison of release 1.1 passes.
+.PHONY: test-lp-compare
+LP_COMPARE_BAD := build/own/ufd_engine_lp/bad_compare
+
+test-lp-compare: $(ECO2_PATCHED) scripts/record_compare.py
+	@rm -rf $(LP_COMPARE_BAD)
+	@mkdir -p $(LP_COMPARE_BAD)
+	@python3 scripts/record_compare.py prepare --released rtl --patched $(ECO2_SRC)/rtl --cases $(ECO2_SRC)/tests/cases \
+	  --design $(ECO2_SRC)/design.json --bench $(ECO2_SRC)/tb/ufd_engine_tb.sv --macros macros --cells $(ECO2_CELL_MODELS) \
+	  --only causes --out $(LP_COMPARE_BAD) > /dev/null
+	@while read side run plusargs; do \
+	  $(call SIMULATE,$(LP_COMPARE_BAD)/$$side.f,ufd_engine_tb) $$plusargs +records +period_ns=1.0 \
+	    > $(LP_COMPARE_BAD)/$$side/$$run.log 2>&1; echo "simulator exit $$?" >> $(LP_COMPARE_BAD)/$$side/$$run.log; \
+	done < $(LP_COMPARE_BAD)/runs.txt
+	@python3 scripts/record_compare.py check --out $(LP_COMPARE_BAD) --report $(LP_COMPARE_BAD)/causes.txt > /dev/null \
+	  || { cat $(LP_COMPARE_BAD)/causes.txt; echo "the comparison of release 1.1 failed the causes case"; exit 1; }
+	@if python3 scripts/record_compare.py check --exact --out $(LP_COMPARE_BAD) --report $(LP_COMPARE_BAD)/exact.txt > /dev/null; then \
+	  cat $(LP_COMPARE_BAD)/exact.txt; echo "the exact comparison passed records that differ in their cause bits"; exit 1; fi
+	@grep -q "^causes_6 .* FAIL first difference at record" $(LP_COMPARE_BAD)/exact.txt \
+	  || { cat $(LP_COMPARE_BAD)/exact.txt; echo "the exact comparison failed for another reason"; exit 1; }
+	@echo "record comparison: the cause bits alone fail the exact comparison"
 
 # BUSY INTERVAL
 # The drop is also taken over the workload's longest window, from its seal to its WINDOW_END, and held
@@ -1734,6 +1778,20 @@ test-gating-count: $(LP_PATCHED) $(GATING_MONITOR) scripts/gating_count.py tests
 .PHONY: own-bad-gating-count
 own-bad-gating-count:
 	$(call gating_count,$(GATING_DIR)/bad_count,$(GATING_SHORT_RUN),tests/cases/bad_gating_count.patch)
+
+# POWER SPLIT
+# Sign-off's instance power of the level over the workload and over its busy interval, split into the
+# macros' clock pins, the rest of the macros, the flip-flops, the clock tree and the other logic.
+.PHONY: lp-power
+LP_POWER_RUNS := ufd_engine_lp ufd_engine_lp_busy
+
+lp-power: scripts/power_split.py
+	@mkdir -p build/own/ufd_engine_lp
+	@for run in $(LP_POWER_RUNS); do \
+	  echo "$$run:"; \
+	  python3 scripts/power_split.py --instances build/signoff/$$run/power/instances.tsv --macro-mw 3 \
+	    --report build/own/ufd_engine_lp/power_$$run.txt || exit 1; \
+	done
 
 # CROSSING AND RESET BOUNDS
 # Each level's constraints must bound the raw resets within the core period of their mode, and the

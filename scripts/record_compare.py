@@ -107,13 +107,13 @@ def read_run(path):
     return (records, verdict), None
 
 
-def compare(released, patched):
+def compare(released, patched, exact=False):
     cause_differences = 0
     for index, (left, right) in enumerate(zip(released, patched)):
         if left[0] == right[0] and left[1] == right[1]:
             continue
         window_end = left[1] >> 62 == KIND_WINDOW_END and right[1] >> 62 == KIND_WINDOW_END
-        if left[0] == right[0] and window_end and (left[1] ^ right[1]) & ~CAUSE_BITS == 0:
+        if not exact and left[0] == right[0] and window_end and (left[1] ^ right[1]) & ~CAUSE_BITS == 0:
             cause_differences += 1
             continue
         return cause_differences, (f"record {index}: released {left[1]:016X} at cycle {left[0]}, "
@@ -131,8 +131,10 @@ def check(args):
                 side, name = line.split()[:2]
                 if side == SIDES[0]:
                     runs.append(name)
-    lines = ["Record streams of the released RTL and the patched RTL, both on the patched bench with +records.",
-             "Records must agree in order, content and core cycle, except bits 5:2 of WINDOW_END records.",
+    rule = "" if args.exact else ", except bits 5:2 of WINDOW_END records"
+    names = [f"the {side} RTL" + (f" ({name})" if name else "") for side, name in zip(SIDES, (args.released_name, args.patched_name))]
+    lines = [f"Record streams of {names[0]} and {names[1]}, both on the patched bench with +records.",
+             f"Records must agree in order, content and core cycle{rule}.",
              "",
              f"{'run':<20} {'records':>8} {'causes':>7} {'released':>9} {'patched':>8}  result"]
     failed = 0
@@ -146,7 +148,7 @@ def check(args):
             continue
         (released, released_verdict), _ = results["released"]
         (patched, patched_verdict), _ = results["patched"]
-        causes, difference = compare(released, patched)
+        causes, difference = compare(released, patched, args.exact)
         compared += min(len(released), len(patched))
         if difference:
             failed += 1
@@ -183,6 +185,9 @@ def main(argv=None):
     verdict = commands.add_parser("check", help="read the logs and write the report")
     verdict.add_argument("--out", required=True)
     verdict.add_argument("--report", required=True)
+    verdict.add_argument("--exact", action="store_true", help="allow no difference in the cause bits either")
+    verdict.add_argument("--released-name", default="", help="what the first side's RTL is")
+    verdict.add_argument("--patched-name", default="", help="what the second side's RTL is")
     args = parser.parse_args(argv)
     if args.command == "prepare":
         prepare(args)
