@@ -421,10 +421,84 @@ grade of release 1.3 and of the release 1.3 run.
        with a port buffer moves it by tens of ps: earlier, and ``clu_data``
        changes sooner than the chip's hold fixes assume; later, and the chip
        loses that much of its 500 ps.
-     - serious for integration
+     - moderate
      - The clock stage builds the tree at each of two inner slews, keeps the
        earlier, and tries buffers behind the port buffer against the aim of
        244.5 ps at SS. The mean register arrival of each clock at SS, TT and
        FF must be within 10 ps of ``ufd_engine_eco2``'s.
      - the arrivals of ``make dropin``: ``core_clk`` +1.8, +4.9 and +6.9 ps
        at SS, TT and FF, ``link_clk`` within 0.5 ps (passes)
+
+A sixth review covered the release 1.4 plan, the power recovery
+``ufd_engine_lp``, which gates the SRAM clocks and the register files' read
+clocks of the speed grade. Its rows are P1 to P4. Their results are those of
+the level's runs.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 34 8 30 24
+
+   * - id
+     - failing case
+     - severity
+     - fix, or reason for none
+     - covered by
+   * - P1
+     - Enables by phase, such as a flag for appends or searches and the busy
+       flag of ``union_find``. Every index and directory request passes
+       ``bank_ce`` one cycle after the crossbar, so the flag falls one cycle
+       before the last append of a round and the last directory write of a
+       seal reach the bank. ``union_find`` leaves ``init_held`` out of its
+       busy flag, and the builder's index reads, the sweep's snapshot writes
+       and the output pass's reads and consumed writes fall outside "appends
+       or searches". Each of these accesses meets a gated edge.
+     - serious
+     - Each enable is formed from the same registers that form ce at the pin
+       (``bank_ce``, or ``init_held``, the writer's slots and the engine
+       requests for a root-table bank, or ``beat_valid`` and the pointers for
+       a FIFO read clock), so it is high in every cycle whose closing edge
+       samples ce high. Every enable register resets with its requester, and
+       ``scan_en`` opens every gate.
+     - ``make gating-proof``, a proof for each bank group that no bank is
+       accessed at a gated rising edge, seen to fail on an enable taken one
+       cycle ahead (``make test-gating-proof``); the record streams of every
+       case compared with ``ufd_engine_eco2``'s
+   * - P2
+     - The wrapper's gate is an ICGx1 and a macro clock pin is 25 fF, so at
+       SS the gate alone gives about 167 ps and a 329 ps transition, against
+       the 60 ps slew limit and more than the SRAM read class's +84 ps. The
+       clock stage hangs each macro clock pin on a BUFx16f beside the nearest
+       leaf of the pin's net, and behind a gate that net has no leaf, so the
+       stage stops.
+     - serious
+     - Each gate hangs on the tree net that fed its macro, tapped as many
+       levels up as brings the macro pin's arrival at SS closest to that
+       leaf's registers, and drives the macro's own BUFx16f beside the pin.
+       Every macro pin and register pin stays within 60 ps of slew at SS, TT
+       and FF in both modes.
+     - the clock report (the macro pins' arrival, and every tree pin within
+       60 ps); the SRAM read class of the first placement after the tree
+       (``make lp-paths``)
+   * - P3
+     - Sign-off's drop follows the power over the whole workload run. With
+       the macro clocks gated, the current gathers in the busy interval of
+       about 2,150 ns a window, which is direct current for the grid, and the
+       16 engines of the chip seal together on one round clock. A drop taken
+       from the workload's average hides the drop while the engines are busy.
+     - serious
+     - The drop over the busy interval, from the seal to its WINDOW_END, is
+       judged by a second sign-off configuration of the level against
+       ``ufd_engine_eco2``'s 2.25% on VDD and 1.60% on VSS. The grid starts
+       from ``ufd_engine_eco2``'s, and straps below M8 are added only if that
+       drop needs them.
+     - the busy-interval sign-off configuration (``make lp-busy``)
+   * - P4
+     - A gate on the FIFO write clocks. The link side has no register that
+       predicts ``syn_valid``, so an enable from the FIFO's occupancy drops
+       each packet's header beat. The only register that covers every write
+       is ``syn_ready``, high whenever the FIFO is not full, so the gate saves
+       almost nothing, while its delay of about 65 ps moves the link
+       registers' arrival out of the 10 ps drop-in window.
+     - moderate
+     - The write clocks stay ungated and run in every link cycle.
+     - the link clock arrival of the drop-in check (``make dropin-lp``)

@@ -332,19 +332,19 @@ block's and must fit in what the chip's budget leaves: 0.76% of the supply on
 VDD and 1.40% on VSS if the chip's limit is also 3%.
 
 Abutted engines meet the bump grid at a different offset in each column and
-row, so we also computed the drop of ``ufd_engine_eco2`` at the worst
-offset with sign-off's drop check alone (runs/bump_offsets.rst). Over a whole period of the grid, the fewest
-whole pads are three of each net, and the worst such offset puts a VDD bump
-at (40.5, 24.5) um. Fed from those six pads only, the block gives 3.39% on
-VDD and 3.78% on VSS, over the 3% (``make eco2-ir-worst``, run
-build/signoff/eco2_ir_worst). If the six pads that overhang the east and
+row, so the drop of ``ufd_engine_eco2`` was also computed at the worst offset
+with sign-off's drop check alone (runs/bump_offsets.rst). Over a whole period
+of the grid, the fewest whole pads are three of each net, and the worst such
+offset puts a VDD bump at (40.5, 24.5) um. Fed from those six pads only, the
+block gives 3.39% on VDD and 3.78% on VSS, over the 3% (``make eco2-ir-worst``,
+run build/signoff/eco2_ir_worst). If the six pads that overhang the east and
 north edges by 0.5 um also feed the straps under them, as the released map
 assumes for its north row, it gives 1.96% and 2.40% (run
 build/signoff/eco2_ir_worst_partial). Every engine keeps the released offset
-only if the array's pitch is a multiple of 100 um in both directions, which
-is 200 x 200 um for this outline. The map with VDD and VSS swapped gives
-1.91% on VDD and 2.29% on VSS (run build/signoff/eco2_ir_swap), so with
-swaps accepted a pitch of 200 x 150 um is enough.
+only if the array's pitch is a multiple of 100 um in both directions, which is
+200 x 200 um for this outline. The map with VDD and VSS swapped gives 1.91% on
+VDD and 2.29% on VSS (run build/signoff/eco2_ir_swap), so with swaps accepted a
+pitch of 200 x 150 um is enough.
 
 The block exposes VDD and VSS on M9. Signals stay on M1 to M7.
 

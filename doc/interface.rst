@@ -436,7 +436,7 @@ which the window's last beat was taken (the last payload beat of its last
 round, or the FLUSH that ends its stream). ``clu_ready`` is held at 1, and the
 window before it has sent its WINDOW_END before the window's first beat.
 
-We use these figures of the specification:
+This document uses these figures of the specification:
 
 .. list-table::
    :header-rows: 1

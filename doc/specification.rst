@@ -1,12 +1,12 @@
 Specification of ufd_engine
 ===========================
 
-ufd_engine is the union-find clustering engine of one logical patch of our
+ufd_engine is the union-find clustering engine of one logical patch of the
 surface-code decoder, and the decoder chip carries 16 of them. It takes
 syndrome rounds of a rotated surface code of distance up to 31 from a 128-bit
 link, XORs each round with the one before it to find the defects, clusters the
 defects of a sliding window of rounds, and streams the committed clusters to
-the frame-update block as 64-bit records. We close it as one flat ASAP7 block
+the frame-update block as 64-bit records. It is closed as one flat ASAP7 block
 at 800 MHz (SS, 0.63 V, 100 C, 5% OCV), with about 50,000 placed cells and 22
 SRAM macros.
 
@@ -31,8 +31,8 @@ the engine builds a row directory for the window, clusters its defects in
 growth rounds, outputs the committed clusters and advances. The next window
 fills the index meanwhile.
 
-Clustering follows Interface of ufd_engine, section Clustering. In the terms we
-use below:
+Clustering follows Interface of ufd_engine, section Clustering. In the terms
+used below:
 
 - Two defects of one check type are at distance
   D = \|dt\| + max(\|dy\|, \|dx\|). Defects of different types never merge.
@@ -272,8 +272,8 @@ entries are in use before the row. Hence:
 - above 2,040 defects, rows are lost once the index is full
 
 Committed defects of the carried rounds stay in their slots as consumed entries
-until the head passes them one window later. We count them in the window whose
-rounds they belong to, and the figures above hold for all windows.
+until the head passes them one window later. They are counted in the window
+whose rounds they belong to, and the figures above hold for all windows.
 
 Window sequence
 ---------------
@@ -405,8 +405,8 @@ At W = 32 a window advances every W/2 = 16 rounds, which is 16 us at one round
 a microsecond. At 800 MHz that is 16 x 800 = 12,800 core cycles. Every window
 must therefore get from its seal to the acceptance of its WINDOW_END within
 12,800 cycles, or the index falls behind the link. At d = 31 and 0.1%
-phenomenological noise a window holds about 200 defects. We budget the worst
-window of that workload:
+phenomenological noise a window holds about 200 defects. The budget covers the
+worst window of that workload:
 
 .. list-table::
    :header-rows: 1
@@ -665,7 +665,7 @@ simulation (``make gds``, then ``make own-checks``) passed all eight chains,
 Floorplan
 ---------
 
-We derive the outline from the macro and cell areas:
+The outline is derived from the macro and cell areas:
 
 - Macros: 12 x (8.36 x 42) + 8 x (8.93 x 42) + 2 x (8.36 x 28) = 4,213 +
   3,000 + 468 = 7,682 um2.
@@ -711,7 +711,7 @@ blockages on M1 to M4 cover it, including the followpins.
 
 Macros are placed in R0 or MY only. Their pins all lie on one side edge, on
 M4, and need about 50 ps of hold at every corner, which means about five hold
-buffers an input. We therefore place them in facing pairs, one MY and one R0,
+buffers an input. They are therefore placed in facing pairs, one MY and one R0,
 around a shared channel of at least 6 um for the pin wires and the hold
 buffers, and back to back elsewhere. The script takes 8 um where the row fits,
 and stops if the south row leaves less than 6 um. A separate 6 um channel for each macro
@@ -846,9 +846,9 @@ map, gives the positions. The grid has these layers:
   8 um or less for each pair.
 
 Fed at one point for each bump, the estimate in Design review of ufd_engine
-(R4) was 4.2% for the macros alone and 5.4% with the logic. We expect the feed
-over the strap segments under each pad to roughly halve the drop, which would
-leave a small margin under 3%. No grid study was run at placement.
+(R4) was 4.2% for the macros alone and 5.4% with the logic. The feed over the
+strap segments under each pad is expected to roughly halve the drop, which
+would leave a small margin under 3%. No grid study was run at placement.
 
 The first full sign-off run measured 11.5% on VDD and 19.6% on VSS, with the
 worst points inside the south row of SRAMs. In that layout the core's M7
@@ -916,7 +916,7 @@ so the clock insertion delay is common to both sides.
      - 725 ps
 
 The find loop's second cycle and the lane distance test are the paths to watch.
-Our estimate leaves more than 700 ps to spare on the SRAM read. ``syn_ready``,
+The estimate leaves more than 700 ps to spare on the SRAM read. ``syn_ready``,
 ``clu_valid`` and ``clu_data`` come straight from registers, ``clu_ready`` lands
 in the skid buffer, and the crossbar is registered at both ends. Input ports
 have a minimum delay of 0 from the mean arrival, so their first registers need
@@ -957,12 +957,12 @@ Sizing
 ------
 
 NUM_LANES is 4 as planned, or 3. The four directory banks cap the row rate, and
-a fifth lane would add cells and almost no throughput. We chose four after the
-first synthesis, from the reference model's window cycles and the cell count,
-and the run record First synthesis and the lane count gives both figures. Had
-the design been far off 50,000 placed cells, the planned size would have been
-corrected and recorded. The first full sign-off run placed 50,014 cells, so
-the planned size stands. The design is neither padded nor cut.
+a fifth lane would add cells and almost no throughput. Four lanes were chosen
+after the first synthesis, from the reference model's window cycles and the
+cell count, and the run record First synthesis and the lane count gives both
+figures. Had the design been far off 50,000 placed cells, the planned size
+would have been corrected and recorded. The first full sign-off run placed
+50,014 cells, so the planned size stands. The design is neither padded nor cut.
 
 .. list-table:: Cell estimate for synthesis
    :header-rows: 1
@@ -1081,7 +1081,7 @@ decap and tap cells.
 
 Grouping by Liberty function instead of by name would keep ``BUFx2``,
 ``BUFx4f`` and ``CKINVDCx5p33``, since ``HB1xp67`` and ``INVxp33`` have the
-same functions at a lower drive. We take the name reading because it bans
+same functions at a lower drive. The name reading is taken because it bans
 more.
 
 ``make kit-update`` on the installed kit gives this list:
@@ -1348,13 +1348,13 @@ Area budget
 ~~~~~~~~~~~
 
 The released layout places 7,054 um2 of cells: the synthesized area plus the
-clock tree, hold buffers and repair. We plan every region at no more than 70%
-of its free area, the area of its rows, and keep the channels for the macros'
-hold buffers. ``scripts/region_density.py`` finds the regions from the macros
-and the keep-out of a layout, counts each cell in the region of its centre and
-each unnamed gate with the unit of the nearest register, and fails a region
-other than the channels over 70%. The table gives the final placement of the
-derivative (commit 17062e2), before the clock tree and repair.
+clock tree, hold buffers and repair. Every region is planned at no more than
+70% of its free area, the area of its rows, and the channels are kept for the
+macros' hold buffers. ``scripts/region_density.py`` finds the regions from the
+macros and the keep-out of a layout, counts each cell in the region of its
+centre and each unnamed gate with the unit of the nearest register, and fails a
+region other than the channels over 70%. The table gives the final placement of
+the derivative (commit 17062e2), before the clock tree and repair.
 
 .. list-table::
    :header-rows: 1
@@ -1408,15 +1408,15 @@ derivative (commit 17062e2), before the clock tree and repair.
      - 57.9%
 
 No region other than the channels went over 65.0% at the placements of the
-trials we checked, and the routed layout reaches at most 64.6% (``make dense-regions-routed``). The released
+trials checked, and the routed layout reaches at most 64.6% (``make dense-regions-routed``). The released
 layout's average is 41% of its free area.
 
 Power grid
 ~~~~~~~~~~
 
 The chip's bumps are a fixed 50 um grid of alternating VDD and VSS, and the
-abutted engines meet it at a different offset in each column and row. We
-therefore sign off the drop at the worst offset. ``scripts/bump_worst.py``
+abutted engines meet it at a different offset in each column and row. The
+drop is therefore signed off at the worst offset. ``scripts/bump_worst.py``
 scans the grid's offset over a whole period in 0.5 um steps, counts each
 offset's whole pads of each net, takes the offset with the fewest of either
 net and then the farthest point from them, and writes that offset's feed
@@ -1657,3 +1657,198 @@ Fill
 As in the derivative, the one-site SLVT filler that the filler placement puts
 between two SLVT cells, a cell that the kit update bans, is swapped for the RVT
 filler of the same size in the final stage.
+
+Power recovery of release 1.4
+-----------------------------
+
+At 1 GHz ``ufd_engine_fast`` draws 140.3 mW in the workload (sign-off of the
+release 1.3 build, commit ebd4ed3). Sign-off's instance power of that build
+splits it as follows:
+
+.. list-table::
+   :header-rows: 1
+
+   * - part
+     - power
+     - made of
+   * - the limits' 3 mW a macro
+     - 66.0 mW
+     - constant, not recoverable
+   * - macro clock pins
+     - 60.9 mW
+     - 2.69 mW in each of the 20 banks, and 3.53 mW in each FIFO register
+       file (2.69 mW read clock and 0.84 mW write clock at 312.5 MHz)
+   * - macro leakage
+     - 2.8 mW
+     -
+   * - flip-flops
+     - 5.96 mW
+     -
+   * - other logic and clock buffers
+     - 4.59 mW
+     -
+
+A macro clock pin takes 1.345 pJ at every edge, rising and falling, whether
+or not the macro is enabled. The engine is busy for about 2,150 cycles of each
+window's 16,000 at 1 GHz, so most of the clock pins' power is spent in cycles
+without an access. ``ufd_engine_lp`` is the speed grade with the clock of each
+SRAM and the read clock of each register file gated by the registers that hold
+the macro's accesses. A patch adds the gates to the patched copy of release
+1.1, and the released levels keep their RTL, settings, scripts, constraints
+and databases.
+
+Targets
+~~~~~~~
+
+- Release 1.1's function at a 1.0 ns core clock.
+- A drop-in for ``ufd_engine_eco2``, as ``ufd_engine_fast`` is.
+- Power in the workload of at most 100 mW, as sign-off's ``power_mw`` over the
+  whole workload run.
+- Static drop over a window's busy interval, from the seal to its WINDOW_END,
+  no higher than ``ufd_engine_eco2``'s 2.25% on VDD and 1.60% on VSS at the
+  released bump map.
+- Every other target of the speed grade.
+
+Clock enables
+~~~~~~~~~~~~~
+
+Each gate is an ICG behind ``clock_gate``, and its test enable is
+``scan_en``, as for the other clock gates.
+
+.. list-table::
+   :header-rows: 1
+
+   * - banks
+     - gate
+     - enable
+     - formed from
+     - clocked cycles
+   * - index banks (8 ``sram_256x32`` in ``spatial_index``)
+     - ``u_clock_gate`` in the wrapper
+     - ``bank_ce[b]``
+     - the registered request at the pin
+     - exactly the access cycles
+   * - directory banks (4 ``sram_256x32`` in ``row_directory``)
+     - ``u_clock_gate`` in the wrapper
+     - ``bank_ce[k]``
+     - the registered request at the pin
+     - exactly the access cycles
+   * - root-table banks (8 ``sram_256x34`` in ``uf_bank``)
+     - ``u_clock_gate`` in the wrapper
+     - ``init_held[b]``, a valid writer slot for the bank, or an engine
+       request to the bank (the engine targets the bank and reads or holds
+       the write token)
+     - ``init_held``, the writer's slot registers, the engines'
+       ``req_target`` and ``req_write`` and the token register
+     - exactly the access cycles, since ce at the pin is high exactly when
+       one of these is
+   * - FIFO read clocks (2 register files in ``link_fifo``)
+     - ``u_read_gate`` in ``regfile_64x64``
+     - ``beat_valid`` or ``read_gray != write_gray_seen``
+     - the output-valid register and the read and synchronized write pointers
+     - every cycle with a beat at the head and the cycle after a read, a
+       superset of the read cycles
+   * - FIFO write clocks (``link_clk``)
+     - none
+     -
+     -
+     - every link cycle
+
+The rule is by clock edge. A gate's enable must be high in every cycle whose
+closing rising edge samples the bank's ce (ren for the register files) high,
+that is, in the same cycle as ce at the pin, and it may be high in more. The
+ICG latches its enable while the clock is low, so an enable that is high in
+cycle N opens the edge at the end of cycle N.
+
+Accesses under the enables
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Each enable is formed from the same registers that form ce at the pin, so it
+follows the access wherever the access comes from:
+
+- The first access after each reset. Every enable register resets with its
+  requester, so no enable is stale and none is lost.
+- The directory build and the re-initializations at the seal. INIT reaches
+  the root-table banks through ``init_held``, which is in the enable.
+- The sweep's read-modify-writes, in which each read and each write is its
+  own ``bank_ce`` cycle.
+- The output pass's reads and consumed writes.
+- A stall, since a held request keeps ce and so the enable.
+- A FLUSH or CONFIG in mid-window, which acts through the same request
+  registers.
+- Scan shift, where ``scan_en`` opens every gate.
+
+Enables by phase would not serve. Every index and directory request passes
+``bank_ce`` one cycle after the crossbar, so a phase flag falls one cycle
+before the last append of a round and the last directory write of a seal
+reach the bank. ``union_find`` leaves ``init_held`` out of its busy flag. The
+builder's index reads, the sweep's snapshot writes and the output pass's reads
+and consumed writes all fall outside "appends or searches".
+
+The FIFO write clocks stay ungated. The link side has no register that
+predicts ``syn_valid``, so an enable from the FIFO's occupancy would drop each
+packet's header beat. The only register that covers every write is
+``syn_ready``, which is high whenever the FIFO is not full. A write gate would
+then save almost nothing, while its delay of about 65 ps would move the link
+registers' arrival out of the 10 ps drop-in window.
+
+Every reader samples macro read data only in the cycle after its own access:
+the index banks' return registers through ``bank_read``, the directory lanes'
+return registers, the root-table readers one cycle after their grant and the
+FIFO head through ``beat_valid``. Read data that holds under a stopped clock
+instead of changing therefore changes nothing.
+
+Timing of the enables
+~~~~~~~~~~~~~~~~~~~~~
+
+The find loop and the bank arbitration are the worst paths at 1 GHz, so the
+enables stay out of the arbitration and steering cone. The enable path into a
+gate is a register and a few gates, against a gate clock tapped earlier in the
+tree.
+
+Clock tree
+~~~~~~~~~~
+
+Each gate hangs on the tree net that fed its macro. The clock stage takes the
+gate and the macro pin off the tree before the tree is built, and afterwards
+places the gate where the macro's buffer stood in the released tree, beside
+the nearest leaf, and the macro's own BUFx16f beside the pin. The gate is
+tapped on the leaf's branch as many levels up as brings the macro pin's
+arrival at SS closest to that of the leaf's registers, so the macro pins keep
+their arrival against the registers that launch into and capture from them.
+At the north row a leaf stands up to 36 um from its macro, so the gate is the
+smallest of ICGx1 to ICGx5 that keeps the edges at the buffer and the pin
+within 45 ps at SS on the placement estimate. Every clock-tree pin must stay
+within 60 ps of slew at SS, TT and FF in both modes.
+
+Power grid
+~~~~~~~~~~
+
+The grid starts from ``ufd_engine_eco2``'s, with the released M7 straps.
+Straps below M8 are added only if the drop over the busy interval needs them,
+and M8 and M9 stay as released. Global routing must show no overflow.
+
+The engine's busy interval of about 2,150 ns a window is direct current for
+the grid, and the 16 engines of the chip seal together on one round clock.
+The drop is therefore judged over that interval by a second sign-off
+configuration of the level, against ``ufd_engine_eco2``'s 2.25% on VDD and
+1.60% on VSS.
+
+Power budget
+~~~~~~~~~~~~
+
+The budget is an estimate from the split above. Without the 60.9 mW of macro
+clock pins the speed grade draws 79.4 mW. The core banks clocked in about 13%
+of the cycles and the ungated write clocks add back about 9 mW, which gives
+about 88 mW against the limit of 100 mW.
+
+Verification
+~~~~~~~~~~~~
+
+- Sign-off's function checks run the unchanged testbench and cases.
+- A formal proof for each bank group shows that no bank is accessed at a
+  rising edge whose clock is gated (``make gating-proof``). It fails on an
+  enable taken one cycle ahead (``make test-gating-proof``).
+- A short run counts each bank's clocked cycles against the rule of Clock
+  enables above (``make gating-count``). It fails on a clock kept running
+  (``make test-gating-count``).

@@ -470,12 +470,12 @@ and 98.95% of the branches (661 of 668). With the runs before the latency case
 the check caught 28 of the 30 and 15 of the 20, and before the late_merge case
 27 of the 30.
 
-We ran each survivor of that earlier check on the ten cases that existed then,
+Each survivor of that earlier check ran on the ten cases that existed then,
 with the mutant build of the check, and mutants 25 and 99 also on the
-random-start run, and read the RTL around each. Mutant 2 is a wrong cluster
-and is now caught. The late_merge case also caught it at seeds 1 to 9. The
-other seven change nothing at the ports but the number of cycles, or nothing
-at all:
+random-start run, and the RTL around each was inspected. Mutant 2 is a wrong
+cluster and is now caught. The late_merge case also caught it at seeds 1 to 9.
+The other seven change nothing at the ports but the number of cycles, or
+nothing at all:
 
 .. list-table::
    :header-rows: 1

@@ -1,13 +1,13 @@
 Worst bump offset
 =================
 
-The chip abuts its engines, so each column and row of the array meets the
-50 um bump grid at its own offset, while the released levels are signed off
-at one offset (first bump 25 um in from the die's lower left corner, VDD
-there). We scanned every offset of the grid over ``ufd_engine_eco2`` and
-signed off its drop at the worst one. At that offset the block fails the
-specification's 3% if only the pads that lie wholly over the die feed it, and
-passes if the pads that overhang its edges by 0.5 um feed their straps too.
+The chip abuts its engines, so each column and row of the array meets the 50 um
+bump grid at its own offset, while the released levels are signed off at one
+offset (first bump 25 um in from the die's lower left corner, VDD there). Every
+offset of the grid was scanned over ``ufd_engine_eco2``, and its drop was
+signed off at the worst one. At that offset the block fails the specification's
+3% if only the pads that lie wholly over the die feed it, and passes if the
+pads that overhang its edges by 0.5 um feed their straps too.
 
 All runs are on the routed layout of release 1.1 (build/eco2, as built by
 the release run of 6d194fe), with the scan and targets of 4632723 and
@@ -178,11 +178,11 @@ The swap is not free. It moves the worse drop from VDD to VSS and raises it
 from 2.25% to 2.29%, still under 3%. What the chip's own budget leaves on VSS
 falls from 1.40% to 0.71% of the supply (if the chip's limit is also 3%).
 
-Engines abutted at the outline's pitch drift by +1.955 um a column in x and
-by 67.97 um (mod 100) a row in y. In a 4 x 4 array with the first engine on
-the released offset, every engine lands in the 4 / 4 or 6 / 6 class, at
-x offsets from 25.0 to 30.9 um. The 3 / 3 class needs the grid's origin to
-move more than 9.2 um east or 17 um west. We evaluated those sixteen offsets in a Python
+Engines abutted at the outline's pitch drift by +1.955 um a column in x and by
+67.97 um (mod 100) a row in y. In a 4 x 4 array with the first engine on the
+released offset, every engine lands in the 4 / 4 or 6 / 6 class, at x offsets
+from 25.0 to 30.9 um. The 3 / 3 class needs the grid's origin to move more than
+9.2 um east or 17 um west. Those sixteen offsets were evaluated in a Python
 session with the scan's own functions. That session is not kept.
 
 Commands
@@ -217,6 +217,6 @@ Not run
   partial-pad rule the worst drop may lie at another offset than
   (40.5, 24.5).
 - ``ufd_engine`` and ``ufd_engine_eco`` at the worst offset. They share the
-  grid and the macros' power basis, but we did not run them.
+  grid and the macros' power basis, but were not run.
 - The derivative level ``ufd_engine_dense``, which does not exist yet.
 - The package and the chip's own supply, which sign-off leaves out.

@@ -1,13 +1,13 @@
 Closure of the layout, timing-view and verification findings
 ==============================================================
 
-The signed-off layout of b871c6a had eight findings against it: macros back
-to back too close for their obstruction rule, no worst paths on record, a thin
-hold margin at the SRAM inputs, five mutant survivors that only cost cycles,
-an abstract that closed the sensor keep-out, Liberty views with unchecked
-traps, a drop figure without its basis, and a readiness check that skipped
-fill. We fixed each at its cause, took the layout again from the macro stage
-(the whole flow runs in about four minutes), and signed it off again.
+The signed-off layout of b871c6a had eight findings against it: macros back to
+back too close for their obstruction rule, no worst paths on record, a thin
+hold margin at the SRAM inputs, five mutant survivors that only cost cycles, an
+abstract that closed the sensor keep-out, Liberty views with unchecked traps, a
+drop figure without its basis, and a readiness check that skipped fill. Each
+was fixed at its cause, the layout was taken again from the macro stage (the
+whole flow runs in about four minutes), and the result was signed off again.
 
 The closure run is the working tree at commit 4a6dec0: ``make gds``, then
 ``signoff run signoff/ufd_engine.toml -j 6 --record`` (signoff 1.6d, 14 min)

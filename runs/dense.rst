@@ -3,12 +3,12 @@ Derivative of release 1.2
 
 ``ufd_engine_dense`` is the function of ``ufd_engine_eco2`` on a die of at most
 23,000 um2, laid out afresh from the patched synthesis on the kit update's
-views. The die is 185.490 x 123.660 um (22,937.7 um2) in every trial. We
-judged each floorplan at placement and at global route, and routed only
-layouts with no overflow or with a question that routing answers. Every trial
-ran on 5 threads and takes about two minutes from the floorplan to the routed
-database. The trials' settings were not committed one by one. Trial 9 is
-commit f6af59e, trials 11 to 13 are 289233d, and the final layout is 17062e2.
+views. The die is 185.490 x 123.660 um (22,937.7 um2) in every trial. Each
+floorplan was judged at placement and at global route, and only layouts with no
+overflow or with a question that routing answers were routed. Every trial ran
+on 5 threads and takes about two minutes from the floorplan to the routed
+database. The trials' settings were not committed one by one. Trial 9 is commit
+f6af59e, trials 11 to 13 are 289233d, and the final layout is 17062e2.
 
 Floorplan trials
 ----------------
@@ -146,13 +146,12 @@ layout:
    worst offset (27.5, 16.0) um, 2 offsets alike
    chosen offset (27.5, 16.0) um: whole pads VDD 3, VSS 3; farthest from VDD 122.3 um at (185.5, 123.7)
 
-Fed from the whole pads only (45 points on VDD, 30 on VSS, since at this
-offset each VSS pad covers two straps of its net), the released grid dropped
-3.42% on VDD and 3.23% on VSS (trial 9, build/signoff/dense_ir_t9). The drop
-was about 1% right under a pad and grew to 3% and more at the north row's
-east end, the FIFOs and the south-east banks. We tried grids on routed
-layouts, each with its own worst-offset feed points, and ran sign-off's drop
-check alone on each:
+Fed from the whole pads only (45 points on VDD, 30 on VSS, since at this offset
+each VSS pad covers two straps of its net), the released grid dropped 3.42% on
+VDD and 3.23% on VSS (trial 9, build/signoff/dense_ir_t9). The drop was about
+1% right under a pad and grew to 3% and more at the north row's east end, the
+FIFOs and the south-east banks. Grids were tried on routed layouts, each with
+its own worst-offset feed points, and sign-off's drop check ran alone on each:
 
 .. list-table::
    :header-rows: 1
@@ -201,11 +200,11 @@ check alone on each:
      - 2.77%
      - 3
 
-Only more M7 brought the drop under 3%. Vertical current runs in M9 and M7,
-and horizontal current in M8 alone, so the finer mesh with narrower straps
-spread it worse. Feeding also from the pads that overhang the die by 0.34 um
-at the top edge gave 1.69% and 1.86%; we sign off from whole pads only, since
-at other offsets of the same class those pads lie wholly off the block.
+Only more M7 brought the drop under 3%. Vertical current runs in M9 and M7, and
+horizontal current in M8 alone, so the finer mesh with narrower straps spread
+it worse. Feeding also from the pads that overhang the die by 0.34 um at the
+top edge gave 1.69% and 1.86%; the level is signed off from whole pads only,
+since at other offsets of the same class those pads lie wholly off the block.
 
 The 1.088 um M7 straps then failed sign-off's DRC (build/signoff/dense_final,
 on commit c6f95d7):

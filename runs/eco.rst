@@ -3,7 +3,7 @@ Kit-update ECO, ufd_engine_eco
 
 The kit update bans every smallest-drive SLVT cell and every SLVT sequential
 cell, and raises M1 to M5 capacitance by 10% in the layer RC and in the
-extraction rules. We took it as an ECO on the signed-off database of the
+extraction rules. It was taken as an ECO on the signed-off database of the
 closure run (runs/closure.rst). ``make kit-update`` wrote the update's views,
 ``make eco`` ran flow/eco_kit_update.tcl on build/final/ufd_engine.odb, and
 ``signoff run signoff/ufd_engine_eco.toml -j 4`` judged the result on the

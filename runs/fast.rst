@@ -5,9 +5,9 @@ Speed grade of release 1.3
 clock, synthesized afresh at that clock on the kit update's views and laid out
 in ``ufd_engine_eco2``'s outline, with its pins, its metal over the keep-out
 and its clock arrival. Every trial ran on 5 threads and took about two minutes
-from synthesis to the routed database. We judged each idea at placement and
-at global route, and routed the trials that answered a question about the
-drop or the clock. The trials' settings were not committed one by one; the
+from synthesis to the routed database. Each idea was judged at placement and at
+global route, and the trials that answered a question about the drop or the
+clock were routed. The trials' settings were not committed one by one; the
 final layout is commit d1f7153.
 
 First placement
@@ -325,8 +325,8 @@ Vt mix and power against ufd_engine_eco2
      - 140.3 mW
 
 Synthesis at 1 GHz took LVT and SLVT cells for its critical cones, and the
-repairs added more by slack. Sign-off's leakage at TT rises by 0.01 mW; we did
-not split it between the cells and the macros. Logic and clock tree take
+repairs added more by slack. Sign-off's leakage at TT rises by 0.01 mW; it was
+not split between the cells and the macros. Logic and clock tree take
 10.6 mW of the workload's power, within the specification's 25 mW. The rise
 is mostly the macros': 129.7 mW at 1 GHz against 117.9 mW at 800 MHz.
 

@@ -59,7 +59,7 @@ macro, because the core grid stops at the macro grid's halo, so the M8 and M9 me
 not reach it. The macros also draw 118 mW, well above the 3 mW each that the grid was planned for,
 since their Liberty power comes on top of the figure in the limits.
 
-We tried the power grid with the core's M7 straps added to the macro grid and connected up to M8, in a
+A power grid with the core's M7 straps added to the macro grid and connected up to M8 was tried in a
 scratch build of the same netlist (``--only ir,routing``). The drop fell to 4.4% on VDD and 3.2% on
 VSS, still over the limit, now at spatial_index bank 7 and at the first FIFO register file. This
 change belongs to the power grid stage and was not made in the flow.

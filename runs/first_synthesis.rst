@@ -48,8 +48,8 @@ Decision
 
 Both counts meet the 12,800-cycle bound with a wide margin. The lanes are not
 the bottleneck of a sparse window: the single union writer is, so the fourth
-lane buys 7% on the workload and about 10% on a dense window. We keep the
-planned four lanes. The placed count with four lanes, 46,814 before the clock
-tree and hold repair, is within 7% of the planned 50,000, so the planned size
-stands. Three lanes would give about 42,000 placed cells for the same
-function, and remain the fallback if area or power must be cut.
+lane buys 7% on the workload and about 10% on a dense window. The planned four
+lanes are kept. The placed count with four lanes, 46,814 before the clock tree
+and hold repair, is within 7% of the planned 50,000, so the planned size
+stands. Three lanes would give about 42,000 placed cells for the same function,
+and remain the fallback if area or power must be cut.

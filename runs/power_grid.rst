@@ -9,7 +9,7 @@ one M6 strap at the macro's top edge, because the core grid's M7 stops at the
 macro halo and nothing joined a macro to the M8 and M9 mesh above it. The mesh
 itself was thin: 1.6 um straps at an 8 um pitch, a fifth of each layer per net.
 
-We rebuilt the grid in the power stage. Sign-off now measures 2.28% on VDD
+The grid was rebuilt in the power stage. Sign-off now measures 2.28% on VDD
 and 1.61% on VSS. All figures below come from the working tree at c3a8cb2
 with these changes, unless a row names another run.
 
@@ -90,14 +90,15 @@ row where the straps end), against 56 before. The bump map is unchanged.
 Method
 ------
 
-We iterated in a scratch OpenROAD session with ``analyze_power_grid``. It read
-the layout that sign-off had exported, set the layer resistances to the kit's
-values (0.401 ohm a square on M8 and M9), took each instance's power from
-sign-off's power table with 3 mW added to each macro, and fed each net from a
-voltage-source file at the ``[power]`` points. For each candidate it removed the
-supply wires and pins, ran the power stage's commands again and wrote new
-source points with ``bump_sources.py``. On the unchanged first layout it gave
-11.52% and 19.57%, against sign-off's 11.53% and 19.59%.
+Candidate grids were tried in a scratch OpenROAD session with
+``analyze_power_grid``. It read the layout that sign-off had exported, set the
+layer resistances to the kit's values (0.401 ohm a square on M8 and M9), took
+each instance's power from sign-off's power table with 3 mW added to each
+macro, and fed each net from a voltage-source file at the ``[power]`` points.
+For each candidate it removed the supply wires and pins, ran the power stage's
+commands again and wrote new source points with ``bump_sources.py``. On the
+unchanged first layout it gave 11.52% and 19.57%, against sign-off's 11.53% and
+19.59%.
 
 Results
 -------
@@ -173,8 +174,8 @@ The run on the layout with the denser macro M7 gave 2.147% (15 mV) and 1.4717%
 
 With M7 straps at 2.16 um, half of M7 over the macros was supply, and global
 routing had 16 edges over the adjusted capacity (each with free tracks), in the
-margin under the south row. At 4.32 um there were none, so we kept the lighter
-M7, which costs about 0.13 points of drop in the scratch runs. The worst VDD
+margin under the south row. At 4.32 um there were none, so the lighter M7 was
+kept, at a cost of about 0.13 points of drop in the scratch runs. The worst VDD
 point sits in the south-east corner, 50 to 65 um from the nearest VDD bumps,
 where the map's checkerboard leaves only VSS bumps close by. The worst VSS
 point is the west FIFO register file, at the die's west edge.
