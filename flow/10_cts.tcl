@@ -106,10 +106,13 @@ proc tree_leaves {net} {
 
 # GATED MACRO CLOCKS
 # Behind a clock gate, the gate goes where the buffer of an ungated pin would stand, on a net of the
-# nearest leaf's branch, and drives the macro's own buffer beside the pin. The gate and buffer add
-# about a buffer level or two, so the branch is tapped as many levels up as brings the pin's arrival
-# at SS closest to that of the leaf's registers: the macros keep their timing against the registers
-# that launch into and capture from them.
+# nearest leaf's branch, and drives the macro's own buffer beside the pin. The gate and buffer add a
+# buffer level or two, so the branch is tapped as many levels up as brings the pin's arrival at SS
+# closest to that of the leaf's registers: the macros keep their timing against the registers that
+# launch into and capture from them. At the north row the leaf stands up to 36 um from the pin: an
+# ICGx1 there gave a 127 ps edge at SS, and with the gate beside the pin the tree net's own edge
+# reached 59 ps. So each tap takes the smallest gate of the list that keeps the edges at the buffer
+# and the pin within macro_gate_max_slew.
 proc branch_nets {leaf} {
   set nets {}
   set inst $leaf
@@ -179,27 +182,42 @@ foreach entry $macro_clocks {
     $gate setLocation {*}[$nearest getLocation]
     set target [leaf_register_arrival $nearest]
     set pin [get_pins [$iterm getName /]]
-    set chosen ""
-    set chosen_arrival ""
-    set level 0
-    foreach tap [branch_nets $nearest] {
-      begin_trial
-      [$gate findITerm CLK] connect $tap
-      estimate_parasitics -placement
-      set arrival [clock_arrival $pin core_clk SS]
-      end_trial -undo
-      puts [format "    %d levels above the leaf: %.1f ps, registers %.1f ps" $level $arrival $target]
-      if {$chosen eq "" || abs($arrival - $target) < abs($chosen_arrival - $target)} {
-        set chosen $tap
-        set chosen_arrival $arrival
-        set chosen_level $level
+    set taps [branch_nets $nearest]
+    set sized {}
+    foreach master $macro_gate_masters {
+      $gate swapMaster [[ord::get_db] findMaster $master]
+      set level 0
+      foreach tap $taps {
+        if {![dict exists $sized $level]} {
+          begin_trial
+          [$gate findITerm CLK] connect $tap
+          estimate_parasitics -placement
+          set slew [expr {max([worst_slew [get_pins [[$buffer findITerm A] getName /]] SS], [worst_slew $pin SS])}]
+          set arrival [clock_arrival $pin core_clk SS]
+          end_trial -undo
+          if {$slew <= $macro_gate_max_slew || $master eq [lindex $macro_gate_masters end]} {
+            dict set sized $level [list $master $arrival $slew]
+            puts [format "    %d levels above the leaf, %s: %.1f ps, registers %.1f ps, slowest edge %.1f ps" $level \
+              $master $arrival $target $slew]
+          }
+        }
+        incr level
       }
-      incr level
     }
-    [$gate findITerm CLK] connect $chosen
-    puts [format "  %s/%s behind %s, %d levels above %s (%.1f um away): %.1f ps at SS against %.1f ps" \
-      [[$iterm getInst] getName] [[$iterm getMTerm] getName] [$gate getName] $chosen_level [$nearest getName] \
-      [microns $best] $chosen_arrival $target]
+    set chosen_level ""
+    dict for {level figures} $sized {
+      lassign $figures master arrival slew
+      set fits [expr {$slew <= $macro_gate_max_slew}]
+      if {$chosen_level eq "" || ($fits && !$chosen_fits) || ($fits == $chosen_fits && ($fits
+          ? abs($arrival - $target) < abs($chosen_arrival - $target) : $slew < $chosen_slew))} {
+        lassign [list $level $master $arrival $slew $fits] chosen_level chosen_master chosen_arrival chosen_slew chosen_fits
+      }
+    }
+    $gate swapMaster [[ord::get_db] findMaster $chosen_master]
+    [$gate findITerm CLK] connect [lindex $taps $chosen_level]
+    puts [format "  %s/%s behind %s, %s %d levels above %s (%.1f um away): %.1f ps at SS against %.1f ps, edge %.1f ps" \
+      [[$iterm getInst] getName] [[$iterm getMTerm] getName] [$gate getName] $chosen_master $chosen_level \
+      [$nearest getName] [microns $best] $chosen_arrival $target $chosen_slew]
   }
   incr hung
 }
