@@ -432,7 +432,7 @@ grade of release 1.3 and of the release 1.3 run.
 A sixth review covered the release 1.4 plan, the power recovery
 ``ufd_engine_lp``, which gates the SRAM clocks and the register files' read
 clocks of the speed grade. Its rows are P1 to P4. Their results are those of
-the level's runs.
+the release 1.4 run of d3e3bac and of CI on that commit.
 
 .. list-table::
    :header-rows: 1
@@ -461,8 +461,10 @@ the level's runs.
        ``scan_en`` opens every gate.
      - ``make gating-proof``, a proof for each bank group that no bank is
        accessed at a gated rising edge, seen to fail on an enable taken one
-       cycle ahead (``make test-gating-proof``); the record streams of every
-       case compared with ``ufd_engine_eco2``'s
+       cycle ahead (``make test-gating-proof``): 4 of 4 groups hold by
+       k-induction; the record streams of every case compared with
+       ``ufd_engine_eco2``'s (``make lp-compare``): 14 of 14 runs equal,
+       11,775 records (passes)
    * - P2
      - The wrapper's gate is an ICGx1 and a macro clock pin is 25 fF, so at
        SS the gate alone gives about 167 ps and a 329 ps transition, against
@@ -478,7 +480,9 @@ the level's runs.
        and FF in both modes.
      - the clock report (the macro pins' arrival, and every tree pin within
        60 ps); the SRAM read class of the first placement after the tree
-       (``make lp-paths``)
+       (``make lp-paths``): macro pins 243.5 to 277.9 ps at SS against the
+       registers' mean of 264.5 ps, worst tree pin 54.1 ps at SS; SRAM read
+       class +91.8 ps after the tree (passes)
    * - P3
      - Sign-off's drop follows the power over the whole workload run. With
        the macro clocks gated, the current gathers in the busy interval of
@@ -491,7 +495,8 @@ the level's runs.
        ``ufd_engine_eco2``'s 2.25% on VDD and 1.60% on VSS. The grid starts
        from ``ufd_engine_eco2``'s, and straps below M8 are added only if that
        drop needs them.
-     - the busy-interval sign-off configuration (``make lp-busy``)
+     - the busy-interval sign-off configuration (``make lp-busy``): 1.65%
+       on VDD and 1.14% on VSS at 92.2 mW, with the released grid (passes)
    * - P4
      - A gate on the FIFO write clocks. The link side has no register that
        predicts ``syn_valid``, so an enable from the FIFO's occupancy drops
@@ -501,4 +506,5 @@ the level's runs.
        registers' arrival out of the 10 ps drop-in window.
      - moderate
      - The write clocks stay ungated and run in every link cycle.
-     - the link clock arrival of the drop-in check (``make dropin-lp``)
+     - the link clock arrival of the drop-in check (``make dropin-lp``):
+       +0.2 ps at SS, TT and FF (passes)

@@ -1037,3 +1037,95 @@ order, timed with the kit update's Liberty and extraction rules.
 Release 1.3 is signed off from commit ebd4ed3, as runs/release_1_3.rst
 records. Take the speed grade's views from ``make handoff`` of that commit or
 later; the port arcs of its Liberty views are within 0.7 ps of its flat timing.
+
+Release 1.4: the power recovery
+-------------------------------
+
+Release 1.4 adds ``ufd_engine_lp``, the speed grade with the clock of each
+SRAM and the read clock of each FIFO register file gated by the registers
+that hold the macro's accesses. Its function, its 1.0 ns core clock, its
+constraints and its ports are the speed grade's, and it drops into
+``ufd_engine_eco2``'s place in the current chip as the speed grade does. The
+released levels are unchanged: their routed views hash-equal those of release
+1.3 (runs/release_1_3_hashes.txt).
+
+``make dropin-lp`` checks the same items as for the speed grade against
+``ufd_engine_eco2``'s routed layout and hand-off views: the outline, the
+keep-out and its opening below M5, every signal pin's layer and place, the
+pin order, the supply pins, the metal over the keep-out from M5 up (the level
+keeps the released M7 straps, which cross the keep-out as eco2's do, and no
+signal crosses it) and the mean register clock arrival within 10 ps at SS, TT
+and FF.
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - ``ufd_engine_eco2``
+     - ``ufd_engine_fast``
+     - ``ufd_engine_lp``
+   * - core clock
+     - 1.25 ns
+     - 1.0 ns
+     - 1.0 ns
+   * - mean register arrival, ``core_clk``, SS / TT / FF (flow)
+     - 244.5 / 179.7 / 143.3 ps
+     - 246.3 / 184.6 / 150.2 ps
+     - 245.0 / 183.3 / 148.8 ps
+   * - mean register arrival, ``link_clk``, SS / TT / FF (flow)
+     - 63.0 / 46.4 / 37.5 ps
+     - 62.5 / 46.2 / 37.5 ps
+     - 63.2 / 46.6 / 37.7 ps
+   * - power over the workload, TT
+     - 126.2 mW
+     - 140.3 mW
+     - 81.8 mW
+   * - supply current over the workload, at 0.7 V
+     - 180 mA
+     - 200 mA
+     - 117 mA
+   * - power over the busy interval (seal to WINDOW_END), TT
+     - not run
+     - not run
+     - 92.2 mW
+   * - supply current over the busy interval, at 0.7 V
+     -
+     -
+     - 132 mA
+   * - drop at the released bump map, over the workload
+     - 2.25% VDD, 1.60% VSS
+     - 2.14% VDD, 1.54% VSS
+     - 1.44% VDD, 1.06% VSS
+   * - drop at the released bump map, over the busy interval
+     -
+     -
+     - 1.65% VDD, 1.14% VSS
+   * - constraints
+     - constraints/func.sdc and shift.sdc
+     - constraints/fast
+     - constraints/fast
+
+For the grid, the busy interval is the figure that counts: about 2.15 us of
+each 16 us window, in which the 16 engines of the chip, fed by one round
+clock, seal together and draw their peak current at once. Over the whole
+workload the block draws less than in that interval, and a drop taken from
+the mean would hide the busy one.
+
+What the chip must do:
+
+- Re-time at 1 GHz, as for the speed grade. The port budgets count from the
+  same mean arrival, within the figures above.
+- Take its own share of the drop from the busy current. The block's drop
+  over the busy interval, 1.65% on VDD and 1.14% on VSS, leaves the chip
+  1.35% and 1.86% of a 3% budget above the bumps, against 0.75%
+  and 1.40% for ``ufd_engine_eco2``. The 16 engines draw about 2.1 A
+  together in the busy interval, against about 2.9 A for ``ufd_engine_eco2``
+  and 3.2 A for the speed grade over their workloads.
+- Use the speed grade's SDC (constraints/fast), which the level's hand-off
+  SDC and Liberty views are written from.
+
+The views are written by ``make handoff`` into build/handoff/ufd_engine_lp/:
+GDS, LEF, Liberty and SPEF at SS, TT and FF, netlist, SDC by mode and pin
+order, timed with the kit update's Liberty and extraction rules; their port
+arcs are within 0.5 ps of the block's flat timing. Release 1.4 is signed off
+from commit d3e3bac, as runs/release_1_4.rst records.

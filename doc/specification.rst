@@ -1840,7 +1840,9 @@ Power budget
 The budget is an estimate from the split above. Without the 60.9 mW of macro
 clock pins the speed grade draws 79.4 mW. The core banks clocked in about 13%
 of the cycles and the ungated write clocks add back about 9 mW, which gives
-about 88 mW against the limit of 100 mW.
+about 88 mW against the limit of 100 mW. The workload in fact clocks the core
+banks in 1 to 3% of its cycles, and sign-off measures 81.8 mW over the
+workload and 92.2 mW over its longest busy interval.
 
 Verification
 ~~~~~~~~~~~~

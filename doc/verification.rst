@@ -648,6 +648,87 @@ are the released ones under other numbers: 25 and 99 (not observable), 95
 (cycles only) and 108, the candidate arbiter's turn (107 above). Released
 mutant 111 is not in this draw.
 
+Release 1.4
+-----------
+
+``ufd_engine_lp`` runs release 1.1's testbench, model and cases unchanged on
+the gated RTL (build/lp/src). Three checks of the project's own cover the
+gating.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - check
+     - what it shows
+   * - ``make gating-proof`` (tests/gating)
+     - For each bank group (index, directory, root table, FIFO read side),
+       with every input but the clocks and resets free, that the gate's clock
+       pin rises at every core edge, that a macro's ce (ren) before an edge
+       implies the gate's enable before it, and that the macro's clock pin
+       then rises. The clock gate cell is modelled as a latch open while the
+       clock is low and an AND; the FIFO's two clocks run free of each other.
+       Each group holds by k-induction over 8 steps of the global clock, and a
+       cover reaches an access 3 to 5 steps after reset.
+   * - ``make test-gating-proof`` (tests/cases/bad_gating.patch)
+     - The index banks' enable taken a cycle ahead, from the crossbar's
+       request instead of ``bank_ce``, fails that group's property 5 steps
+       after reset, and the three other groups still hold.
+   * - ``make gating-count``
+     - Case latency (seed 11) with a monitor bound to every macro wrapper:
+       each SRAM bank is clocked at exactly the edges with ce high, and each
+       FIFO read clock at exactly the edges with ``beat_valid`` or a beat at
+       the head, which include every read. A clock kept running, or an access
+       on a stopped one, fails it.
+   * - ``make test-gating-count`` (tests/cases/bad_gating_count.patch)
+     - The root-table banks' enable tied high fails the eight root-table
+       banks and nothing else.
+   * - ``make lp-compare``
+     - Every case on release 1.1's RTL and on the gated RTL, with
+       ``+records``: the streams must agree in order, content and core cycle,
+       with no exception. ``make test-lp-compare`` sees the exact comparison
+       fail on the released and release 1.1 RTL, which differ in the cause
+       bits alone.
+
+The RTL's own assertions (``a_clocked_access`` in the three SRAM groups and
+``a_clocked_read`` in ``link_fifo``) state the same rule in every simulation;
+the proof reads the RTL without them, since the formal front end does not
+take their form, and checks the rule at the cells' pins instead.
+
+Mutants that only keep a clock running change no record, so sign-off's
+function checks cannot see them; ``make gating-count`` fails on them. Results
+of the release run of ``ufd_engine_lp`` (runs/release_1_4.rst):
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - result
+   * - bench
+     - 12 of 12 runs pass on the gated RTL at 1.0 ns, 16 of 16 items
+   * - stream comparison against ``ufd_engine_eco2``'s RTL
+     - 14 of 14 runs equal, 11,775 records, no difference at all
+   * - coverage
+     - 99.58% of the lines (1,648 of 1,655) and 98.97% of the branches (674
+       of 681)
+   * - mutants
+     - 29 of 30 over all modules and 17 of 20 in control logic. The draw
+       holds one mutant in the enable logic, mutant 104 (root-table bank 5's
+       enable with ``init_valid | slot_any`` inverted), which stops accesses
+       and run config_flush catches; mutant 19 (a gate's test enable stuck at
+       0) was set aside by sign-off's rule for scan mode. The survivors are
+       the released ones under this draw's numbers: 25 and 99 (not
+       observable), 95 (cycles only) and 109, the candidate arbiter's turn.
+       None is in the enable logic.
+   * - gate-level runs
+     - every run on the synthesis and the routed netlist, from three random
+       starts and from all ones
+   * - gating proof and count (CI on d3e3bac)
+     - 4 of 4 groups hold; the count passes on case latency, and on the
+       workload every SRAM bank is clocked at exactly its 1,885 to 5,584
+       accesses (1.0 to 3.1% of the cycles); both bad inputs fail as
+       intended
+
 Not checked
 -----------
 

@@ -277,3 +277,58 @@ clocks and placement-estimated wires.
      - 51,070 (speed grade)
      - 7,191
      - release_1_3.rst
+   * - power recovery: first layout (trial 1), sign-off power and ir only
+     - c232fb4, before the placement settings
+     - routed; sign-off power, ir
+     - +105.8 / +1,060 (flow)
+     - 0
+     - +17.9 (FF, flow)
+     - 4 cells
+     - 0
+     - 50,488
+     - 7,162
+     - lp.rst
+   * - power recovery: placement trials A to F
+     - c232fb4
+     - global route
+     - +52.8 to +91.2 (global route)
+     - 0
+     - not judged
+     - 0 to 3 cells
+     - not routed
+     - not routed
+     - not routed
+     - lp.rst
+   * - power recovery: trial E, sign-off without the record
+     - c232fb4
+     - routed; sign-off of every check, busy interval
+     - +95.3 / not recorded
+     - 0
+     - +14.7 (FF)
+     - 0
+     - 0
+     - 50,179
+     - 7,189
+     - lp.rst
+   * - power recovery: clock trials G to M
+     - c232fb4 to d3e3bac
+     - routed, sign-off slack and clocks for L and M
+     - +48.4 to +92.7
+     - 0
+     - +16.6 (FF, sign-off, M)
+     - 0 or 1 cell
+     - 0
+     - 50,789 (M)
+     - 7,185 (M)
+     - lp.rst
+   * - release 1.4: make signoff of the six levels, --release on each
+     - d3e3bac
+     - sign-off, busy interval, --release
+     - +92.7 / not recorded (power recovery, at 1.0 ns)
+     - 0
+     - +16.6 (FF, power recovery)
+     - 0 (power recovery)
+     - 0
+     - 50,789 (power recovery)
+     - 7,185
+     - release_1_4.rst

@@ -74,3 +74,18 @@ ufd_engine_fast,setup_slack_ns,0.082974
 ufd_engine_fast,synth_cells,42286
 ufd_engine_fast,timed_endpoints,44072
 ufd_engine_fast,wire_length_um,408300
+ufd_engine_lp,bench_cycles,178695
+ufd_engine_lp,bench_window_cycles,2147
+ufd_engine_lp,cell_area_um2,7184.94
+ufd_engine_lp,core_area_um2,24730.3
+ufd_engine_lp,die_area_um2,26147.9
+ufd_engine_lp,excepted_endpoints,102
+ufd_engine_lp,exceptions,16
+ufd_engine_lp,hold_slack_ns,0.016588
+ufd_engine_lp,max_delays_ns,6
+ufd_engine_lp,period_ns,1
+ufd_engine_lp,power_mw,81.8431
+ufd_engine_lp,setup_slack_ns,0.092723
+ufd_engine_lp,synth_cells,42166
+ufd_engine_lp,timed_endpoints,44117
+ufd_engine_lp,wire_length_um,409433

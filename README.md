@@ -14,63 +14,68 @@ The picture is the routed design: root table along the north edge, index and
 directory banks along the south edge on both sides of the sensor keep-out,
 FIFO register files at the west edge, link pins west and record pins east.
 The derivative of release 1.2 is drawn in runs/ufd_engine_dense_routed.png,
-and the 1 GHz speed grade of release 1.3, with no signal over the keep-out, in
-runs/ufd_engine_fast_routed.png.
+the 1 GHz speed grade of release 1.3, with no signal over the keep-out, in
+runs/ufd_engine_fast_routed.png, and its power recovery of release 1.4 in
+runs/ufd_engine_lp_routed.png.
 
-**Release 1.3: five levels signed off.** One `make signoff` on a clean
-checkout of commit ebd4ed3 rebuilt the frozen design to GDS, the kit-update
+**Release 1.4: six levels signed off.** One `make signoff` on a clean
+checkout of commit d3e3bac rebuilt the frozen design to GDS, the kit-update
 ECO on it, the error-cause ECO on that, the derivative `ufd_engine_dense` of
-release 1.2 and the new speed grade `ufd_engine_fast`, and gave SIGNOFF PASS for
-all five with `--record`, with the project's own checks passing on each. The
-four earlier levels rebuilt with the SHA-256 of release 1.2, and `signoff run
---release` passed on all five (`make signoff` took 98 minutes; runs/release_1_3.rst).
-`ufd_engine_fast` is the function of release 1.1 at a 1.0 ns core clock,
-synthesized and laid out afresh on the kit update's views, and a drop-in for
-`ufd_engine_eco2` in the current chip: the same outline, keep-out, pins, pin
-order and supply pins, no metal over the keep-out from M5 up beyond
-`ufd_engine_eco2`'s, and the same register clock arrival within 10 ps
-(Specification of ufd_engine, section Speed grade of release 1.3; Integration
-of ufd_engine, section Release 1.3: the speed grade). The chip re-times at
-1 GHz and carries 11% more current. RTL freeze is at commit cb8d4d3, and the
+release 1.2, the speed grade `ufd_engine_fast` of release 1.3 and the new power
+recovery `ufd_engine_lp`, and gave SIGNOFF PASS for all six with `--record`,
+with the project's own checks passing on each, the power recovery's drop over
+its busy interval within `ufd_engine_eco2`'s, and `signoff run --release`
+passing on all six (120 minutes; runs/release_1_4.rst). The five earlier
+levels rebuilt with the SHA-256 of release 1.3. `ufd_engine_lp` is the speed
+grade with every SRAM clock and each FIFO register file's read clock gated by
+the registers that hold the macro's accesses: release 1.1's function at a
+1.0 ns core clock, a drop-in for `ufd_engine_eco2` as the speed grade is, at
+81.8 mW in the workload against the speed grade's 140.3 mW (Specification of
+ufd_engine, section Power recovery of release 1.4; Integration of ufd_engine,
+section Release 1.4: the power recovery). Its layout is drawn in
+runs/ufd_engine_lp_routed.png. RTL freeze is at commit cb8d4d3, and the
 released outline is fixed at 198.045 x 132.030 um (26,147.9 um2).
 
 ## Targets
 
-All figures are from the release run on a clean checkout of commit ebd4ed3
-(runs/release_1_3.rst): `make signoff` ran `signoff run --record` on the five
-configurations and every own check, and `signoff run --release` passed on all
-five. `ufd_engine` is timed with the kit, the other levels with the kit update's
-Liberty and extraction rules. The four earlier levels' figures equal those of
-release 1.2, and their routed views its hashes.
+All figures are from the release run on a clean checkout of commit d3e3bac
+(runs/release_1_4.rst): `make signoff` ran `signoff run --record` on the six
+configurations and every own check, the power recovery's busy interval, and
+`signoff run --release` on all six. `ufd_engine` is timed with the kit, the
+other levels with the kit update's Liberty and extraction rules. The five
+earlier levels' figures equal those of release 1.3, and their routed views its
+hashes. The last column's drop-in figures (arrival, pins, metal over the
+keep-out) are `make dropin-lp`'s, on the flow's extraction.
 
-| target | limit | ufd_engine | ufd_engine_eco | ufd_engine_eco2 | ufd_engine_dense | ufd_engine_fast |
-|---|---|---|---|---|---|---|
-| core clock setup, SS 0.63 V 100 C, 5% OCV | 1.25 ns, 1.0 ns for ufd_engine_fast | +196.7 ps | +190.0 ps | +135.4 ps | +197.1 ps | +83.0 ps at 1.0 ns |
-| hold, FF and SS, both modes | no violation, FF at least 15 ps but for ufd_engine | +16.1 ps (FF), +43.7 ps (SS) | +16.9 ps (FF), +44.3 ps (SS) | +16.7 ps (FF), +44.3 ps (SS) | +15.0 ps (FF), +37.9 ps (SS) | +16.1 ps (FF), +38.0 ps (SS) |
-| shift mode, 100 MHz on both clocks | met | +1,067 ps setup | +1,065 ps setup | +1,065 ps setup | +1,056 ps setup | +834.5 ps setup |
-| port budgets, syn 1.4 ns, clu 0.5 ns | met | met, port register skew 8.2 ps | met, 8.8 ps | met, 8.8 ps | met, 5.1 ps | met, 6.0 ps |
-| window cycles, d = 31, W = 32, 0.1% noise | at most 12,800 | 2,156 | 2,156 | 2,156 | 2,156 | 2,147 |
-| placed cells | about 50,000 | 49,188 (41,398 synthesized) | 49,188 | 49,261 (41,630 synthesized) | 50,540 (41,630 synthesized) | 51,070 (42,286 synthesized) |
-| SLVT instances | at most 28% | 0.02% | 0.02% | 0.02% | 0.78% | 1.92% |
-| banned cells of the kit update | none but in ufd_engine | 3 one-site fillers, no logic | 0 | 0 | 0 (151 one-site SLVT fillers swapped for RVT ones) | 0 (283 one-site SLVT fillers swapped for RVT ones) |
-| standard cells changed or moved by the ECO | kit update: under 6%; error causes: under 1% of logic, under 6% with fill | | 3 of 124,146 (0.00%), 0 of 49,188 logic | 445 of 124,146 (0.36%), 125 of 49,188 logic (0.25%), 0 moved | |  |
-| SRAMs and start cells at their places | all | | 22 macros | 22 macros, every start cell | |  |
-| clock tree of the start | no buffer added or moved | | | 821 tree cells kept, 18 new sinks | |  |
-| record streams against the released RTL | equal but WINDOW_END bits 5:2 | | | 14 of 14 runs, 11,775 records | the function of ufd_engine_eco2 | the function of ufd_engine_eco2 |
-| outline | 1.5:1; 54% starting utilization at the released levels; die at most 26,148 um2, 23,000 um2 for the derivative | 198.045 x 132.030 um, 26,147.9 um2, 54.0% | the same | the same | 185.490 x 123.660 um, 22,937.7 um2, 61.6% | 198.045 x 132.030 um, 26,147.9 um2, 54.1% |
-| keep-out 20 x 30 um at 55% W, 40% H | no cells, no routing below M5 | none | none | none | none | none, and no metal from M5 up beyond ufd_engine_eco2's |
-| pin sides | link west, clusters east, scan south | as required | as required | as required | as required | as required, every pin at ufd_engine_eco2's place |
-| scan chains | every chain shifts | 8 of 8, no mismatch | 8 of 8, no mismatch | 8 of 8, no mismatch, chain 6 at 1,507 flops | 8 of 8, no mismatch | 8 of 8, no mismatch |
-| static IR drop | 3%; at most ufd_engine_eco2's for ufd_engine_fast | 2.24% VDD, 1.60% VSS | 2.25% VDD, 1.60% VSS | 2.25% VDD, 1.60% VSS | 2.92% VDD, 2.78% VSS at the worst bump offset | 2.14% VDD, 1.54% VSS |
-| clock pin slew at TT, sign-off's figure | 60 ps | 26.6 ps | 27.2 ps | 29.5 ps | 23.9 ps | 23.4 ps |
-| slew at every clock-tree pin, SS, TT and FF, both modes (clock report) | 60 ps | 58.9 ps (SS, root buffer input) | 58.9 ps | 58.9 ps | 49.7 ps (SS, a lane clock gate) | 53.4 ps (SS, an inner tree buffer) |
-| global route before detailed routing | no overflow | none (earlier records counted 1 cell, a repeat of the first route's marker) | the start's | the start's | 3 cells one track over the reserve | 3 cells one track over the reserve |
-| DRC, LVS, routing | clean | 0 beyond stock rules, LVS clean, 0 router markers | the same | the same | 0 beyond stock rules, LVS clean, 0 router markers | 0 beyond stock rules, LVS clean, 0 router markers |
-| coverage | 90% lines and branches | 99.6%, 99.0% | 99.6%, 99.0% | 99.6%, 99.0% | 99.6%, 99.0% | 99.6%, 99.0% |
-| mutants | 85% of 30, 70% of 20 | 29 of 30, 16 of 20 | 29 of 30, 16 of 20 | 29 of 30, 17 of 20 | 29 of 30, 17 of 20 | 29 of 30, 17 of 20 |
-| mean register clock arrival against ufd_engine_eco2, SS, TT and FF | within 10 ps | | | | | core +1.8, +4.9, +6.9 ps; link -0.5, -0.2, 0.0 ps |
-| logic and clock tree power in the workload | 25 mW | | | | | 10.6 mW of 140.3 mW |
-| crossing and reset bounds (bound check) | within the core period | 1.25 ns | 1.25 ns | 1.25 ns | 1.25 ns | 1.0 ns |
+| target | limit | ufd_engine | ufd_engine_eco | ufd_engine_eco2 | ufd_engine_dense | ufd_engine_fast | ufd_engine_lp |
+|---|---|---|---|---|---|---|---|
+| core clock setup, SS 0.63 V 100 C, 5% OCV | 1.25 ns, 1.0 ns for ufd_engine_fast and ufd_engine_lp | +196.7 ps | +190.0 ps | +135.4 ps | +197.1 ps | +83.0 ps at 1.0 ns | +92.7 ps at 1.0 ns |
+| hold, FF and SS, both modes | no violation, FF at least 15 ps but for ufd_engine | +16.1 ps (FF), +43.7 ps (SS) | +16.9 ps (FF), +44.3 ps (SS) | +16.7 ps (FF), +44.3 ps (SS) | +15.0 ps (FF), +37.9 ps (SS) | +16.1 ps (FF), +38.0 ps (SS) | +16.6 ps (FF), +44.9 ps (SS) |
+| shift mode, 100 MHz on both clocks | met | +1,067 ps setup | +1,065 ps setup | +1,065 ps setup | +1,056 ps setup | +834.5 ps setup | +805.4 ps setup |
+| port budgets, syn 1.4 ns, clu 0.5 ns | met | met, port register skew 8.2 ps | met, 8.8 ps | met, 8.8 ps | met, 5.1 ps | met, 6.0 ps | met, 8.3 ps |
+| window cycles, d = 31, W = 32, 0.1% noise | at most 12,800 | 2,156 | 2,156 | 2,156 | 2,156 | 2,147 | 2,147 |
+| placed cells | about 50,000 | 49,188 (41,398 synthesized) | 49,188 | 49,261 (41,630 synthesized) | 50,540 (41,630 synthesized) | 51,070 (42,286 synthesized) | 50,789 (42,166 synthesized) |
+| SLVT instances | at most 28% | 0.02% | 0.02% | 0.02% | 0.78% | 1.92% | 2.19% |
+| banned cells of the kit update | none but in ufd_engine | 3 one-site fillers, no logic | 0 | 0 | 0 (151 one-site SLVT fillers swapped for RVT ones) | 0 (283 one-site SLVT fillers swapped for RVT ones) | 0 (324 one-site SLVT fillers swapped for RVT ones) |
+| standard cells changed or moved by the ECO | kit update: under 6%; error causes: under 1% of logic, under 6% with fill | | 3 of 124,146 (0.00%), 0 of 49,188 logic | 445 of 124,146 (0.36%), 125 of 49,188 logic (0.25%), 0 moved | |  |  |
+| SRAMs and start cells at their places | all | | 22 macros | 22 macros, every start cell | |  |  |
+| clock tree of the start | no buffer added or moved | | | 821 tree cells kept, 18 new sinks | |  |  |
+| record streams against the released RTL | equal but WINDOW_END bits 5:2; ufd_engine_lp against ufd_engine_eco2, equal | | | 14 of 14 runs, 11,775 records | the function of ufd_engine_eco2 | the function of ufd_engine_eco2 | 14 of 14 runs, 11,775 records, equal to ufd_engine_eco2's to the bit |
+| outline | 1.5:1; 54% starting utilization at the released levels; die at most 26,148 um2, 23,000 um2 for the derivative | 198.045 x 132.030 um, 26,147.9 um2, 54.0% | the same | the same | 185.490 x 123.660 um, 22,937.7 um2, 61.6% | 198.045 x 132.030 um, 26,147.9 um2, 54.1% | 198.045 x 132.030 um, 26,147.9 um2, 54.1% |
+| keep-out 20 x 30 um at 55% W, 40% H | no cells, no routing below M5 | none | none | none | none | none, and no metal from M5 up beyond ufd_engine_eco2's | none, and no metal from M5 up beyond ufd_engine_eco2's |
+| pin sides | link west, clusters east, scan south | as required | as required | as required | as required | as required, every pin at ufd_engine_eco2's place | as required, every pin at ufd_engine_eco2's place |
+| scan chains | every chain shifts | 8 of 8, no mismatch | 8 of 8, no mismatch | 8 of 8, no mismatch, chain 6 at 1,507 flops | 8 of 8, no mismatch | 8 of 8, no mismatch | 8 of 8, no mismatch |
+| static IR drop | 3%; at most ufd_engine_eco2's for ufd_engine_fast, and for ufd_engine_lp over the busy interval | 2.24% VDD, 1.60% VSS | 2.25% VDD, 1.60% VSS | 2.25% VDD, 1.60% VSS | 2.92% VDD, 2.78% VSS at the worst bump offset | 2.14% VDD, 1.54% VSS | 1.44% VDD, 1.06% VSS; 1.65% VDD, 1.14% VSS over the busy interval |
+| clock pin slew at TT, sign-off's figure | 60 ps | 26.6 ps | 27.2 ps | 29.5 ps | 23.9 ps | 23.4 ps | 22.7 ps |
+| slew at every clock-tree pin, SS, TT and FF, both modes (clock report) | 60 ps | 58.9 ps (SS, root buffer input) | 58.9 ps | 58.9 ps | 49.7 ps (SS, a lane clock gate) | 53.4 ps (SS, an inner tree buffer) | 54.1 ps (SS, an inner tree buffer) |
+| global route before detailed routing | no overflow | none (earlier records counted 1 cell, a repeat of the first route's marker) | the start's | the start's | 3 cells one track over the reserve | 3 cells one track over the reserve | none |
+| DRC, LVS, routing | clean | 0 beyond stock rules, LVS clean, 0 router markers | the same | the same | 0 beyond stock rules, LVS clean, 0 router markers | 0 beyond stock rules, LVS clean, 0 router markers | 0 beyond stock rules, LVS clean, 0 router markers |
+| coverage | 90% lines and branches | 99.6%, 99.0% | 99.6%, 99.0% | 99.6%, 99.0% | 99.6%, 99.0% | 99.6%, 99.0% | 99.6%, 99.0% |
+| mutants | 85% of 30, 70% of 20 | 29 of 30, 16 of 20 | 29 of 30, 16 of 20 | 29 of 30, 17 of 20 | 29 of 30, 17 of 20 | 29 of 30, 17 of 20 | 29 of 30, 17 of 20 |
+| mean register clock arrival against ufd_engine_eco2, SS, TT and FF | within 10 ps | | | | | core +1.8, +4.9, +6.9 ps; link -0.5, -0.2, 0.0 ps | core +0.5, +3.6, +5.5 ps; link +0.2, +0.2, +0.2 ps |
+| logic and clock tree power in the workload | 25 mW | | | | | 10.6 mW of 140.3 mW | 10.3 mW of 81.8 mW |
+| crossing and reset bounds (bound check) | within the core period | 1.25 ns | 1.25 ns | 1.25 ns | 1.25 ns | 1.0 ns | 1.0 ns |
+| power in the workload, TT (sign-off) | 100 mW for ufd_engine_lp | 126.2 mW | 126.2 mW | 126.2 mW | 126.5 mW | 140.3 mW | 81.8 mW; 92.2 mW over the busy interval |
 
 The drop takes each macro's Liberty power plus the 3 mW of the locked limits,
 117.9 mW for the 22 macros, about 5.4 mW each, which is stricter than the
@@ -81,11 +86,26 @@ three whole pads of each net fall on the block.
 
 ## What is signed off and what is open
 
-Signed off: the five databases, at their locked limits, which are equal for
-the five levels but for the derivative's die goal and the speed grade's 1.0 ns
-core clock. One `make signoff` on a clean checkout of ebd4ed3 passed at all
-five, and `signoff run --release` passed on each. Open or estimated:
+Signed off: the six databases, at their locked limits, which are equal for
+the six levels but for the derivative's die goal, the 1.0 ns core clock of the
+speed grade and the power recovery, and the power recovery's goal of 100 mW.
+One `make signoff` on a clean checkout of d3e3bac passed at all six, and
+`signoff run --release` passed on each. Open or estimated:
 
+- The power recovery's FIFO write clocks stay ungated (P4 of the design
+  review): no register predicts a write, and a gate's delay would move the
+  link registers' arrival. They run in every link cycle, 1.7 mW of the
+  81.8 mW.
+- The power recovery's gates are sized against a bound of 45 ps on the
+  placement estimate; on the routed layout the slowest clock-tree pin is a
+  tree buffer at 54.1 ps at SS, under the 60 ps limit, and the macro pins
+  arrive within 243.5 to 277.9 ps at SS, about the registers' 264.5 ps mean.
+- The formal front end does not read the RTL's own assertions of the gating
+  rule (their `|->` form), so the proof states the rule at the gate's and
+  the macro's pins instead. The gating proof and count run in CI, not in
+  `make signoff`.
+- The power recovery's drop at the worst offset of the chip's bump grid was
+  not run; the speed grade's and eco2's were (runs/bump_offsets.rst).
 - The speed grade's global route ends with 3 routing cells one track over the
   capacity left after the reserve for detailed routing, all with free tracks,
   where the plan asks for none. Its M7 straps, four times the released ones
@@ -109,14 +129,16 @@ five, and `signoff run --release` passed on each. Open or estimated:
   `ufd_engine_eco2`'s 3.39% and 3.78%; like eco2, it needs the released bump
   offset in the chip. At 1 GHz the block draws 140.3 mW, 11% more than
   `ufd_engine_eco2`, and the chip's own drop must be recomputed for it.
-- The speed grade's repair on the global routes sizes all cells together for
-  slack and area, so part of its LVT (10.8% of logic) is on paths that met.
+- The speed grade's and the power recovery's repair on the global routes
+  sizes all cells together for slack and area, so part of their LVT (10.8%
+  and 11.4% of logic) is on paths that met.
 - `window_ctrl` sits west of the keep-out in the derivative, not east of it
   as the plan put it: held east, it overflowed the routes over the keep-out
   (runs/dense.rst, trial 10).
 - The unit benches build with Verilator, not with the team's simulator.
-- CI takes about 25 minutes, most of it in the unit benches and the function
-  checks of the two RTL sets.
+- CI took 33 minutes on d3e3bac beside the release run, most of it in
+  the unit benches and the function checks of the two RTL sets; the plan
+  allows about 30.
 
 - The SRAM views are typical only, so every figure on SRAM paths, the macro
   power and the drop are estimates.
@@ -131,9 +153,13 @@ five, and `signoff run --release` passed on each. Open or estimated:
   netlist, not by a proof of its own.
 - Three mutants (95, 107, 111) survive at the released levels with measured
   cycle differences that no stated rate bounds. The patched RTL's draw holds
-  two of them (95, and 107 as 108), and 111 is not in it. Mutants 25 and 99
-  are not observable at the ports at any level (Verification of ufd_engine,
-  sections Mutation analysis and Release 1.1).
+  two of them (95, and 107 as 108), and 111 is not in it; the gated RTL's
+  draw holds them as 95 and 109. Mutants 25 and 99 are not observable at the
+  ports at any level. No survivor of the gated RTL's draw is in the enable
+  logic: its one mutant there (104) stops accesses and is caught, and a
+  mutant that only keeps a clock running changes no record, which `make
+  gating-count` catches instead (Verification of ufd_engine, sections
+  Mutation analysis, Release 1.1 and Release 1.4).
 - 5 of 32,679 compare points of the RTL check (spatial index
   `held_count`) rest on 20,000 random cycles, not on proof.
 - The sensor in the keep-out has no pins or supply route of its own through
@@ -155,33 +181,53 @@ their generator, runs the unit benches of the released RTL (`make unit`: the
 front end, the core and union_find) and of the patched copy (`make
 eco2-unit`) side by side, runs the lock, design, bench, coverage and mutant
 checks of the `signoff` command on the released RTL and on the patched copy,
-takes the design, the derivative and the speed grade through synthesis,
-floorplan, scan, power grid and placement, checks each placement against its
-floorplan and scan targets and the derivative's regions against its area
-budget, checks every level's crossing and reset bounds, runs every own check
+takes the design, the derivative, the speed grade and the power recovery
+through synthesis, floorplan, scan, power grid and placement, checks each
+placement against its floorplan and scan targets and the derivative's regions
+against its area budget, checks every level's crossing and reset bounds, runs every own check
 on its bad input in tests/cases (the bound check and the drop-in check
-included), proves the placed netlist equal to the RTL and runs `signoff
---early` on the placed DEF of the two released configurations, the derivative
-and the speed grade and on the patched synthesis of `ufd_engine_eco2`. CI's
-run of ebd4ed3 on a clean checkout took 25 minutes.
+included), proves the placed netlist equal to the RTL, proves the power
+recovery's clock gating and counts its clocked cycles with their bad inputs,
+and runs `signoff --early` on the placed DEF of the two released
+configurations, the derivative, the speed grade and the power recovery and on
+the patched synthesis of `ufd_engine_eco2`. CI's run of d3e3bac on a clean
+checkout took 33 minutes beside the release run.
 
 `make gds` builds the routed, merged GDS, `make eco` the kit-update ECO on it,
 `make eco2` the error-cause ECO on that, `make dense` the derivative, `make
-fast` the speed grade, and `make signoff` rebuilds the five levels, runs the
-`signoff` command on each with `--record`, runs the project's own checks on
-each, the ECOs' measures, the stream comparison, the derivative's floorplan,
-region and bump checks and the speed grade's floorplan, bound, pin table and
-drop-in checks, and compares the four earlier levels' views with the hashes
-of release 1.2 (98 minutes in the release run of ebd4ed3). `make handoff` writes the views for the chip top (GDS,
+fast` the speed grade, `make lp` the power recovery, and `make signoff`
+rebuilds the six levels, runs the `signoff` command on each with `--record`,
+runs the project's own checks on each, the ECOs' measures, the stream
+comparisons, the derivative's floorplan, region and bump checks, the speed
+grade's and the power recovery's floorplan, bound, pin table and drop-in
+checks and the power recovery's busy-interval drop, then `signoff run
+--release` on each level, in three lanes side by side, and compares the five
+earlier levels' views with the hashes of release 1.3 (120 minutes in the
+release run of d3e3bac). `make handoff` writes the views for the chip top (GDS,
 LEF, Liberty and SPEF for SS, TT and FF, netlist, SDC and the pin order) of
 each level into `build/handoff/LEVEL/`, and checks the sensor keep-out in
 every abstract. `make handoff-timing` compares the Liberty views with the
 block's flat timing (Integration of ufd_engine, section Hand-off views).
 
 `make released-hashes` compares the SHA-256 of the routed DEF and netlist of
-the four earlier levels in `build/` with `runs/release_1_2_hashes.txt`, the
-hashes of a release 1.2 build of d3dcd93. It builds nothing and is not part
-of CI, which does not route.
+the five earlier levels in `build/` with `runs/release_1_3_hashes.txt`, the
+hashes of a release 1.3 build of ebd4ed3, whose first eight equal release
+1.2's (`runs/release_1_2_hashes.txt`). It builds nothing and is not part of
+CI, which does not route.
+
+`make lp` runs the released layout stages under `flow/fast/settings.tcl` and
+`flow/lp/settings.tcl` and the speed grade's constraints into `build/lp/`,
+from a synthesis at the 1.0 ns clock of the gated RTL (`make lp-source`
+applies eco/ufd_engine_lp.patch to the copy of release 1.1 in `build/lp/src`).
+`make gating-proof` proves for each bank group that no macro is accessed at a
+gated clock edge, `make gating-count` counts each macro's clocked cycles in a
+short run against the specification's rule (`make gating-count-workload` on
+the workload), `make lp-compare` compares its record streams with
+`ufd_engine_eco2`'s exactly, `make dropin-lp` checks it as a drop-in for
+`ufd_engine_eco2`, `make lp-busy` signs off its power and drop over the
+workload's longest busy interval against `ufd_engine_eco2`'s drop, `make
+lp-power` splits its power, and `make lp-paths` reports the worst path of
+each path class after each stage.
 
 `make fast` runs the released layout stages under `flow/fast/settings.tcl` and
 the constraints of `constraints/fast` into `build/fast/`, from a synthesis at
@@ -231,12 +277,12 @@ simulation and equivalence tools and the steps each one runs are listed in
 | `macros/` | behavioural models of the three SRAM macros |
 | `tb/` | the self-checking top-level testbench |
 | `model/` | the reference model and the window-cycle estimate |
-| `tests/` | generated test cases with their generator, unit testbenches |
-| `constraints/` | SDC for the func and shift modes |
-| `flow/` | layout stages and the ECO scripts in OpenROAD Tcl, the derivative's settings and macro script in `flow/dense/` |
+| `tests/` | generated test cases with their generator, unit testbenches, the clock-gating proof and count (`tests/gating/`) |
+| `constraints/` | SDC for the func and shift modes, the speed grade's in `constraints/fast/` |
+| `flow/` | layout stages and the ECO scripts in OpenROAD Tcl, the settings of the derivative (`flow/dense/`, with its macro script), the speed grade (`flow/fast/`) and the power recovery (`flow/lp/`) |
 | `scripts/` | the project's own checks |
 | `tools/` | the tool include, the synthesis script and the tools note |
-| `signoff/` | sign-off configuration of the four levels, the bump maps and the locked limits |
-| `eco/` | the release 1.1 patch and the note on both ECOs |
+| `signoff/` | sign-off configuration of the six levels, the bump maps and the locked limits |
+| `eco/` | the release 1.1 patch, the power recovery's patch on it, and their note |
 | `doc/` | specification, interface, design review, integration notes, test plan |
 | `runs/` | run table, run records and report excerpts |
