@@ -6,7 +6,7 @@ requirements (area and pins against the floorplan, timing budgets, clocks and
 power, and the design's own hazards). Each fault below was shown with a failing
 case and is fixed in Specification of ufd_engine. R1 to R10 come from the first
 reading and S1 to S6 from a second one. The results are those of the sign-off
-pass recorded in runs/signoff_pass.rst.
+pass recorded in the run record *Sign-off pass of the frozen design*.
 
 .. list-table::
    :header-rows: 1
@@ -64,7 +64,7 @@ pass recorded in runs/signoff_pass.rst.
        map.
      - the sign-off drop on the routed layout with those sources: 11.5% and
        19.6% on the first grid, 2.28% and 1.61% after the grid rework
-       (runs/power_grid.rst, runs/signoff_pass.rst); no grid study was run at
+       (run record *Power grid rework*, run record *Sign-off pass of the frozen design*); no grid study was run at
        placement
    * - R5
      - The first synthesis comes in low and the sizing rule picks five or six
@@ -75,7 +75,7 @@ pass recorded in runs/signoff_pass.rst.
      - NUM_LANES is 3 or 4, chosen from the model's window cycles and the cell
        count. If the design is then off 50,000 placed cells, the planned size
        is corrected and recorded.
-     - runs/first_synthesis.rst: four lanes kept, 2,156 cycles a window at
+     - the run record *First synthesis and the lane count*: four lanes kept, 2,156 cycles a window at
        four lanes and about 2,325 at three (done)
    * - R6
      - ``link_rst_n`` falls 1 ns after a link edge while ``syn_valid`` and

@@ -322,7 +322,7 @@ turns into the sign-off's feed points:
 
 The block's own share of the drop is what sign-off measures from the bumps
 down to the cells: 2.24% (15.7 mV) on VDD and 1.60% (11.2 mV) on VSS in the
-closure run (runs/closure.rst), at TT in the workload. That run's power is
+closure run (run record *Closure of the layout, timing-view and verification findings*), at TT in the workload. That run's power is
 126.2 mW, of which 117.9 mW is in the macros: their Liberty power plus the
 3 mW each that the specification's limits add, about 5.4 mW a macro, where the
 specification plans 3 mW. The logic and the clock tree take about 8 mW,
@@ -333,7 +333,7 @@ VDD and 1.40% on VSS if the chip's limit is also 3%.
 
 Abutted engines meet the bump grid at a different offset in each column and
 row, so the drop of ``ufd_engine_eco2`` was also computed at the worst offset
-with sign-off's drop check alone (runs/bump_offsets.rst). Over a whole period
+with sign-off's drop check alone (run record *Worst bump offset*). Over a whole period
 of the grid, the fewest whole pads are three of each net, and the worst such
 offset puts a VDD bump at (40.5, 24.5) um. Fed from those six pads only, the
 block gives 3.39% on VDD and 3.78% on VSS, over the 3% (``make eco2-ir-worst``,
@@ -778,7 +778,7 @@ Release 1.0
 
 Release 1.0 is commit a165802, signed off at both levels from one ``make
 signoff`` on a clean checkout, with ``signoff run --release`` passing on both
-configurations (runs/release.rst). Take these views from ``make handoff`` of
+configurations (run record *Release 1.0*). Take these views from ``make handoff`` of
 that commit:
 
 .. list-table::
@@ -847,7 +847,7 @@ Release 1.1 adds the level ``ufd_engine_eco2``, a functional ECO on the
 routed database of ``ufd_engine_eco``, and the chip takes it from this release
 on. The two released levels are unchanged and are rebuilt and signed off from
 the same checkout. ``ufd_engine_eco2`` differs from ``ufd_engine_eco`` in
-little, and the figures below come from ``make eco2`` (runs/eco2.rst):
+little, and the figures below come from ``make eco2`` (run record *Functional ECO of release 1.1*):
 
 .. list-table::
    :header-rows: 1
@@ -876,7 +876,7 @@ little, and the figures below come from ``make eco2`` (runs/eco2.rst):
 
 Release 1.1 is commit 6d194fe, signed off at the three levels from one ``make
 signoff`` on a clean checkout, with ``signoff run --release`` passing on the
-three configurations (runs/release_1_1.rst). Take these views from ``make
+three configurations (run record *Release 1.1*). Take these views from ``make
 handoff`` of that commit:
 
 .. list-table::
@@ -956,7 +956,7 @@ the same.
 
 Release 1.2 is signed off from commits 17062e2 (the four levels) and d7c6ebb
 (the derivative again, without the kit update's banned filler), as
-runs/release_1_2.rst records. Take the derivative's views from ``make
+the run record *Release 1.2* records. Take the derivative's views from ``make
 handoff`` of d7c6ebb or later.
 
 Release 1.3: the speed grade
@@ -1034,7 +1034,7 @@ The views are written by ``make handoff`` into build/handoff/ufd_engine_fast/:
 GDS, LEF, Liberty and SPEF at SS, TT and FF, netlist, SDC by mode and pin
 order, timed with the kit update's Liberty and extraction rules.
 
-Release 1.3 is signed off from commit ebd4ed3, as runs/release_1_3.rst
+Release 1.3 is signed off from commit ebd4ed3, as the run record *Release 1.3*
 records. Take the speed grade's views from ``make handoff`` of that commit or
 later; the port arcs of its Liberty views are within 0.7 ps of its flat timing.
 
@@ -1128,4 +1128,4 @@ The views are written by ``make handoff`` into build/handoff/ufd_engine_lp/:
 GDS, LEF, Liberty and SPEF at SS, TT and FF, netlist, SDC by mode and pin
 order, timed with the kit update's Liberty and extraction rules; their port
 arcs are within 0.5 ps of the block's flat timing. Release 1.4 is signed off
-from commit d3e3bac, as runs/release_1_4.rst records.
+from commit d3e3bac, as the run record *Release 1.4* records.

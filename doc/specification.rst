@@ -858,12 +858,12 @@ one M6 strap at its top edge. The grid now gives every macro grid its own M7
 straps joined to M8, and the M8 and M9 mesh uses 1.776 um straps in
 alternating VDD and VSS pairs, nine pairs to every 50 um of the bump map, so
 that each 16 um pad covers three whole straps of its own net. Sign-off then
-measured 2.28% (16.0 mV) on VDD and 1.61% (11.2 mV) on VSS (runs/power_grid.rst).
+measured 2.28% (16.0 mV) on VDD and 1.61% (11.2 mV) on VSS (run record *Power grid rework*).
 
 Sign-off adds the limits' 3 mW to each macro on top of the macro's own Liberty
 power, 117.9 mW for the 22 macros or about 5.4 mW each. That is stricter than
 the specification's 3 mW per macro, and the drop is stated on that basis. The
-closure run (runs/closure.rst) measured 2.24% (15.7 mV) on VDD and 1.60%
+closure run (run record *Closure of the layout, timing-view and verification findings*) measured 2.24% (15.7 mV) on VDD and 1.60%
 (11.2 mV) on VSS at TT in the workload. The macro current rests on the
 Liberty power and the limits, so the drop is an estimate.
 
@@ -1019,7 +1019,7 @@ base design is built to make that possible:
   layout. Local repair after the swaps then stays small.
 
 The project's kit readiness check (``make own-checks``) measured the routed
-layout of the closure run (runs/closure.rst), against the list of 130 banned
+layout of the closure run (run record *Closure of the layout, timing-view and verification findings*), against the list of 130 banned
 cells that ``make kit-update`` writes:
 
 .. list-table::
@@ -1045,7 +1045,7 @@ cells that ``make kit-update`` writes:
      - +1,092.2 ps (+1,099.2 ps nominal)
 
 The ECO then swapped the three fillers and found nothing else to repair
-(runs/eco.rst).
+(run record *Kit-update ECO, ufd_engine_eco*).
 
 Banned cells
 ~~~~~~~~~~~~

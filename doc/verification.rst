@@ -697,7 +697,7 @@ take their form, and checks the rule at the cells' pins instead.
 
 Mutants that only keep a clock running change no record, so sign-off's
 function checks cannot see them; ``make gating-count`` fails on them. Results
-of the release run of ``ufd_engine_lp`` (runs/release_1_4.rst):
+of the release run of ``ufd_engine_lp`` (run record *Release 1.4*):
 
 .. list-table::
    :header-rows: 1

@@ -14,7 +14,7 @@ The closure run is the working tree at commit 4a6dec0: ``make gds``, then
 and ``make own-checks``. It gave SIGNOFF PASS with 28 checks passed, and the
 own checks passed. The verdict lines are in ``closure_signoff.txt`` and the
 worst paths in ``closure_paths.txt``, beside this note. "Before" is the
-sign-off pass of b871c6a (runs/signoff_pass.rst) unless a row says otherwise.
+sign-off pass of b871c6a (run record *Sign-off pass of the frozen design*) unless a row says otherwise.
 
 Two runs on the way failed and are kept here. The first layout with the
 routed hold repair used the layout tool's plain hold repair, which also pads

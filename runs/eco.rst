@@ -4,13 +4,13 @@ Kit-update ECO, ufd_engine_eco
 The kit update bans every smallest-drive SLVT cell and every SLVT sequential
 cell, and raises M1 to M5 capacitance by 10% in the layer RC and in the
 extraction rules. It was taken as an ECO on the signed-off database of the
-closure run (runs/closure.rst). ``make kit-update`` wrote the update's views,
+closure run (run record *Closure of the layout, timing-view and verification findings*). ``make kit-update`` wrote the update's views,
 ``make eco`` ran flow/eco_kit_update.tcl on build/final/ufd_engine.odb, and
 ``signoff run signoff/ufd_engine_eco.toml -j 4`` judged the result on the
 working tree at commit bea1ed7 (signoff 1.6d, 24 min). Every check passed
 but ``record``, since runs/signoff.csv had no row for ``ufd_engine_eco`` yet
 (29 passed). The ECO's own measures and the own checks on the ECO database
-passed. The release run (runs/release.rst) signs both levels off with
+passed. The release run (run record *Release 1.0*) signs both levels off with
 ``--record`` from one ``make signoff`` on a clean checkout.
 
 The update

@@ -11,7 +11,7 @@ routed database. Each idea was judged at global route and on the clock
 report, and the trials that answered a question about the clock were routed.
 The trials' settings were not committed one by one; the final layout is commit
 d3e3bac, and its sign-off figures are those of the release run on that commit
-(runs/release_1_4.rst).
+(run record *Release 1.4*).
 
 Power before and after
 ----------------------

@@ -32,9 +32,9 @@ every view of both levels, and both abstracts passed the keep-out check.
      - SIGNOFF PASS, release bars on: 30 passed, record within 2%; antenna, rebuilt, levels and faults not applicable
 
 The ``--record`` runs wrote the figures of both levels to runs/signoff.csv.
-Those of ``ufd_engine`` came out equal to the closure run's (runs/closure.rst),
+Those of ``ufd_engine`` came out equal to the closure run's (run record *Closure of the layout, timing-view and verification findings*),
 so the flow rebuilt the same layout, and those of ``ufd_engine_eco`` equal to
-the ECO run's (runs/eco.rst).
+the ECO run's (run record *Kit-update ECO, ufd_engine_eco*).
 
 .. list-table::
    :header-rows: 1

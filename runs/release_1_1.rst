@@ -47,7 +47,7 @@ The ``--record`` runs wrote the figures of the three levels to
 runs/signoff.csv. Those of ``ufd_engine`` and ``ufd_engine_eco`` came out
 equal to release 1.0's, so the flow and the kit-update ECO rebuilt the same
 layouts, and those of ``ufd_engine_eco2`` equal to the ECO run's
-(runs/eco2.rst).
+(run record *Functional ECO of release 1.1*).
 
 .. list-table::
    :header-rows: 1

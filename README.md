@@ -25,7 +25,7 @@ release 1.2, the speed grade `ufd_engine_fast` of release 1.3 and the new power
 recovery `ufd_engine_lp`, and gave SIGNOFF PASS for all six with `--record`,
 with the project's own checks passing on each, the power recovery's drop over
 its busy interval within `ufd_engine_eco2`'s, and `signoff run --release`
-passing on all six (120 minutes; runs/release_1_4.rst). The five earlier
+passing on all six (120 minutes; run record *Release 1.4*). The five earlier
 levels rebuilt with the SHA-256 of release 1.3. `ufd_engine_lp` is the speed
 grade with every SRAM clock and each FIFO register file's read clock gated by
 the registers that hold the macro's accesses: release 1.1's function at a
@@ -39,7 +39,7 @@ released outline is fixed at 198.045 x 132.030 um (26,147.9 um2).
 ## Targets
 
 All figures are from the release run on a clean checkout of commit d3e3bac
-(runs/release_1_4.rst): `make signoff` ran `signoff run --record` on the six
+(run record *Release 1.4*): `make signoff` ran `signoff run --record` on the six
 configurations and every own check, the power recovery's busy interval, and
 `signoff run --release` on all six. `ufd_engine` is timed with the kit, the
 other levels with the kit update's Liberty and extraction rules. The five
@@ -105,15 +105,15 @@ One `make signoff` on a clean checkout of d3e3bac passed at all six, and
   the macro's pins instead. The gating proof and count run in CI, not in
   `make signoff`.
 - The power recovery's drop at the worst offset of the chip's bump grid was
-  not run; the speed grade's and eco2's were (runs/bump_offsets.rst).
+  not run; the speed grade's and eco2's were (run record *Worst bump offset*).
 - The speed grade's global route ends with 3 routing cells one track over the
   capacity left after the reserve for detailed routing, all with free tracks,
   where the plan asks for none. Its M7 straps, four times the released ones
   for the drop at 1 GHz, take vertical tracks, and every trial with them left
   one to nine such cells, each time in another place. The one trial without
   any (trial 16) missed the clock arrival, and detailed routing finished each
-  layout with no violation (runs/fast.rst).
-- The derivative's global route ends with 3 such cells (runs/dense.rst).
+  layout with no violation (run record *Speed grade of release 1.3*).
+- The derivative's global route ends with 3 such cells (run record *Derivative of release 1.2*).
   Trial 9 and every grid that kept the routes clear missed the 3% drop at the
   worst bump offset, and every grid that met it left one to six.
 - The derivative's drop at the worst bump offset, 2.92% on VDD and 2.78% on
@@ -121,7 +121,7 @@ One `make signoff` on a clean checkout of d3e3bac passed at all six, and
   the bumps within a 3% budget. At the worst offset `ufd_engine_eco2` drops
   3.39% and 3.78% from whole pads, so the current chip must keep the released
   bump offset: an array pitch of 200 x 200 um, or 200 x 150 um with VDD and
-  VSS swapped in alternate rows (runs/bump_offsets.rst).
+  VSS swapped in alternate rows (run record *Worst bump offset*).
 - The derivative's hold at FF is +15.0 ps in sign-off's figure (15.04 ps),
   0.04 ps over its target; the flow's own extraction reads +18.0 ps.
 - The speed grade's drop at the worst offset of the chip's bump grid, given
@@ -134,7 +134,7 @@ One `make signoff` on a clean checkout of d3e3bac passed at all six, and
   and 11.4% of logic) is on paths that met.
 - `window_ctrl` sits west of the keep-out in the derivative, not east of it
   as the plan put it: held east, it overflowed the routes over the keep-out
-  (runs/dense.rst, trial 10).
+  (run record *Derivative of release 1.2*, trial 10).
 - The unit benches build with Verilator, not with the team's simulator.
 - CI took 33 minutes on d3e3bac beside the release run, most of it in
   the unit benches and the function checks of the two RTL sets; the plan
@@ -146,7 +146,7 @@ One `make signoff` on a clean checkout of d3e3bac passed at all six, and
   cluster_out, whose copied gates are small. The path meets timing with
   135 ps to spare, so the repair, which only mends misses, left it.
 - The kit update's ECO found only three banned fillers, since the frozen flow
-  barred the banned logic cells from the start (runs/eco.rst).
+  barred the banned logic cells from the start (run record *Kit-update ECO, ufd_engine_eco*).
 - The error-cause ECO finds the changed logic by comparing functions over
   random values, with exact comparison of nearly constant inputs. What it
   finds equal is covered by the equivalence proof of the whole patched
