@@ -267,7 +267,7 @@ patched RTL, and places and routes the new cells. `make eco2-measures`,
 The project needs the machine's `signoff` command for sign-off, OpenROAD and
 KLayout for the open-tool steps, Python 3 and Tcl. The synthesis, layout,
 simulation and equivalence tools and the steps each one runs are listed in
-`tools/README.rst`.
+the note *Tools* in `tools/`.
 
 ## Layout of the repository
 
