@@ -104,6 +104,12 @@ One `make signoff` on a clean checkout of d3e3bac passed at all six, and
   rule (their `|->` form), so the proof states the rule at the gate's and
   the macro's pins instead. The gating proof and count run in CI, not in
   `make signoff`.
+- `make signoff` runs its record runs in three lanes, and each writes
+  runs/signoff.csv as it ends. Nothing orders those writes: in the release
+  run the six ended minutes apart and the file came out with the power
+  recovery's new rows and the other levels' unchanged, but two runs ending
+  together could lose one level's rows, which that level's `--release` run
+  would then report.
 - The power recovery's drop at the worst offset of the chip's bump grid was
   not run; the speed grade's and eco2's were (run record *Worst bump offset*).
 - The speed grade's global route ends with 3 routing cells one track over the
