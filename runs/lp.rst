@@ -21,7 +21,7 @@ macros' clock pins, the rest of the macros and the logic. The macros' Liberty
 puts their internal power on the clock pins alone, and the limits add 3 mW to
 each of the 22 macros.
 
-.. list-table:: Power in the workload at TT (mW)
+.. list-table:: Sign-off's instance power at TT (mW)
    :header-rows: 1
 
    * - part
@@ -182,16 +182,17 @@ and the gated macro clocks hung.
      - +127.9 / +95.3
      - +121.8 / +73.4
 
-Only the root-table writes failed before repair: the union writer's
-registered slot steers the address of root-table bank 7 (-9.8 ps), and
-placement's repair closed it by sizing. The SRAM read class is +91.8 ps once
-the tree stands with the gated macro clocks hung, and +66.8 ps after the
-tree's repair, against the speed grade's +62.0 ps there: the gates did not
-cost the SRAM read class its margin (P2). After the tree, an index bank's request gate, one of
-the released RTL's clock gates, read -156.9 ps at its enable from
-``find_pass`` through the lane crossbar; the tree's repair closed it to
-+45.8 ps. The enables of the new gates are registers and a few gates and never
-bound.
+Two paths failed before repair: the union writer's registered slot steering
+the address of root-table bank 7 (-9.8 ps), and a directory request register
+into the scan output ``scan_out[7]`` (-38.4 ps), which no class covers.
+Placement's repair closed both. The SRAM read class is +91.8 ps once the tree
+stands with the gated macro clocks hung, and +66.8 ps after the tree's
+repair, against the speed grade's +62.0 ps there: the gates did not cost the
+SRAM read class its margin (P2). After the tree, an index bank's request
+gate, one of the released RTL's clock gates, read -156.9 ps at its enable
+from ``find_pass`` through the lane crossbar; the class stood at +45.8 ps
+after the tree's repair. No path into an enable of the new gates was the
+worst of its class at any stage.
 
 The enables need no path of their own: each index and directory bank's enable
 is its ``bank_ce`` register, each root-table bank's is an OR of its request
@@ -201,8 +202,11 @@ pointer registers.
 Clock
 -----
 
-Each gated macro clock hangs on the leaf's branch a level or two up, with its
-gate where the released buffer stood and the macro's BUFx16f beside the pin.
+Each gated macro clock hangs on the leaf's branch one to three levels up, with
+its gate where the released buffer stood and the macro's BUFx16f beside the
+pin. At the placement estimate the taps brought the macro pins within -14 to
++14 ps of their leaves' registers at SS, with edges of 26 to 42 ps at the
+buffers and pins.
 The clock report of the final layout (own check, SS):
 
 .. list-table::
@@ -219,9 +223,11 @@ The clock report of the final layout (own check, SS):
      - 243.5 / 263.6 / 277.9
 
 Every clock-tree pin stays within 60 ps at SS, TT and FF in both modes; the
-slowest is 54.1 ps at SS at the input of a tree buffer (clkbuf_5_9__f_core_clk), 44.4 ps at TT and 41.5 ps at FF. Sixteen gates are ICGx2, four ICGx3 and one each ICGx4
-and ICGx5, the last two at the north row, whose leaves stand up to 36 um from
-their banks. The mean register arrival of ``core_clk`` is 245.0, 183.3 and
+slowest is 54.1 ps at SS at the input of a tree buffer
+(clkbuf_5_9__f_core_clk), 44.4 ps at TT and 41.5 ps at FF. Sixteen gates are
+ICGx2, four ICGx3 and one each ICGx4 and ICGx5, the last six at root-table
+banks 0 to 5 of the north row, whose leaves stand 19 to 36 um from their
+banks. The mean register arrival of ``core_clk`` is 245.0, 183.3 and
 148.8 ps at SS, TT and FF on the flow's extraction, +0.5, +3.6 and +5.5 ps
 from ``ufd_engine_eco2``'s, and ``link_clk``'s within 0.2 ps (``make
 dropin-lp``).
