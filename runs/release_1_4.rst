@@ -142,7 +142,9 @@ CI
 1,977 s (33 min), beside the build and the first sign-off runs of the release
 run. It takes the power recovery through placement and runs ``signoff run
 --early`` on its placed DEF, and runs the gating proof and count, the busy
-drop check and the exact stream comparison with their bad inputs.
+drop check and the exact stream comparison with their bad inputs. A later
+run on a clean clone of 7efc06e, which differs from d3e3bac in documents
+only, passed alone in 1,587 s (26 min).
 
 What was not run
 ----------------

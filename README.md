@@ -142,9 +142,9 @@ One `make signoff` on a clean checkout of d3e3bac passed at all six, and
   as the plan put it: held east, it overflowed the routes over the keep-out
   (run record *Derivative of release 1.2*, trial 10).
 - The unit benches build with Verilator, not with the team's simulator.
-- CI took 33 minutes on d3e3bac beside the release run, most of it in
-  the unit benches and the function checks of the two RTL sets; the plan
-  allows about 30.
+- CI takes about 26 minutes alone (7efc06e) and took 33 beside the release
+  run (d3e3bac), most of it in the unit benches and the function checks of
+  the two RTL sets.
 
 - The SRAM views are typical only, so every figure on SRAM paths, the macro
   power and the drop are estimates.
@@ -196,8 +196,9 @@ included), proves the placed netlist equal to the RTL, proves the power
 recovery's clock gating and counts its clocked cycles with their bad inputs,
 and runs `signoff --early` on the placed DEF of the two released
 configurations, the derivative, the speed grade and the power recovery and on
-the patched synthesis of `ufd_engine_eco2`. CI's run of d3e3bac on a clean
-checkout took 33 minutes beside the release run.
+the patched synthesis of `ufd_engine_eco2`. CI's run of 7efc06e on a clean
+checkout took 26 minutes alone, and its run of d3e3bac 33 minutes beside the
+release run.
 
 `make gds` builds the routed, merged GDS, `make eco` the kit-update ECO on it,
 `make eco2` the error-cause ECO on that, `make dense` the derivative, `make
