@@ -68,6 +68,35 @@ LP_DESIGN := $(LP_DIR)/design.json
 LP_COMMON = $(FLOW_COMMON) flow/fast/settings.tcl flow/lp/settings.tcl $(LP_CONSTRAINTS)/func.sdc $(KIT_UPDATE_VIEWS)
 LP_STAGE = FLOW_LEVEL=lp $(LAYOUT_STAGE)
 lp_script = $(firstword $(wildcard flow/lp/$(1).tcl) flow/$(1).tcl)
+# The spare-cell fabric and its metal-only ECO of release 1.5, whose stages are defined further down.
+SPARE_DIR := build/spare
+SPARE_FINAL := $(SPARE_DIR)/final
+SPARE_ODB := $(SPARE_FINAL)/ufd_engine_spare.odb
+SPARE_DEF := $(SPARE_FINAL)/ufd_engine_spare.def
+SPARE_LAYOUT_NETLIST := $(SPARE_FINAL)/ufd_engine_spare.v
+SPARE_SPEF := $(SPARE_FINAL)/ufd_engine_spare.spef
+SPARE_GDS := $(SPARE_FINAL)/ufd_engine_spare.gds
+SPARE_PNG := $(SPARE_FINAL)/ufd_engine_spare.png
+SPARE_PLACED_DEF := $(SPARE_DIR)/detail_place/ufd_engine.def
+SPARE_PLACED_NETLIST := $(SPARE_DIR)/detail_place/ufd_engine.v
+SPARE_COMMON = $(LP_COMMON) flow/spare/settings.tcl
+SPARE_STAGE = FLOW_LEVEL=spare $(LAYOUT_STAGE)
+spare_script = $(firstword $(wildcard flow/spare/$(1).tcl) flow/$(1).tcl)
+METAL_DIR := build/metal
+METAL_SRC := $(METAL_DIR)/src
+METAL_PATCH := eco/ufd_engine_metal.patch
+METAL_PATCHED := $(METAL_SRC)/patch.log
+METAL_RTL = $(METAL_SRC)/rtl/ufd_pkg.sv $$(LC_ALL=C ls $(METAL_SRC)/rtl/*.sv | grep -v '/ufd_pkg\.sv$$')
+METAL_DESIGN := $(METAL_DIR)/design.json
+METAL_SYNTH_DIR := $(METAL_DIR)/synth
+METAL_NETLIST := $(METAL_SYNTH_DIR)/ufd_engine.v
+METAL_FINAL := $(METAL_DIR)/final
+METAL_ODB := $(METAL_FINAL)/ufd_engine_metal.odb
+METAL_DEF := $(METAL_FINAL)/ufd_engine_metal.def
+METAL_LAYOUT_NETLIST := $(METAL_FINAL)/ufd_engine_metal.v
+METAL_SPEF := $(METAL_FINAL)/ufd_engine_metal.spef
+METAL_GDS := $(METAL_FINAL)/ufd_engine_metal.gds
+METAL_PNG := $(METAL_FINAL)/ufd_engine_metal.png
 LAYOUT_PNG := build/detail_place/ufd_engine.png
 CHECK_FLOORPLAN := python3 scripts/check_floorplan.py
 
@@ -234,7 +263,8 @@ $(ECO_PNG): $(ECO_DEF) flow/image.tcl
 # Liberty view is written in a session of its own, from the level's functional constraints without
 # their driving cells, so that no driving cell can enter the model's arcs.
 .PHONY: handoff abstract-keepout handoff-timing
-HANDOFF_LEVELS := ufd_engine ufd_engine_eco ufd_engine_eco2 ufd_engine_dense ufd_engine_fast ufd_engine_lp
+HANDOFF_LEVELS := ufd_engine ufd_engine_eco ufd_engine_eco2 ufd_engine_dense ufd_engine_fast ufd_engine_lp \
+  ufd_engine_spare ufd_engine_metal
 HANDOFF_CORNERS := SS TT FF
 HANDOFF_SDC := build/handoff/func_model.sdc
 HANDOFF_THREADS := 2
@@ -259,6 +289,12 @@ ufd_engine_fast_RC := build/kit_update/setRC.tcl
 ufd_engine_lp_SOURCE := $(LP_FINAL)
 ufd_engine_lp_LIBERTY := build/kit_update/lib
 ufd_engine_lp_RC := build/kit_update/setRC.tcl
+ufd_engine_spare_SOURCE := $(SPARE_FINAL)
+ufd_engine_spare_LIBERTY := build/kit_update/lib
+ufd_engine_spare_RC := build/kit_update/setRC.tcl
+ufd_engine_metal_SOURCE := $(METAL_FINAL)
+ufd_engine_metal_LIBERTY := build/kit_update/lib
+ufd_engine_metal_RC := build/kit_update/setRC.tcl
 
 # A level's own scan chains and RTL where they differ from the released ones.
 ufd_engine_eco2_CHAINS := build/eco2/chains.txt
@@ -269,6 +305,10 @@ ufd_engine_fast_CHAINS := $(FAST_DIR)/scan_stitch/chains.txt
 ufd_engine_fast_RTL := $(addprefix build/eco2/src/,$(RTL))
 ufd_engine_lp_CHAINS := $(LP_DIR)/scan_stitch/chains.txt
 ufd_engine_lp_RTL := $(addprefix $(LP_SRC)/,$(RTL))
+ufd_engine_spare_CHAINS := $(SPARE_DIR)/scan_stitch/chains.txt
+ufd_engine_spare_RTL := $(addprefix $(LP_SRC)/,$(RTL))
+ufd_engine_metal_CHAINS := $(SPARE_DIR)/scan_stitch/chains.txt
+ufd_engine_metal_RTL := $(addprefix $(METAL_SRC)/,$(RTL))
 
 # A level's own constraints and flow settings where it has them, and the model constraints written from
 # them: the released levels share constraints/ and build/handoff/func_model.sdc.
@@ -278,6 +318,12 @@ ufd_engine_fast_FLOW_LEVEL := fast
 ufd_engine_lp_CONSTRAINTS := $(LP_CONSTRAINTS)
 ufd_engine_lp_MODEL_SDC := build/handoff/ufd_engine_lp/func_model.sdc
 ufd_engine_lp_FLOW_LEVEL := lp
+ufd_engine_spare_CONSTRAINTS := $(LP_CONSTRAINTS)
+ufd_engine_spare_MODEL_SDC := build/handoff/ufd_engine_spare/func_model.sdc
+ufd_engine_spare_FLOW_LEVEL := spare
+ufd_engine_metal_CONSTRAINTS := $(LP_CONSTRAINTS)
+ufd_engine_metal_MODEL_SDC := build/handoff/ufd_engine_metal/func_model.sdc
+ufd_engine_metal_FLOW_LEVEL := spare
 level_constraints = $(or $($(1)_CONSTRAINTS),constraints)
 level_model_sdc = $(or $($(1)_MODEL_SDC),$(HANDOFF_SDC))
 
@@ -299,6 +345,10 @@ $(ufd_engine_fast_MODEL_SDC): $(FAST_CONSTRAINTS)/func.sdc
 	sed -e '/set_driving_cell/d' $< > $@
 
 $(ufd_engine_lp_MODEL_SDC): $(LP_CONSTRAINTS)/func.sdc
+	@mkdir -p $(@D)
+	sed -e '/set_driving_cell/d' $< > $@
+
+$(ufd_engine_spare_MODEL_SDC) $(ufd_engine_metal_MODEL_SDC): $(LP_CONSTRAINTS)/func.sdc
 	@mkdir -p $(@D)
 	sed -e '/set_driving_cell/d' $< > $@
 
@@ -1610,6 +1660,25 @@ signoff-lp: $(LP_GDS) $(LP_PNG) $(LP_DESIGN)
 	  $(MAKE) --no-print-directory lp-compare || status=1; \
 	  exit $$status
 
+# The drop at the worst offset of the chip's bump grid, for the integration notes, as for the speed grade.
+.PHONY: lp-ir-worst
+LP_BUMPS := $(LP_DIR)/bumps
+LP_IR_CONFIG := $(LP_BUMPS)/ufd_engine_lp.toml
+
+$(LP_BUMPS)/sources.toml: $(LP_DEF) scripts/bump_worst.py
+	@mkdir -p $(@D)
+	@$(call bump_worst,$(LP_DEF),$(@D)) || { cat $(@D)/report.txt; exit 1; }
+	@sed -n '/^chosen offset/,$$p' $(@D)/report.txt
+
+$(LP_IR_CONFIG): signoff/ufd_engine_lp.toml $(LP_BUMPS)/sources.toml
+	sed 's#"signoff/ufd_engine_bumps.toml"#"$(LP_BUMPS)/sources.toml"#' signoff/ufd_engine_lp.toml > $@.run
+	@grep -q '"$(LP_BUMPS)/sources.toml"' $@.run || { echo "the level's configuration no longer includes the bump map"; exit 1; }
+	signoff validate $@.run > /dev/null
+	mv $@.run $@
+
+lp-ir-worst: $(LP_IR_CONFIG) $(LP_GDS) $(LP_DESIGN)
+	signoff run $(LP_IR_CONFIG) --only ir -j 4 --out build/signoff/lp_ir_worst
+
 # RECORD STREAMS
 # The level's records must equal ufd_engine_eco2's in every run of every case, to the bit and the
 # core cycle: the gating changes no function.
@@ -1681,6 +1750,47 @@ lp-busy: $(LP_BUSY_CONFIG) $(LP_GDS) $(LP_DESIGN) scripts/check_busy_drop.py
 	  python3 scripts/check_busy_drop.py --signoff-report $(LP_BUSY_SIGNOFF)/report.json $(BUSY_DROP_LIMITS) \
 	    --report $(LP_BUSY)/drop.txt || status=1; \
 	  exit $$status
+
+# The fabric and its ECO each get the interval from a run of their own RTL, and the same bound.
+.PHONY: spare-busy metal-busy
+SPARE_BUSY := $(SPARE_DIR)/busy
+SPARE_BUSY_CONFIG := $(SPARE_BUSY)/ufd_engine_spare_busy.toml
+METAL_BUSY := $(METAL_DIR)/busy
+METAL_BUSY_CONFIG := $(METAL_BUSY)/ufd_engine_metal_busy.toml
+
+# busy_config: RTL SOURCE_FOLDER FOLDER CONFIGURATION TARGET
+define busy_config
+	@mkdir -p $(3)
+	@rm -f $(5)
+	python3 scripts/busy_interval.py prepare --design $(1) $(2)/macros/*.v --bench $(2)/tb/ufd_engine_tb.sv --out $(3)
+	$(call SIMULATE,$(3)/files.f,ufd_engine_tb) +case=workload +seed=1 +period_ns=1 > $(3)/simulation.log 2>&1; \
+	  echo "simulator exit $$?" >> $(3)/simulation.log
+	python3 scripts/busy_interval.py check --log $(3)/simulation.log --period-ns 1.0 --include $(4) --config $(5).run \
+	  --report $(3)/interval.txt
+	signoff validate $(5).run > /dev/null
+	mv $(5).run $(5)
+endef
+
+# busy_drop: CONFIGURATION OUT FOLDER
+define busy_drop
+	@status=0; \
+	  signoff run $(1) --only power,ir -j $(SIGNOFF_THREADS) --out $(2) || status=1; \
+	  python3 scripts/check_busy_drop.py --signoff-report $(2)/report.json $(BUSY_DROP_LIMITS) --report $(3)/drop.txt \
+	    || status=1; \
+	  exit $$status
+endef
+
+$(SPARE_BUSY_CONFIG): $(LP_PATCHED) scripts/busy_interval.py scripts/busy_monitor.sv signoff/ufd_engine_spare.toml
+	$(call busy_config,$(LP_RTL),$(LP_SRC),$(SPARE_BUSY),signoff/ufd_engine_spare.toml,$@)
+
+$(METAL_BUSY_CONFIG): $(METAL_PATCHED) scripts/busy_interval.py scripts/busy_monitor.sv signoff/ufd_engine_metal.toml
+	$(call busy_config,$(METAL_RTL),$(METAL_SRC),$(METAL_BUSY),signoff/ufd_engine_metal.toml,$@)
+
+spare-busy: $(SPARE_BUSY_CONFIG) $(SPARE_GDS) $(LP_DESIGN) scripts/check_busy_drop.py
+	$(call busy_drop,$(SPARE_BUSY_CONFIG),build/signoff/ufd_engine_spare_busy,$(SPARE_BUSY))
+
+metal-busy: $(METAL_BUSY_CONFIG) $(METAL_GDS) $(METAL_DESIGN) scripts/check_busy_drop.py
+	$(call busy_drop,$(METAL_BUSY_CONFIG),build/signoff/ufd_engine_metal_busy,$(METAL_BUSY))
 
 # The case's drop of 2.31% on VDD is over eco2's, and its VSS figure is missing.
 test-busy-drop: scripts/check_busy_drop.py tests/cases/bad_busy_report.json
@@ -1792,6 +1902,169 @@ lp-power: scripts/power_split.py
 	  python3 scripts/power_split.py --instances build/signoff/$$run/power/instances.tsv --macro-mw 3 \
 	    --report build/own/ufd_engine_lp/power_$$run.txt || exit 1; \
 	done
+
+# RELEASE 1.5: SPARE-CELL FABRIC
+# ufd_engine_spare is the power recovery laid out anew with groups of spare cells, placed and fixed by
+# flow/spare/6_fabric.tcl on the power recovery's database after the grid. It reuses that level's
+# netlist, constraints and settings, and keeps its databases under build/spare.
+.PHONY: spare-place spare-route spare spare-gds spare-image spare-picture check-floorplan-spare dropin-spare \
+  signoff-spare
+
+# spare_stage: NUMBER STAGE INPUTS [MORE OUTPUTS]
+define spare_stage
+$(SPARE_DIR)/$(2)/$(2).odb $(4) &: $(call spare_script,$(1)_$(2)) $(3) $(SPARE_COMMON)
+	@mkdir -p $(SPARE_DIR)/$(2)
+	$(SPARE_STAGE) $(call spare_script,$(1)_$(2)) > $(SPARE_DIR)/$(2)/$(2).log 2>&1 \
+	  || { tail -30 $(SPARE_DIR)/$(2)/$(2).log; exit 1; }
+endef
+
+$(eval $(call spare_stage,6,fabric,$(LP_DIR)/power/power.odb,$(SPARE_DIR)/fabric/groups.txt))
+$(eval $(call spare_stage,7,global_place,$(SPARE_DIR)/fabric/fabric.odb))
+$(eval $(call spare_stage,8,scan_stitch,$(SPARE_DIR)/global_place/global_place.odb))
+$(eval $(call spare_stage,9,detail_place,$(SPARE_DIR)/scan_stitch/scan_stitch.odb,$(SPARE_PLACED_DEF) $(SPARE_PLACED_NETLIST)))
+$(eval $(call spare_stage,10,cts,$(SPARE_DIR)/detail_place/detail_place.odb flow/corners.tcl))
+$(eval $(call spare_stage,11,repair,$(SPARE_DIR)/cts/cts.odb flow/corners.tcl))
+$(eval $(call spare_stage,12,global_route,$(SPARE_DIR)/repair/repair.odb flow/corners.tcl))
+$(eval $(call spare_stage,13,fill,$(SPARE_DIR)/global_route/global_route.odb))
+$(eval $(call spare_stage,14,detail_route,$(SPARE_DIR)/fill/fill.odb flow/corners.tcl))
+$(eval $(call spare_stage,15,route_repair,$(SPARE_DIR)/detail_route/detail_route.odb flow/corners.tcl flow/routed_eco.tcl))
+
+spare-place: $(SPARE_DIR)/detail_place/detail_place.odb
+	@cat $(SPARE_DIR)/fabric/summary.txt $(SPARE_DIR)/detail_place/summary.txt
+
+spare-route: $(SPARE_DIR)/route_repair/route_repair.odb
+	@cat $(SPARE_DIR)/global_route/timing.txt $(SPARE_DIR)/global_route/overflow.txt \
+	  $(SPARE_DIR)/detail_route/violations.txt $(SPARE_DIR)/route_repair/summary.txt
+
+$(SPARE_ODB) $(SPARE_DEF) $(SPARE_LAYOUT_NETLIST) $(SPARE_SPEF) &: $(call spare_script,16_final) \
+    $(SPARE_DIR)/route_repair/route_repair.odb flow/corners.tcl $(SPARE_COMMON)
+	@mkdir -p $(SPARE_FINAL)
+	$(SPARE_STAGE) $(call spare_script,16_final) > $(SPARE_FINAL)/final.log 2>&1 || { tail -30 $(SPARE_FINAL)/final.log; exit 1; }
+
+spare: $(SPARE_GDS) $(SPARE_PNG)
+	@cat $(SPARE_FINAL)/timing.txt $(SPARE_FINAL)/clocks.txt $(SPARE_FINAL)/summary.txt
+
+spare-gds: $(SPARE_GDS)
+
+$(SPARE_GDS): $(SPARE_DEF) flow/merge_gds.py
+	$(call merge_gds,$(SPARE_DEF),$@,$(SPARE_FINAL)/gds.log)
+
+spare-image: $(SPARE_PNG)
+
+$(SPARE_PNG): $(SPARE_DEF) flow/image.tcl
+	LAYOUT_DEF=$(SPARE_DEF) LAYOUT_PNG=$@ openroad -exit flow/image.tcl > $(SPARE_FINAL)/image.log 2>&1
+
+check-floorplan-spare: $(SPARE_PLACED_DEF)
+	$(CHECK_FLOORPLAN) --level lp --def $(SPARE_PLACED_DEF) --chains $(SPARE_DIR)/scan_stitch/chains.txt \
+	  --outline $(LP_DIR)/floorplan/outline.txt --kept $(LP_DIR)/scan_swap/kept_flops.txt
+
+SPARE_DROPIN_DIR := build/own/ufd_engine_spare
+SPARE_DROPIN_CANDIDATE := build/handoff/ufd_engine_spare/ufd_engine_spare
+
+dropin-spare: $(ECO2_DEF) $(DROPIN_REFERENCE).lef $(DROPIN_REFERENCE).pins $(ECO2_DIR)/clocks.txt \
+    $(SPARE_DEF) $(SPARE_DROPIN_CANDIDATE).lef $(SPARE_DROPIN_CANDIDATE).pins $(SPARE_FINAL)/clocks.txt \
+    scripts/check_dropin.py
+	@mkdir -p $(SPARE_DROPIN_DIR)
+	@$(call check_dropin,$(ECO2_DEF),$(DROPIN_REFERENCE),$(ECO2_DIR)/clocks.txt,$(SPARE_DEF),$(SPARE_DROPIN_CANDIDATE),$(SPARE_FINAL)/clocks.txt,$(SPARE_DROPIN_DIR)/dropin.txt) \
+	  || { grep -h "^FAIL" $(SPARE_DROPIN_DIR)/dropin.txt | cut -c1-300 | head -20; tail -n1 $(SPARE_DROPIN_DIR)/dropin.txt; exit 1; }
+	@tail -n1 $(SPARE_DROPIN_DIR)/dropin.txt
+
+# FABRIC CHECK
+# Every logic cell must lie within reach of a free spare of each type, with one limit for the RVT types
+# and one for the LVT copies, and every spare flop must hang on the core_clk tree through buffers alone.
+# FABRIC_DEF=$(SPARE_PLACED_DEF) measures the placed layout before the routed one exists.
+.PHONY: fabric-check test-fabric-check
+FABRIC_DEF ?= $(SPARE_DEF)
+FABRIC_REACH_UM ?= 17.5
+FABRIC_LVT_REACH_UM ?= 30
+FABRIC_DIR := build/own/ufd_engine_spare
+FABRIC_CASE := $(FABRIC_DIR)/bad_fabric
+
+# check_fabric: DEF REPORT
+check_fabric = python3 scripts/check_fabric.py --def $(1) --settings flow/spare/settings.tcl \
+  --reach-um $(FABRIC_REACH_UM) --lvt-reach-um $(FABRIC_LVT_REACH_UM) --report $(2)
+
+fabric-check: $(FABRIC_DEF) scripts/check_fabric.py flow/spare/settings.tcl
+	@mkdir -p $(FABRIC_DIR)
+	@$(call check_fabric,$(FABRIC_DEF),$(FABRIC_DIR)/fabric.txt)
+
+# The cases are cut from the good layout, which is too large to commit: one group removed where it
+# leaves the widest hole, and one spare flop moved behind the nearest clock gate. The check must fail
+# each for that reason alone and pass the untouched layout.
+test-fabric-check: $(FABRIC_DEF) tests/cases/bad_fabric.py scripts/check_fabric.py flow/spare/settings.tcl
+	@mkdir -p $(FABRIC_CASE)
+	@python3 tests/cases/bad_fabric.py --def $(FABRIC_DEF) --out $(FABRIC_CASE) --reach-um $(FABRIC_REACH_UM)
+	@for case in no_group gated_flop; do \
+	  if $(call check_fabric,$(FABRIC_CASE)/$$case.def,$(FABRIC_CASE)/$$case.txt) > /dev/null; then \
+	    cat $(FABRIC_CASE)/$$case.txt; echo "check_fabric passed the $$case case"; exit 1; fi; \
+	done
+	@$(call check_fabric,$(FABRIC_DEF),$(FABRIC_CASE)/sound.txt) > /dev/null \
+	  || { grep "^FAIL" $(FABRIC_CASE)/sound.txt | head -20; echo "check_fabric failed the untouched layout"; exit 1; }
+	@python3 tests/cases/bad_fabric.py --expect $(FABRIC_CASE)
+
+signoff-spare: $(SPARE_GDS) $(SPARE_PNG) $(LP_DESIGN)
+	@status=0; \
+	  signoff run signoff/ufd_engine_spare.toml -j $(SIGNOFF_THREADS) --record --out build/signoff/ufd_engine_spare || status=1; \
+	  $(MAKE) --no-print-directory own-checks LEVEL=ufd_engine_spare || status=1; \
+	  $(MAKE) --no-print-directory check-floorplan-spare || status=1; \
+	  $(MAKE) --no-print-directory dropin-spare || status=1; \
+	  $(MAKE) --no-print-directory fabric-check || status=1; \
+	  exit $$status
+
+# RELEASE 1.5: METAL-ONLY ECO
+# ufd_engine_metal drops idle beats at the link FIFO's write port. Its patch applies to the power
+# recovery's copy under build/lp/src, and flow/eco_metal.tcl takes the change into the routed
+# database of ufd_engine_spare with spare cells and wiring alone. The patched RTL is synthesized as the
+# power recovery's is, for the equivalence checks.
+.PHONY: metal-synth metal metal-gds metal-image dropin-metal signoff-metal
+
+metal-synth: $(METAL_NETLIST)
+
+$(METAL_NETLIST): private SYNTH_DIR := $(METAL_SYNTH_DIR)
+$(METAL_NETLIST): $(METAL_PATCHED) tools/synth.tcl flow/dont_use.tcl $(LP_CONSTRAINTS)/func.sdc $(KIT_UPDATE_VIEWS)
+	rm -rf $(METAL_SYNTH_DIR)
+	mkdir -p $(METAL_SYNTH_DIR)/reports
+	SYNTH_KIT_FOLDER=$(KIT_UPDATE_DIR) $(SYNTHESIZE) $@ $(METAL_SYNTH_DIR)/stages $(METAL_SYNTH_DIR)/reports \
+	  $(LP_CONSTRAINTS)/func.sdc $(METAL_RTL) > $(METAL_SYNTH_DIR)/synth.log 2>&1 || { tail -30 $(METAL_SYNTH_DIR)/synth.log; exit 1; }
+	@grep -h "FLOW-040" $(METAL_SYNTH_DIR)/synth.log || true
+
+$(METAL_ODB) $(METAL_DEF) $(METAL_LAYOUT_NETLIST) $(METAL_SPEF) $(METAL_FINAL)/changes.txt &: flow/eco_metal.tcl \
+    $(SPARE_ODB) $(SPARE_SPEF) flow/corners.tcl $(SPARE_COMMON)
+	@mkdir -p $(METAL_FINAL)
+	$(SPARE_STAGE) flow/eco_metal.tcl > $(METAL_FINAL)/eco_metal.log 2>&1 || { tail -30 $(METAL_FINAL)/eco_metal.log; exit 1; }
+
+metal: $(METAL_GDS) $(METAL_PNG)
+	@cat $(METAL_FINAL)/timing.txt $(METAL_FINAL)/summary.txt $(METAL_FINAL)/changes.txt
+
+metal-gds: $(METAL_GDS)
+
+$(METAL_GDS): $(METAL_DEF) flow/merge_gds.py
+	$(call merge_gds,$(METAL_DEF),$@,$(METAL_FINAL)/gds.log)
+
+metal-image: $(METAL_PNG)
+
+$(METAL_PNG): $(METAL_DEF) flow/image.tcl
+	LAYOUT_DEF=$(METAL_DEF) LAYOUT_PNG=$@ openroad -exit flow/image.tcl > $(METAL_FINAL)/image.log 2>&1
+
+METAL_DROPIN_DIR := build/own/ufd_engine_metal
+METAL_DROPIN_CANDIDATE := build/handoff/ufd_engine_metal/ufd_engine_metal
+
+dropin-metal: $(ECO2_DEF) $(DROPIN_REFERENCE).lef $(DROPIN_REFERENCE).pins $(ECO2_DIR)/clocks.txt \
+    $(METAL_DEF) $(METAL_DROPIN_CANDIDATE).lef $(METAL_DROPIN_CANDIDATE).pins $(METAL_FINAL)/clocks.txt \
+    scripts/check_dropin.py
+	@mkdir -p $(METAL_DROPIN_DIR)
+	@$(call check_dropin,$(ECO2_DEF),$(DROPIN_REFERENCE),$(ECO2_DIR)/clocks.txt,$(METAL_DEF),$(METAL_DROPIN_CANDIDATE),$(METAL_FINAL)/clocks.txt,$(METAL_DROPIN_DIR)/dropin.txt) \
+	  || { grep -h "^FAIL" $(METAL_DROPIN_DIR)/dropin.txt | cut -c1-300 | head -20; tail -n1 $(METAL_DROPIN_DIR)/dropin.txt; exit 1; }
+	@tail -n1 $(METAL_DROPIN_DIR)/dropin.txt
+
+signoff-metal: $(METAL_GDS) $(METAL_PNG) $(METAL_DESIGN) $(METAL_NETLIST)
+	@status=0; \
+	  signoff run signoff/ufd_engine_metal.toml -j $(SIGNOFF_THREADS) --record --out build/signoff/ufd_engine_metal || status=1; \
+	  $(MAKE) --no-print-directory own-checks LEVEL=ufd_engine_metal || status=1; \
+	  $(MAKE) --no-print-directory dropin-metal || status=1; \
+	  $(MAKE) --no-print-directory metal-compare || status=1; \
+	  $(MAKE) --no-print-directory metal-idle || status=1; \
+	  exit $$status
 
 # CROSSING AND RESET BOUNDS
 # Each level's constraints must bound the raw resets within the core period of their mode, and the
