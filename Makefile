@@ -429,23 +429,30 @@ handoff-timing: $(HANDOFF_TIMING)
 	@for report in $(HANDOFF_TIMING); do echo "$$report:"; cat $$report; done
 
 # SIGN-OFF
-# Six levels: the frozen design, the kit update's ECO on its database, the error-cause ECO on that
-# one's, the derivative of release 1.2, the speed grade of release 1.3 and the power recovery of release
-# 1.4, the last three laid out afresh. The five released levels' routed views must keep the hashes of
-# release 1.3. Every level is signed off with --record, the power recovery also over its busy
-# interval, and then every level again under the release bars. A whole run of the sign-off command
-# takes about 20 to 25 minutes and up to 12 GB, so three lanes run side by side, each one run at a
-# time; a level's release run follows its recorded one. Every run and every own check goes on after a
-# failure, and any failure fails the target. The newest level goes first.
+# Eight levels: the frozen design, the kit update's ECO on its database, the error-cause ECO on that
+# one's, the derivative of release 1.2, the speed grade of release 1.3, the power recovery of release
+# 1.4, and the spare-cell fabric of release 1.5 with its metal-only ECO. The six released levels'
+# routed views must keep the hashes of release 1.4. Every level is signed off with --record, the power
+# recovery, the fabric and the ECO also over their busy interval, and then every level again under the
+# release bars. A whole run of the sign-off command takes about 20 to 25 minutes and up to 12 GB, so
+# three lanes run side by side, each one run at a time. A new level's release run follows its recorded
+# one in the same lane, since it compares its figures with the rows that the recorded run writes. The
+# released levels' rows are already in runs/signoff.csv. The sign-off command holds an exclusive lock on runs/signoff.csv while it rewrites it, so
+# lanes that end together keep each other's rows. Every run and every own check goes on after a
+# failure, and any failure fails the target. The newest levels go first.
 SIGNOFF_THREADS := 5
 SIGNOFF_LANES := signoff-lane-1 signoff-lane-2 signoff-lane-3
-RELEASE_LEVELS := ufd_engine ufd_engine_eco ufd_engine_eco2 ufd_engine_dense ufd_engine_fast ufd_engine_lp
+RELEASE_LEVELS := ufd_engine ufd_engine_eco ufd_engine_eco2 ufd_engine_dense ufd_engine_fast ufd_engine_lp \
+  ufd_engine_spare ufd_engine_metal
 .PHONY: signoff signoff-frozen signoff-eco $(SIGNOFF_LANES) $(addprefix release-,$(RELEASE_LEVELS))
 
 # Everything that the lanes read is built first, so that no two lanes build the same file.
 signoff: $(FINAL_GDS) $(FINAL_PNG) $(ECO_GDS) $(ECO_PNG) $(ECO_DIR)/timing_shift.txt eco2 $(DENSE_GDS) $(DENSE_PNG) \
     $(FAST_GDS) $(FAST_PNG) $(FAST_DESIGN) $(LP_GDS) $(LP_PNG) $(LP_DESIGN) $(LP_BUSY_CONFIG) \
-    $(foreach level,ufd_engine_eco2 ufd_engine_fast ufd_engine_lp,$(addprefix build/handoff/$(level)/$(level),.lef .pins))
+    $(SPARE_GDS) $(SPARE_PNG) $(SPARE_BUSY_CONFIG) $(METAL_GDS) $(METAL_PNG) $(METAL_DESIGN) $(METAL_NETLIST) \
+    $(METAL_BUSY_CONFIG) $(METAL_PATCHED) \
+    $(foreach level,ufd_engine_eco2 ufd_engine_fast ufd_engine_lp ufd_engine_spare ufd_engine_metal,\
+      $(addprefix build/handoff/$(level)/$(level),.lef .pins))
 	@status=0; \
 	  $(MAKE) --no-print-directory -j 3 $(SIGNOFF_LANES) || status=1; \
 	  $(MAKE) --no-print-directory released-hashes || status=1; \
@@ -453,19 +460,24 @@ signoff: $(FINAL_GDS) $(FINAL_PNG) $(ECO_GDS) $(ECO_PNG) $(ECO_DIR)/timing_shift
 
 signoff-lane-1:
 	@status=0; \
+	  $(MAKE) --no-print-directory signoff-metal || status=1; \
+	  $(MAKE) --no-print-directory metal-busy || status=1; \
+	  $(MAKE) --no-print-directory release-ufd_engine_metal || status=1; \
 	  $(MAKE) --no-print-directory signoff-lp || status=1; \
 	  $(MAKE) --no-print-directory lp-busy || status=1; \
 	  $(MAKE) --no-print-directory lp-power || status=1; \
 	  $(MAKE) --no-print-directory release-ufd_engine_lp || status=1; \
-	  $(MAKE) --no-print-directory release-ufd_engine_fast || status=1; \
+	  $(MAKE) --no-print-directory release-ufd_engine || status=1; \
 	  exit $$status
 
 signoff-lane-2:
 	@status=0; \
+	  $(MAKE) --no-print-directory signoff-spare || status=1; \
+	  $(MAKE) --no-print-directory spare-busy || status=1; \
+	  $(MAKE) --no-print-directory release-ufd_engine_spare || status=1; \
 	  $(MAKE) --no-print-directory signoff-fast || status=1; \
+	  $(MAKE) --no-print-directory release-ufd_engine_fast || status=1; \
 	  $(MAKE) --no-print-directory signoff-frozen || status=1; \
-	  $(MAKE) --no-print-directory release-ufd_engine || status=1; \
-	  $(MAKE) --no-print-directory release-ufd_engine_eco || status=1; \
 	  exit $$status
 
 signoff-lane-3:
@@ -475,6 +487,7 @@ signoff-lane-3:
 	  $(MAKE) --no-print-directory signoff-dense || status=1; \
 	  $(MAKE) --no-print-directory release-ufd_engine_eco2 || status=1; \
 	  $(MAKE) --no-print-directory release-ufd_engine_dense || status=1; \
+	  $(MAKE) --no-print-directory release-ufd_engine_eco || status=1; \
 	  exit $$status
 
 $(addprefix release-,$(RELEASE_LEVELS)): release-%:
@@ -517,13 +530,15 @@ equiv: $(PLACED_NETLIST) $(NETLIST)
 # Every configuration: the ECOs' and the derivative's timing corners read the kit update's Liberty,
 # and the error-cause ECO, which CI does not place, is held to its limits on its synthesized netlist.
 early: $(PLACED_DEF) $(KIT_UPDATE_VIEWS) $(ECO2_NETLIST) $(DENSE_PLACED_DEF) $(FAST_PLACED_DEF) $(FAST_DESIGN) \
-    $(LP_PLACED_DEF) $(LP_DESIGN)
+    $(LP_PLACED_DEF) $(LP_DESIGN) $(SPARE_PLACED_DEF) $(METAL_NETLIST) $(METAL_DESIGN)
 	signoff run signoff/ufd_engine.toml --early $(PLACED_DEF) --out build/early
 	signoff run signoff/ufd_engine_eco.toml --early $(PLACED_DEF) --out build/early_eco
 	signoff run signoff/ufd_engine_eco2.toml --early $(ECO2_NETLIST) --out build/early_eco2
 	signoff run signoff/ufd_engine_dense.toml --early $(DENSE_PLACED_DEF) --out build/early_dense
 	signoff run signoff/ufd_engine_fast.toml --early $(FAST_PLACED_DEF) --out build/early_fast
 	signoff run signoff/ufd_engine_lp.toml --early $(LP_PLACED_DEF) --out build/early_lp
+	signoff run signoff/ufd_engine_spare.toml --early $(SPARE_PLACED_DEF) --out build/early_spare
+	signoff run signoff/ufd_engine_metal.toml --early $(METAL_NETLIST) --out build/early_metal
 
 check-floorplan: $(PLACED_DEF)
 	$(CHECK_FLOORPLAN) --def $(PLACED_DEF) --chains build/scan_stitch/chains.txt \
@@ -551,7 +566,8 @@ test-flow-check: build/detail_place/detail_place.odb tests/cases/bad_floorplan_d
 
 ci: flow-check test-flow-check check-floorplan test-check-floorplan test-own-checks early equiv check-floorplan-dense \
   dense-regions check-floorplan-fast bound-check test-bound-check test-dropin check-floorplan-lp gating-proof test-gating-proof \
-  gating-count test-gating-count test-busy-drop test-lp-compare
+  gating-count test-gating-count test-busy-drop test-lp-compare check-floorplan-spare fabric-check-placed metal-compare \
+  metal-idle test-metal-idle
 
 # PICTURES
 image: $(LAYOUT_PNG)
@@ -571,15 +587,21 @@ clean:
 	  build/global_place build/scan_stitch build/detail_place build/cts build/repair build/global_route build/fill \
 	  build/detail_route build/route_repair build/final build/eco build/kit_update build/signoff build/equiv build/early build/early_eco \
 	  build/bad_floorplan.log build/bad_flow build/bad_flow.log build/handoff build/own build/eco2 build/early_eco2 \
-	  build/dense build/early_dense build/unit build/fast build/early_fast build/lp build/early_lp
+	  build/dense build/early_dense build/unit build/fast build/early_fast build/lp build/early_lp build/spare \
+	  build/early_spare build/metal build/early_metal
 
 # TESTS
 # The reference model's own tests, the generated cases against their generator, the unit benches and
 # the function checks of sign-off (lock, design, bench, coverage from RTL freeze on, mutants) of the
 # released RTL and of the patched copy, then the flow checks above.
 .PHONY: test model-test function function-eco2
-test: model-test unit-benches function eco2-model-test function-eco2 ci
+test: model-test unit-benches function-sets eco2-model-test metal-model-test ci
 	@echo "make test: all steps passed"
+
+# The function checks of the released, the patched and the idle-beat RTL run side by side.
+.PHONY: function-sets
+function-sets: $(ECO2_PATCHED) $(METAL_PATCHED) $(KIT_UPDATE_VIEWS)
+	$(MAKE) --no-print-directory -j 3 --output-sync=target function function-eco2 function-metal
 
 model-test:
 	python3 -m unittest discover -s model
@@ -1907,8 +1929,8 @@ lp-power: scripts/power_split.py
 # ufd_engine_spare is the power recovery laid out anew with groups of spare cells, placed and fixed by
 # flow/spare/6_fabric.tcl on the power recovery's database after the grid. It reuses that level's
 # netlist, constraints and settings, and keeps its databases under build/spare.
-.PHONY: spare-place spare-route spare spare-gds spare-image spare-picture check-floorplan-spare dropin-spare \
-  signoff-spare
+.PHONY: spare-place spare-route spare spare-gds spare-image spare-picture spare-paths check-floorplan-spare \
+  dropin-spare signoff-spare
 
 # spare_stage: NUMBER STAGE INPUTS [MORE OUTPUTS]
 define spare_stage
@@ -1958,6 +1980,16 @@ check-floorplan-spare: $(SPARE_PLACED_DEF)
 	$(CHECK_FLOORPLAN) --level lp --def $(SPARE_PLACED_DEF) --chains $(SPARE_DIR)/scan_stitch/chains.txt \
 	  --outline $(LP_DIR)/floorplan/outline.txt --kept $(LP_DIR)/scan_swap/kept_flops.txt
 
+SPARE_PATHS := $(SPARE_DIR)/paths
+
+spare-paths: $(foreach stage,$(FAST_PATH_STAGES) cts,$(SPARE_DIR)/$(stage)/$(stage).odb) scripts/path_classes.tcl
+	@mkdir -p $(SPARE_PATHS)
+	@for stage in scan_stitch detail_place cts repair global_route; do \
+	  PATHS_STAGE=$$stage PATHS_REPORT=$(SPARE_PATHS)/$$stage.txt $(SPARE_STAGE) scripts/path_classes.tcl \
+	    > $(SPARE_PATHS)/$$stage.log 2>&1 || { tail -20 $(SPARE_PATHS)/$$stage.log; exit 1; }; \
+	  cat $(SPARE_PATHS)/$$stage.txt; \
+	done
+
 SPARE_DROPIN_DIR := build/own/ufd_engine_spare
 SPARE_DROPIN_CANDIDATE := build/handoff/ufd_engine_spare/ufd_engine_spare
 
@@ -2001,6 +2033,11 @@ test-fabric-check: $(FABRIC_DEF) tests/cases/bad_fabric.py scripts/check_fabric.
 	@$(call check_fabric,$(FABRIC_DEF),$(FABRIC_CASE)/sound.txt) > /dev/null \
 	  || { grep "^FAIL" $(FABRIC_CASE)/sound.txt | head -20; echo "check_fabric failed the untouched layout"; exit 1; }
 	@python3 tests/cases/bad_fabric.py --expect $(FABRIC_CASE)
+
+# CI lays the fabric out only to placement, so it checks the placed layout.
+.PHONY: fabric-check-placed
+fabric-check-placed: $(SPARE_PLACED_DEF)
+	@$(MAKE) --no-print-directory fabric-check test-fabric-check FABRIC_DEF=$(SPARE_PLACED_DEF)
 
 signoff-spare: $(SPARE_GDS) $(SPARE_PNG) $(LP_DESIGN)
 	@status=0; \
@@ -2066,6 +2103,26 @@ signoff-metal: $(METAL_GDS) $(METAL_PNG) $(METAL_DESIGN) $(METAL_NETLIST)
 	  $(MAKE) --no-print-directory metal-idle || status=1; \
 	  exit $$status
 
+# SPARE PICTURES
+# The small pictures of the fabric levels in runs/, at the resolution of the other pictures there. Every
+# spare group is framed, and the spares that the metal-only ECO takes into use are filled in orange.
+SPARE_PICTURE = $(PYTHON_EXE) scripts/spare_picture.py --technology $(PLATFORM_DIR)/KLayout/asap7.lyt \
+  --lef $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
+  $(foreach flavour,L R SL,--lef $(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(flavour)_1x_220121a.lef) \
+  $(foreach macro,$(MACRO_MASTERS),--lef $(PLATFORM_DIR)/lef/$(macro).lef)
+
+.PHONY: spare-picture metal-picture
+
+spare-picture: $(SPARE_DEF) scripts/spare_picture.py
+	$(SPARE_PICTURE) --def $(SPARE_DEF) --out runs/ufd_engine_spare_routed.png > $(SPARE_FINAL)/picture.log 2>&1 \
+	  || { grep -v "No mapping" $(SPARE_FINAL)/picture.log | tail -5; exit 1; }
+	@tail -1 $(SPARE_FINAL)/picture.log
+
+metal-picture: $(METAL_DEF) $(METAL_FINAL)/changes.txt scripts/spare_picture.py
+	$(SPARE_PICTURE) --def $(METAL_DEF) --used $(METAL_FINAL)/changes.txt --out runs/ufd_engine_metal_routed.png \
+	  > $(METAL_FINAL)/picture.log 2>&1 || { grep -v "No mapping" $(METAL_FINAL)/picture.log | tail -5; exit 1; }
+	@tail -1 $(METAL_FINAL)/picture.log
+
 # CROSSING AND RESET BOUNDS
 # Each level's constraints must bound the raw resets within the core period of their mode, and the
 # crossings between the clocks within the level's functional core period: the released levels by
@@ -2107,13 +2164,13 @@ test-bound-check: scripts/check_bounds.py tests/cases/bad_bounds.sdc constraints
 	@echo "bound check: the released bounds and the case's bound of 1,250 ps fail at the 1.0 ns level"
 
 # RELEASED LEVELS
-# The routed DEF and netlist of each released level must keep the SHA-256 of the release 1.3 build,
-# whose first four levels kept those of release 1.2.
+# The routed DEF and netlist of each released level must keep the SHA-256 of the release 1.4 build,
+# whose first five levels kept those of release 1.3.
 # The target reads the views as they stand and builds none of them, so a missing view fails it.
 .PHONY: released-hashes test-released-hashes
-RELEASED_HASHES := runs/release_1_3_hashes.txt
+RELEASED_HASHES := runs/release_1_4_hashes.txt
 RELEASED_VIEWS := $(FINAL_DEF) $(FINAL_NETLIST) $(ECO_DEF) $(ECO_NETLIST) $(ECO2_DEF) $(ECO2_LAYOUT_NETLIST) $(DENSE_DEF) \
-  $(DENSE_LAYOUT_NETLIST) $(FAST_DEF) $(FAST_LAYOUT_NETLIST)
+  $(DENSE_LAYOUT_NETLIST) $(FAST_DEF) $(FAST_LAYOUT_NETLIST) $(LP_DEF) $(LP_LAYOUT_NETLIST)
 RELEASED_DIR := build/own/released_hashes
 
 # released_hashes: LIST ROOT REPORT
@@ -2139,6 +2196,6 @@ test-released-hashes: tests/cases/bad_released_hashes.txt $(addprefix $(RELEASED
 	  cat $(RELEASED_BAD_DIR)/bad.txt; echo "the hash check passed a list with a wrong hash"; exit 1; fi
 	@grep -q '^FAIL $(ECO_NETLIST) differs: ' $(RELEASED_BAD_DIR)/bad.txt \
 	  && test "$$(grep -c '^FAIL' $(RELEASED_BAD_DIR)/bad.txt)" = 1 \
-	  && grep -qx 'released views equal to the list: 9 of 10' $(RELEASED_BAD_DIR)/bad.txt \
+	  && grep -qx 'released views equal to the list: 11 of 12' $(RELEASED_BAD_DIR)/bad.txt \
 	  || { cat $(RELEASED_BAD_DIR)/bad.txt; echo "the hash check did not name the wrong hash alone"; exit 1; }
 	@echo "released hashes: the wrong hash of $(ECO_NETLIST) fails the check"

@@ -529,3 +529,36 @@ No port takes a transfer while the logic behind it is in reset: ``syn_ready``
 is 0 while either domain is in reset, and ``clu_valid`` is 0 while the core is.
 Both ports are closed at most 32 ns after their reset pin falls. A port may
 still complete a transfer before that, while the logic behind it runs.
+
+Idle beats (``ufd_engine_metal``)
+---------------------------------
+
+The chip's link fills its gaps with idle beats. At ``ufd_engine_metal`` a
+beat whose bits 127:124 are ``4'hF`` is an idle beat, and every other level
+reads it as a header of unknown kind.
+
+.. list-table::
+   :header-rows: 1
+
+   * - what
+     - idle beat at ``ufd_engine_metal``
+   * - link
+     - taken by the handshake, as any beat with ``syn_valid`` and
+       ``syn_ready`` high
+   * - ``syn_ready``
+     - unchanged: the beat takes no FIFO entry, so ``syn_ready`` is what it
+       would be with ``syn_valid`` low in that cycle
+   * - FIFO
+     - not written, and its write pointer does not step
+   * - packets
+     - none cut: an idle beat between packets, between the payload beats of a
+       SYNDROME packet or inside a run of stray payload beats leaves the
+       packet and its framing as if the beat had never been sent
+   * - records and flags
+     - unchanged: no record, no error flag, no cause bit
+   * - payload beats
+     - never idle, since bit 127 of a payload beat is 0
+
+Kinds ``4'hB`` to ``4'hE`` stay unknown at every level: such a header is
+dropped, cuts a packet in progress, and sets the error flag and cause bit 5
+of the WINDOW_END. A sender for the other levels must not send idle beats.

@@ -1854,3 +1854,128 @@ Verification
 - A short run counts each bank's clocked cycles against the rule of Clock
   enables above (``make gating-count``). It fails on a clock kept running
   (``make test-gating-count``).
+
+Spare-cell fabric of release 1.5
+--------------------------------
+
+``ufd_engine_lp`` is the die that the decoder chip carries, and none of its
+cells is spare, so a fix found after its base masks would need new base
+masks. ``ufd_engine_spare`` is the power recovery laid out anew with a fabric
+of spare cells, and a later change takes cells from it by wiring alone. The
+function, the synthesized netlist, the constraints, the macro and pin places,
+the grid and the clock structure are those of ``ufd_engine_lp``, and every
+target of that level holds.
+
+Placement rule
+~~~~~~~~~~~~~~
+
+The fabric stage (flow/spare/6_fabric.tcl) runs on the power recovery's
+database after the grid and before global placement. It reads the rows, the
+macros with their 1.08 um halo, the placement blockages (the keep-out) and the
+cells already placed (taps and end caps), and names no logic of the block.
+
+- Grid points stand on a square grid of 22 um pitch, centred on the rows'
+  extent: 9 columns and 6 lines, 54 points.
+- A point inside a macro, a halo or the keep-out moves to the nearest free
+  site within half the grid's diagonal (15.6 um). A point with no free site
+  within that distance is left out. None is in this floorplan.
+- Each cell of the group takes the free site nearest to the point within
+  11 um, so that a group fills the rows around its point and also fits an
+  8 um channel between macros. The cells of a group abut, and keep 0.216 um
+  from macro halos, blockages, taps and end caps.
+- Every other point, in a checkerboard, also holds an LVT copy of the gates.
+- The cells are fixed, so that global placement and every later step work
+  around them, and named ``spare_GROUP_CELL`` (``_lvt`` for the copies).
+
+On a square grid the farthest point from every group is the centre of a grid
+square, hypot(11, 11) = 15.6 um away. A point moved out of a macro adds up to
+the group's own extent, so every logic cell lies within 17.5 um of a group of
+RVT spares, and within 30 um of LVT copies, whose grid is the checkerboard's.
+These are the limits of the fabric check below.
+
+Group
+~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - cells
+     - masters
+     - inputs
+     - output
+   * - 2 inverters
+     - ``INVx3``
+     - tied low
+     - open
+   * - 2 NAND2
+     - ``NAND2x1``
+     - tied low
+     - open
+   * - 2 NOR2
+     - ``NOR2x1``
+     - tied low
+     - open
+   * - AOI21 and OAI21
+     - ``AOI21x1``, ``OAI21x1``
+     - tied low
+     - open
+   * - XOR2
+     - ``XOR2x1``
+     - tied low
+     - open
+   * - strong buffer
+     - ``BUFx8``
+     - tied low
+     - open
+   * - flip-flop
+     - ``SDFHx1`` (the scan form of the block's flops)
+     - D tied low, SE on ``scan_en``, SI from the chain, CLK on the ungated
+       ``core_clk``
+     - QN to the next scan input
+   * - tie cells
+     - ``TIELOx1``, ``TIEHIx1``
+     -
+     - low to the group's inputs, high open
+
+Every group is RVT. The LVT copy holds the same gates and a ``TIELOx1`` of
+its own. A group takes 13 cells, and 24 with the copy. The gates take x1
+drives or above, since a spare often drives a longer wire than its
+neighbours.
+
+The gates and tie cells are marked don't-touch, so that no repair sizes,
+buffers or removes them. The spare flop is left free, since the tree builder
+stops at a flop that it may not touch.
+
+Spare flip-flops
+~~~~~~~~~~~~~~~~
+
+Each spare flop's clock pin joins the ``core_clk`` port net in the fabric
+stage, ahead of the scan stitch and the tree. The stitch then orders it into
+one of chains 1 to 7 by its place, and the tree hangs it on an ungated leaf.
+A spare taken onto the clock net of its nearest register could land behind
+one of the RTL's clock gates (the history gate, a lane's queue gates,
+``union_find``'s gates) or on ``link_clk``, and would then capture only when
+that unit is enabled. The clock tree is frozen for a metal-only change, so
+the spare could never be moved off it. Using a spare flop later changes
+neither the tree nor the chains, and every spare flop is shifted by the
+chain tests of the base.
+
+Unloaded cells
+~~~~~~~~~~~~~~
+
+The spare gates have tied inputs and no load, and the spare flops hold a
+constant. They do not count against the rule that every cell serves the
+function: they are kept for later changes, which connect them by metal
+alone.
+
+Fabric check
+~~~~~~~~~~~~
+
+``make fabric-check`` measures the routed base. For each master of a group it
+finds the largest distance from any logic cell to the nearest free spare of
+that master, against 17.5 um for the RVT masters and 30 um for the LVT
+copies. For each spare flop it traces the clock back through buffers alone
+and requires the ``core_clk`` port. ``make test-fabric-check`` cuts two cases
+from the layout, one with the group removed that leaves the widest hole and
+one with a spare flop moved behind the nearest clock gate, and the check must
+fail each for that reason alone.

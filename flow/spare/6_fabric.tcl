@@ -7,7 +7,8 @@ set_dont_use [concat $dont_use_cells [kit_update_banned_cells]]
 
 # BLOCKED AREAS
 # Macros with their halo, the placement blockages (the keep-out) and the cells already placed (taps
-# and end caps), each widened by the clearance.
+# and end caps), each widened by the clearance. The cells of a group abut, so that a group leaves the
+# rows around it whole.
 set clearance [database_units $spare_clearance]
 set halo [database_units $macro_halo]
 set blocked {}
@@ -92,8 +93,8 @@ proc nearest_place {x y width snap} {
 }
 
 proc take_place {row place width} {
-  global free clearance
-  dict set free $row [subtract [dict get $free $row] [expr {$place - $clearance}] [expr {$place + $width + $clearance}]]
+  global free
+  dict set free $row [subtract [dict get $free $row] $place [expr {$place + $width}]]
 }
 
 # GROUP CELLS

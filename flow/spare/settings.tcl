@@ -7,6 +7,13 @@ set level_name ufd_engine_spare
 set build_root build/spare
 set fabric_start build/lp/power/power.odb
 
+# PLACEMENT
+# With the power recovery's aim of 85% the route overflowed by one track in one routing cell, at a
+# place that moved with every change of the fabric: the top of the channel between root tables 0 and
+# 1, the keep-out's north-west corner, and the corridor under the south macros, where the index banks'
+# read data runs to their holding registers in the middle. An aim of 80% left none.
+set place_routability_target 0.80
+
 # FABRIC
 # Groups stand on a square grid over the rows. A grid point inside a macro or the keep-out moves to
 # the nearest free site within half the grid's diagonal, or is left out, and each cell of the group

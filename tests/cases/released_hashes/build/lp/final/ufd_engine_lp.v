@@ -1,0 +1,1 @@
+stand-in for build/lp/final/ufd_engine_lp.v
