@@ -614,10 +614,11 @@ function-eco2: $(ECO2_PATCHED) $(KIT_UPDATE_VIEWS)
 	signoff run signoff/ufd_engine_eco2.toml --only lock,design,bench,coverage,mutants -j 4 --out build/signoff/function_eco2
 
 # UNIT BENCHES
-# The released and the patched benches compile apart, so make test runs the two sets side by side.
+# The released, the patched and the idle-beat benches compile apart, so make test runs the three sets
+# side by side.
 .PHONY: unit-benches
-unit-benches: $(ECO2_PATCHED)
-	$(MAKE) --no-print-directory -j 2 --output-sync=target unit eco2-unit
+unit-benches: $(ECO2_PATCHED) $(METAL_PATCHED)
+	$(MAKE) --no-print-directory -j 3 --output-sync=target unit eco2-unit metal-unit-front
 
 # The unit benches of the released RTL, each in its own folder under build/unit. A failing bench does
 # not stop the others. A bench passes on its exit code and on its own verdict lines, which must count
@@ -782,7 +783,7 @@ xprop: $(OWN_RTL) scripts/xprop.py scripts/xprop_tb.sv tests/cases/workload.stim
 KIT_CHECK_INPUTS := scripts/kit_readiness.tcl scripts/kit_views.tcl flow/dont_use.tcl $(KIT_UPDATE_VIEWS)
 # The derivative is laid out on the kit update's views, so no banned instance may stand in it.
 KIT_CHECK_VIEWS := KIT_VIEWS=$(OWN_VIEWS) KIT_RAISED_RULES=$(KIT_UPDATE_DIR)/rcx_patterns.rules \
-  KIT_NO_BANNED=$(if $(filter ufd_engine_dense ufd_engine_fast ufd_engine_lp,$(LEVEL)),1,0)
+  KIT_NO_BANNED=$(if $(filter ufd_engine_dense ufd_engine_fast ufd_engine_lp ufd_engine_spare ufd_engine_metal,$(LEVEL)),1,0)
 
 kit-readiness: $(OWN_DEF) $(KIT_CHECK_INPUTS)
 	@mkdir -p $(OWN_DIR)
@@ -2047,6 +2048,104 @@ signoff-spare: $(SPARE_GDS) $(SPARE_PNG) $(LP_DESIGN)
 	  $(MAKE) --no-print-directory dropin-spare || status=1; \
 	  $(MAKE) --no-print-directory fabric-check || status=1; \
 	  exit $$status
+
+# RELEASE 1.5: IDLE BEATS
+# ufd_engine_metal is the power recovery with idle beats (kind 4'hF) dropped at the FIFO's write port,
+# taken later as a metal-only ECO. Its patch holds the RTL, model, bench, unit benches and cases of the
+# release and applies to the copy of release 1.4 under build/lp/src.
+.PHONY: metal-source metal-model-test metal-unit-front metal-idle test-metal-idle metal-compare function-metal
+METAL_REPORTS := build/own/ufd_engine_metal
+METAL_IDLE_CASES := idle_between idle_inside idle_stray idle_config idle_stall
+
+metal-source: $(METAL_PATCHED) $(METAL_DESIGN)
+
+$(METAL_PATCHED): $(METAL_PATCH) $(LP_PATCHED)
+	rm -rf $(METAL_SRC)
+	mkdir -p $(METAL_SRC)
+	cp -r $(addprefix $(LP_SRC)/,rtl model tb tests macros design.json) $(METAL_SRC)/
+	patch -p1 -F0 --batch --no-backup-if-mismatch -r - -d $(METAL_SRC) < $(METAL_PATCH) > $(METAL_SRC)/patch.run 2>&1 \
+	  || { cat $(METAL_SRC)/patch.run; exit 1; }
+	@if grep -Ei "fuzz|reject|fail" $(METAL_SRC)/patch.run; then echo "the patch does not apply cleanly"; exit 1; fi
+	mv $(METAL_SRC)/patch.run $@
+
+$(METAL_DESIGN): $(METAL_PATCHED) scripts/design_period.py
+	@mkdir -p $(@D)
+	python3 scripts/design_period.py --design $(METAL_SRC)/design.json --clock core_clk --period-ns 1.0 --out $@
+
+metal-model-test: $(METAL_PATCHED)
+	cd $(METAL_SRC) && python3 -m unittest discover -s model && python3 tests/cases/gen_cases.py --check
+
+metal-unit-front: $(METAL_PATCHED)
+	$(call unit_front,$(METAL_SRC)/tests/unit,$(METAL_DIR)/unit/front)
+
+# IDLE CASES AND THEIR TWINS
+# Every idle case runs with its twin on one RTL and with the same seed. On the patched RTL the streams
+# and syn_ready must be equal, and kinds 4'hB to 4'hE must still show as errors of cause bit 5.
+# idle_runs: RTL FOLDER
+define idle_runs
+	@rm -rf $(2)
+	@mkdir -p $(2)
+	python3 scripts/record_compare.py prepare --released $(1) --patched $(1) --cases $(METAL_SRC)/tests/cases \
+	  --design $(METAL_SRC)/design.json --bench $(METAL_SRC)/tb/ufd_engine_tb.sv --macros macros --cells $(ECO2_CELL_MODELS) \
+	  --only $(METAL_IDLE_CASES) --twin-suffix _twin --out $(2)
+	@while read side run plusargs; do \
+	  $(call SIMULATE,$(2)/$$side.f,ufd_engine_tb) $$plusargs +records +link_trace +period_ns=1.0 \
+	    > $(2)/$$side/$$run.log 2>&1; echo "simulator exit $$?" >> $(2)/$$side/$$run.log; \
+	done < $(2)/runs.txt
+endef
+
+METAL_IDLE := $(METAL_REPORTS)/idle_compare
+METAL_IDLE_BASE := $(METAL_REPORTS)/idle_base
+
+metal-idle: $(METAL_PATCHED) scripts/record_compare.py
+	@rm -f $(METAL_IDLE).txt
+	$(call idle_runs,$(METAL_SRC)/rtl,$(METAL_IDLE))
+	python3 scripts/record_compare.py twins --rtl-name ufd_engine_metal --require-pass --kinds idle_between=4 \
+	  --out $(METAL_IDLE) --report $(METAL_IDLE).txt
+
+# On the RTL of release 1.4 each idle case must differ from its twin, and only after the first idle beat
+# that the link took, while every twin still passes. There the idle beats of idle_between are errors, so
+# its check of the unknown kinds must fail too.
+test-metal-idle: $(METAL_PATCHED) scripts/record_compare.py
+	@rm -f $(METAL_IDLE_BASE).txt
+	$(call idle_runs,$(LP_SRC)/rtl,$(METAL_IDLE_BASE))
+	@if python3 scripts/record_compare.py twins --rtl-name ufd_engine_lp --allow-stop --out $(METAL_IDLE_BASE) \
+	    --report $(METAL_IDLE_BASE).txt > /dev/null; then \
+	  cat $(METAL_IDLE_BASE).txt; echo "the idle comparison passed the idle cases on the RTL of release 1.4"; exit 1; fi
+	@for case in $(METAL_IDLE_CASES); do \
+	  grep -Eq "^$${case}_[0-9]+ +[0-9]+ +[0-9]+ +PASS +(PASS|FAIL|STOP)  FAIL (records|syn_ready) .*, after the first idle beat \(link cycle [0-9]+, core cycle [0-9]+\)$$" \
+	    $(METAL_IDLE_BASE).txt \
+	    || { cat $(METAL_IDLE_BASE).txt; echo "the idle comparison failed $$case on the RTL of release 1.4 for another reason"; exit 1; }; \
+	done
+	@if python3 scripts/record_compare.py twins --allow-stop --kinds idle_between=4 --out $(METAL_IDLE_BASE) \
+	    --report $(METAL_IDLE_BASE)_kinds.txt > /dev/null; \
+	  then cat $(METAL_IDLE_BASE)_kinds.txt; echo "the idle comparison passed idle_between with idle beats as errors"; exit 1; fi
+	@grep -Eq "^idle_between_[0-9]+ .*WINDOW_END bits 5:0 21 21 21 21 21 21, expected 4 times 21 first$$" $(METAL_IDLE_BASE)_kinds.txt \
+	  || { cat $(METAL_IDLE_BASE)_kinds.txt; echo "the check of the unknown kinds did not name the windows of idle beats"; exit 1; }
+	@echo "idle comparison: every idle case differs from its twin on the RTL of release 1.4, after its first idle beat"
+
+# RECORD STREAMS
+# Without idle beats the level must equal ufd_engine_lp in every run of every case of release 1.4, to
+# the bit and the core cycle, with the seeds of that level's runs. The copy's errors and causes send
+# 4'hB and 4'hE where release 1.4's send 4'hF, which is the idle kind here.
+METAL_COMPARE := $(METAL_REPORTS)/record_compare
+
+metal-compare: $(METAL_PATCHED) scripts/record_compare.py
+	@mkdir -p $(METAL_COMPARE)
+	@rm -f $(METAL_COMPARE).txt
+	python3 scripts/record_compare.py prepare --released $(LP_SRC)/rtl --patched $(METAL_SRC)/rtl --cases $(METAL_SRC)/tests/cases \
+	  --design $(LP_SRC)/design.json --bench $(METAL_SRC)/tb/ufd_engine_tb.sv --macros macros --cells $(ECO2_CELL_MODELS) \
+	  --only $$(cd $(LP_SRC)/tests/cases && ls *.stim | sed 's/\.stim$$//') --out $(METAL_COMPARE)
+	@while read side run plusargs; do \
+	  $(call SIMULATE,$(METAL_COMPARE)/$$side.f,ufd_engine_tb) $$plusargs +records +period_ns=1.0 \
+	    > $(METAL_COMPARE)/$$side/$$run.log 2>&1; echo "simulator exit $$?" >> $(METAL_COMPARE)/$$side/$$run.log; \
+	done < $(METAL_COMPARE)/runs.txt
+	python3 scripts/record_compare.py check --exact --released-name ufd_engine_lp --patched-name ufd_engine_metal \
+	  --out $(METAL_COMPARE) --report $(METAL_COMPARE).txt
+
+# SIGN-OFF OF THE FUNCTION
+function-metal: $(METAL_DESIGN)
+	signoff run signoff/ufd_engine_metal.toml --only lock,design,bench,coverage,mutants -j 4 --out build/signoff/function_metal
 
 # RELEASE 1.5: METAL-ONLY ECO
 # ufd_engine_metal drops idle beats at the link FIFO's write port. Its patch applies to the power

@@ -508,3 +508,67 @@ the release 1.4 run of d3e3bac and of CI on that commit.
      - The write clocks stay ungated and run in every link cycle.
      - the link clock arrival of the drop-in check (``make dropin-lp``):
        +0.2 ps at SS, TT and FF (passes)
+
+A seventh review covered the release 1.5 plan, the spare-cell fabric
+``ufd_engine_spare`` and the metal-only ECO ``ufd_engine_metal`` on it. Its
+rows are M1 to M3. Their results are those of the release 1.5 run recorded in
+the run record *Release 1.5* and of CI on the same commit.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 34 8 30 24
+
+   * - id
+     - failing case
+     - severity
+     - fix, or reason for none
+     - covered by
+   * - M1
+     - Idle beats dropped at ``take_beat``, after the FIFO, are stored first.
+       A legal CONFIG waits in the extractor until the window queue is empty
+       (up to two windows, about 4.3 us in the workload) with ``rx_ready``
+       low, and idle beats at 312.5 MHz fill the 64 entries in 205 ns, so
+       ``syn_ready`` stays low for the rest of the wait, where the FIFO now
+       absorbs seven rounds. A full queue and an append stall do the same. The
+       gated FIFO read clock then runs in 60 to 100% of the cycles instead of
+       1.8%, and the decode sits on the register file's unregistered read
+       data at 1.0 ns.
+     - serious
+     - Idle beats are dropped at the FIFO's write port in the link domain: the
+       write enable and the write pointer's step leave them out, and
+       ``syn_ready`` is unchanged. The ECO taps ``syn_data[127:124]`` at the
+       register file's write data pins, where the data bits already meet
+       hold.
+     - ``make metal-idle``, the idle cases against their twins without idles,
+       with ``syn_ready`` compared at the CONFIG and the stall;
+       ``make test-metal-idle``, the same cases failing on the RTL of release
+       1.4; the changed paths' setup and hold in the ECO's run record and in
+       sign-off
+   * - M2
+     - The fabric is placed before global placement, but the scan stitch
+       sorts flops by the clock port that they trace back to and stops on a
+       spare flop with no clock. A spare taken onto the clock net of its
+       nearest register lands behind one of the RTL's clock gates (the
+       history gate's 1,119 flops, the lanes' queue gates, ``union_find``'s
+       gates) or on ``link_clk``, where it captures only while that unit is
+       enabled. A distance check passes it, and the frozen clock tree forbids
+       moving it later.
+     - serious
+     - Every spare flop's clock pin joins the ungated ``core_clk`` port net in
+       the fabric stage, ahead of the stitch and the tree. The fabric check
+       also fails when a spare's clock, traced through buffers, is not the
+       ``core_clk`` port.
+     - ``make fabric-check``, and ``make test-fabric-check`` with a spare flop
+       moved behind a clock gate; the scan shift through every chain with the
+       spares in it (``make scan-shift``)
+   * - M3
+     - CI takes about 26 minutes alone against an aim of 20, and the release
+       adds a third RTL set (bench, coverage, mutants), the fabric's placement
+       with its early sign-off and a 1 GHz synthesis of the patched RTL: about
+       35 minutes.
+     - moderate
+     - ``ufd_engine_spare`` reuses ``ufd_engine_lp``'s synthesis, and only
+       ``ufd_engine_metal`` adds one. The function checks of the three RTL
+       sets run side by side. CI's time on a clean clone, alone, is recorded
+       before the release.
+     - CI's recorded time
