@@ -2147,6 +2147,12 @@ metal-compare: $(METAL_PATCHED) scripts/record_compare.py
 function-metal: $(METAL_DESIGN)
 	signoff run signoff/ufd_engine_metal.toml --only lock,design,bench,coverage,mutants -j 4 --out build/signoff/function_metal
 
+# The default draw holds no mutant in link_fifo's write enable. Seed 5's draw holds one (write_enable
+# stuck at 0), and is run for it alone: over all modules that draw falls under the bar.
+.PHONY: metal-mutants-enable
+metal-mutants-enable: $(METAL_DESIGN)
+	signoff run signoff/ufd_engine_metal.toml --only mutants --seed 5 -j 4 --out build/signoff/function_metal_seed5
+
 # RELEASE 1.5: METAL-ONLY ECO
 # ufd_engine_metal drops idle beats at the link FIFO's write port. Its patch applies to the power
 # recovery's copy under build/lp/src, and flow/eco_metal.tcl takes the change into the routed

@@ -1129,3 +1129,74 @@ GDS, LEF, Liberty and SPEF at SS, TT and FF, netlist, SDC by mode and pin
 order, timed with the kit update's Liberty and extraction rules; their port
 arcs are within 0.5 ps of the block's flat timing. Release 1.4 is signed off
 from commit d3e3bac, as the run record *Release 1.4* records.
+
+Release 1.5: the spare-cell fabric and the idle beat
+----------------------------------------------------
+
+Release 1.5 adds two levels. ``ufd_engine_spare`` is the power recovery laid
+out anew with 54 groups of spare cells, and ``ufd_engine_metal`` is the first
+change taken on it as a metal-only ECO: idle beats on the link. Both keep the
+power recovery's function (the second with the idle beat), its 1.0 ns core
+clock, constraints (constraints/fast), ports, outline, keep-out and pin
+places, and both drop into ``ufd_engine_eco2``'s place as it does. The six
+released levels are unchanged: their routed views hash-equal those of
+release 1.4 (runs/release_1_4_hashes.txt).
+
+What the fabric offers
+~~~~~~~~~~~~~~~~~~~~~~
+
+A fix found after the base masks of ``ufd_engine_spare`` can be made by
+changing the metal above the cells alone. Every logic cell lies within 17.5 um
+of a group (16.6 um measured), and within 30 um of a group with LVT copies
+(27.3 um measured). A group holds two inverters, two NAND2, two NOR2, an
+AOI21, an OAI21, an XOR2, a BUFx8 and a scan flop on the ungated ``core_clk``,
+with tie cells for both levels; every other group has LVT copies of the
+gates. A change that needs more than a group can give, a clock other than
+``core_clk``, or a cell type that the groups lack needs new base masks. The
+spare flops sit in chains 1 to 7, so the chip's scan patterns must shift
+through them as through any flop.
+
+What the idle beat changes at the link
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+At ``ufd_engine_metal`` a beat of kind ``4'hF`` is an idle beat (Interface of
+ufd_engine, section Idle beats). The chip's link may fill its gaps with idle
+beats while ``syn_valid`` stays high. The block takes them by the handshake
+and drops them at the FIFO's write port, so they take no FIFO entry, change no
+packet and set no flag, and ``syn_ready`` behaves as if ``syn_valid`` had been
+low. At every other level, ``4'hF`` stays an unknown kind that cuts a packet
+and sets the error flag: a link that sends idle beats must only feed
+``ufd_engine_metal``. Kinds ``4'hB`` to ``4'hE`` stay unknown at every level.
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - ``ufd_engine_lp``
+     - ``ufd_engine_spare``
+     - ``ufd_engine_metal``
+   * - mean register arrival, ``core_clk``, SS / TT / FF (sign-off)
+     - 245.0 / 183.3 / 148.8 ps (flow)
+     - 246.6 / 184.9 / 150.4 ps
+     - 246.6 / 184.9 / 150.4 ps
+   * - mean register arrival, ``link_clk``, SS / TT / FF (sign-off)
+     - 63.2 / 46.6 / 37.7 ps (flow)
+     - 64.1 / 47.1 / 38.1 ps
+     - 64.1 / 47.1 / 38.1 ps
+   * - power over the workload, TT
+     - 81.8 mW
+     - 81.5 mW
+     - 81.5 mW
+   * - drop at the released bump map, over the workload
+     - 1.44% VDD, 1.06% VSS
+     - 1.54% VDD, 1.06% VSS
+     - 1.54% VDD, 1.06% VSS
+   * - idle beats (``4'hF``)
+     - unknown kind, error flag
+     - unknown kind, error flag
+     - dropped at the FIFO
+
+The power recovery's drop at the worst offset of the chip's bump grid
+(``make lp-ir-worst``, offset (40.5, 24.5) um, whole pads only) is 2.21% on
+VDD and 2.43% on VSS over the workload, against 3.22% and 3.56% for the speed
+grade and 3.39% and 3.78% for ``ufd_engine_eco2`` at the same rule.

@@ -140,10 +140,14 @@ every payload beat, and bits 127:124 give the kind.
      - FLUSH
      - 1
      -
-   * - ``4'hB`` to ``4'hF``
+   * - ``4'hB`` to ``4'hE``
      - unknown
      - 1
      - dropped, and sets the error flag
+   * - ``4'hF``
+     - unknown, and an idle beat at ``ufd_engine_metal`` (Idle beats below)
+     - 1
+     - dropped, and sets the error flag, except at ``ufd_engine_metal``
 
 All other header bits are reserved, sent as 0 and ignored.
 

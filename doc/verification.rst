@@ -743,3 +743,59 @@ Not checked
   stated latency bounds.
 * The internal nine-cycle bound on lane queries (R10) is an assertion inside
   the RTL, not in this bench, which reaches no signal inside the design.
+
+Release 1.5
+-----------
+
+``ufd_engine_spare`` runs release 1.4's RTL, testbench and cases unchanged,
+and its netlist is the power recovery's. ``ufd_engine_metal`` runs the copy
+under build/metal/src, with the idle beat in the RTL, the model, the bench and
+the cases (eco/README.rst, section Idle beats).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - check
+     - what it shows
+   * - ``make metal-idle``
+     - Each idle case (idle_between, idle_inside, idle_stray, idle_config,
+       idle_stall) and its twin without idles on the idle-beat RTL, with
+       ``+records +link_trace``. The idles take the place of cycles with
+       ``syn_valid`` low, so every real beat keeps its link cycle. The record
+       streams must agree in order, content and core cycle, and ``syn_ready``
+       must change at the same link cycles, which matters at the CONFIG that
+       waits for the window queue and at the engine's stall. idle_between also
+       sends one header of each kind ``4'hB`` to ``4'hE``, in windows 0 to 3,
+       and each of those windows must show the error flag and cause bit 5.
+   * - ``make test-metal-idle``
+     - The same runs on the RTL of release 1.4 must differ from their twins,
+       and only after the first idle beat that the link took, while every twin
+       passes its expected records.
+   * - ``make metal-compare``
+     - Every case of release 1.4 on the power recovery's and the idle-beat
+       RTL, exactly, as ``make lp-compare`` does.
+   * - ``make fabric-check``
+     - The reach of every spare master, and each spare flop's clock through
+       buffers alone to the ``core_clk`` port (Specification of ufd_engine,
+       section Spare-cell fabric of release 1.5).
+   * - ``make test-fabric-check``
+     - The layout with the group removed that leaves the widest hole fails on
+       reach alone, and with a spare flop moved behind the nearest clock gate
+       fails on that flop's clock alone.
+   * - ``make scan-shift`` of each level
+     - Every chain shifts, the 54 spare flops included.
+
+Sign-off's bench takes at most 12 runs, so run causes_idle, the causes case
+followed by the idle cases, takes the place of run causes in the copy's
+design.json. The errors and causes cases send ``4'hB`` and ``4'hE`` where the
+earlier cases sent ``4'hF``, with their expected records unchanged.
+
+The default mutant draw of the idle-beat RTL is the power recovery's and holds
+no mutant in ``link_fifo``'s write enable. The mutant that matters, the idle
+term removed, is the RTL of release 1.4 itself, which ``make test-metal-idle``
+and run causes_idle fail. Seed 5 draws mutant 17, ``write_enable`` stuck at 0,
+which run review catches (``make metal-mutants-enable``). That draw catches 23
+of 30 over all modules, under the bar of 26. Its survivors (12, 18, 22, 23, 27,
+30, 31 and control mutant 90) lie outside ``link_fifo`` and were not analysed
+one by one. They stay open.

@@ -1,7 +1,7 @@
 ECOs of ufd_engine
 ==================
 
-Two ECOs are taken on the routed database, each as a level of its own with its
+Three ECOs are taken on a routed database, each as a level of its own with its
 own sign-off configuration. The released RTL, testbench and cases stay as they
 are, so ``make`` rebuilds every level from the same checkout.
 
@@ -23,6 +23,12 @@ are, so ``make`` rebuilds every level from the same checkout.
      - ``ufd_engine_eco`` (build/eco)
      - flow/eco2_patch.tcl, ``make eco2``
      - ufd_engine_eco2.patch
+   * - ``ufd_engine_metal``
+     - release 1.5: idle beats dropped at the FIFO's write port, by metal
+       alone
+     - ``ufd_engine_spare`` (build/spare/final)
+     - flow/eco_metal.tcl, ``make metal``
+     - ufd_engine_metal.patch
 
 Kit update
 ----------
@@ -119,3 +125,47 @@ The released RTL and release 1.1's copy stay as they are.
 The testbench, the model and the cases are release 1.1's, unchanged. The enable
 rules are in Specification of ufd_engine, section Power recovery of release
 1.4.
+
+Idle beats
+----------
+
+``ufd_engine_metal`` drops a link beat of kind ``4'hF`` at the FIFO's write
+port, and is taken into the routed database of ``ufd_engine_spare`` as a
+metal-only ECO (flow/eco_metal.tcl, ``make metal``). ufd_engine_metal.patch
+applies to release 1.4's copy: ``make metal-source`` copies build/lp/src to
+build/metal/src and applies it there, with the same rule on failed hunks and
+fuzz.
+
+.. list-table::
+   :header-rows: 1
+
+   * - part
+     - change
+   * - link_fifo
+     - the write enable, and so the write pointer's step, leave out a beat
+       whose bits 127:124 are ``4'hF``
+   * - model
+     - an idle beat is dropped ahead of the receiver, with four unit tests;
+       the test that sent ``4'hF`` as an unknown kind sends ``4'hE``
+   * - testbench
+     - a fill step that offers an idle beat in every link cycle of a gap,
+       ``+link_trace`` to print ``syn_ready`` and each idle beat taken by link
+       cycle, and cases read from the copy
+   * - unit benches
+     - the link FIFO and front benches send idle beats, and connect
+       ``scan_en``, which release 1.4's FIFO added
+   * - case generator and cases
+     - five idle cases with twins without idles (idle_between, idle_inside,
+       idle_stray, idle_config, idle_stall) and causes_idle, the causes case
+       followed by the idle cases; errors and causes send ``4'hB`` and ``4'hE``
+       where they sent ``4'hF``, with their expected records unchanged
+   * - design.json
+     - paths into build/metal/src, and run causes_idle in place of run causes,
+       since sign-off takes at most 12 runs
+
+The errors and causes cases of earlier releases sent ``4'hF`` as an unknown
+kind, which is the idle kind at this level. With the original stimulus the
+level differs from ``ufd_engine_lp`` at one record of causes (record 1,437),
+where the ``4'hF`` after the sequence of both resets no longer sets the error
+flag and cause bit 5. The copy's cases therefore use ``4'hB`` and ``4'hE``.
+
