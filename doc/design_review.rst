@@ -511,8 +511,8 @@ the release 1.4 run of d3e3bac and of CI on that commit.
 
 A seventh review covered the release 1.5 plan, the spare-cell fabric
 ``ufd_engine_spare`` and the metal-only ECO ``ufd_engine_metal`` on it. Its
-rows are M1 to M3. Their results are those of the release 1.5 run recorded in
-the run record *Release 1.5* and of CI on the same commit.
+rows are M1 to M3. Their results are those of the release 1.5 run of 31a070e
+recorded in the run record *Release 1.5*, and of CI on 08edd1a.
 
 .. list-table::
    :header-rows: 1
@@ -543,7 +543,10 @@ the run record *Release 1.5* and of CI on the same commit.
        with ``syn_ready`` compared at the CONFIG and the stall;
        ``make test-metal-idle``, the same cases failing on the RTL of release
        1.4; the changed paths' setup and hold in the ECO's run record and in
-       sign-off
+       sign-off: 5 of 5 idle cases equal to their twins, ``syn_ready``
+       included; every case fails on release 1.4 after its first idle beat;
+       the new path at +691.4 ps of setup at SS and at least +52.9 ps of
+       hold at FF (passes)
    * - M2
      - The fabric is placed before global placement, but the scan stitch
        sorts flops by the clock port that they trace back to and stops on a
@@ -560,7 +563,9 @@ the run record *Release 1.5* and of CI on the same commit.
        ``core_clk`` port.
      - ``make fabric-check``, and ``make test-fabric-check`` with a spare flop
        moved behind a clock gate; the scan shift through every chain with the
-       spares in it (``make scan-shift``)
+       spares in it (``make scan-shift``): 54 of 54 spare flops on
+       ``core_clk`` through 8 or 9 buffers, the moved flop fails alone, and
+       8 of 8 chains shift with no mismatch (passes)
    * - M3
      - CI takes about 26 minutes alone against an aim of 20, and the release
        adds a third RTL set (bench, coverage, mutants), the fabric's placement
@@ -571,4 +576,5 @@ the run record *Release 1.5* and of CI on the same commit.
        ``ufd_engine_metal`` adds one. The function checks of the three RTL
        sets run side by side. CI's time on a clean clone, alone, is recorded
        before the release.
-     - CI's recorded time
+     - CI's recorded time: 1,579 s (26.3 min) alone on a clean clone of
+       08edd1a, within the plan's 30 minutes and over the aim of 20 (open)

@@ -1175,14 +1175,14 @@ and sets the error flag: a link that sends idle beats must only feed
      - ``ufd_engine_lp``
      - ``ufd_engine_spare``
      - ``ufd_engine_metal``
-   * - mean register arrival, ``core_clk``, SS / TT / FF (sign-off)
-     - 245.0 / 183.3 / 148.8 ps (flow)
-     - 246.6 / 184.9 / 150.4 ps
-     - 246.6 / 184.9 / 150.4 ps
-   * - mean register arrival, ``link_clk``, SS / TT / FF (sign-off)
-     - 63.2 / 46.6 / 37.7 ps (flow)
-     - 64.1 / 47.1 / 38.1 ps
-     - 64.1 / 47.1 / 38.1 ps
+   * - mean register arrival, ``core_clk``, SS / TT / FF (flow)
+     - 245.0 / 183.3 / 148.8 ps
+     - 246.3 / 184.3 / 149.6 ps
+     - 246.3 / 184.3 / 149.6 ps
+   * - mean register arrival, ``link_clk``, SS / TT / FF (flow)
+     - 63.2 / 46.6 / 37.7 ps
+     - 64.0 / 47.1 / 38.1 ps
+     - 64.0 / 47.1 / 38.1 ps
    * - power over the workload, TT
      - 81.8 mW
      - 81.5 mW
@@ -1191,6 +1191,14 @@ and sets the error flag: a link that sends idle beats must only feed
      - 1.44% VDD, 1.06% VSS
      - 1.54% VDD, 1.06% VSS
      - 1.54% VDD, 1.06% VSS
+   * - power over the busy interval (seal to WINDOW_END), TT
+     - 92.2 mW
+     - 91.8 mW
+     - 91.8 mW
+   * - drop at the released bump map, over the busy interval
+     - 1.65% VDD, 1.14% VSS
+     - 1.74% VDD, 1.16% VSS
+     - 1.74% VDD, 1.16% VSS
    * - idle beats (``4'hF``)
      - unknown kind, error flag
      - unknown kind, error flag
@@ -1200,3 +1208,9 @@ The power recovery's drop at the worst offset of the chip's bump grid
 (``make lp-ir-worst``, offset (40.5, 24.5) um, whole pads only) is 2.21% on
 VDD and 2.43% on VSS over the workload, against 3.22% and 3.56% for the speed
 grade and 3.39% and 3.78% for ``ufd_engine_eco2`` at the same rule.
+
+The views of both levels are written by ``make handoff`` into
+build/handoff/ufd_engine_spare/ and build/handoff/ufd_engine_metal/, as for
+the power recovery, and their port arcs are within 0.5 ps of the block's flat
+timing. Release 1.5 is signed off from commit 31a070e, as the run record
+*Release 1.5* records.

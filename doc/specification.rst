@@ -1968,6 +1968,40 @@ constant. They do not count against the rule that every cell serves the
 function: they are kept for later changes, which connect them by metal
 alone.
 
+Cost
+~~~~
+
+The release run's sign-off of the two levels (run record *Spare-cell fabric
+of release 1.5*) gives the fabric's cost against ``ufd_engine_lp``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - ``ufd_engine_lp``
+     - ``ufd_engine_spare``
+   * - placed cells
+     - 50,789
+     - 52,121, of which 999 spares
+   * - cell area
+     - 7,184.9 um2
+     - 7,286.6 um2, of which 113.0 um2 spares (1.55%)
+   * - power over the workload
+     - 81.84 mW
+     - 81.49 mW
+   * - setup at SS, 1.0 ns
+     - +92.7 ps
+     - +83.1 ps
+   * - hold at FF
+     - +16.6 ps
+     - +15.5 ps
+
+The spares switch nothing, and their leakage and the 54 extra clock pins are
+smaller than the spread between two layouts of one netlist. The fixed groups
+cost the first placement 20 to 100 ps in the control path classes, and the
+placer's routability aim is lowered from 85% to 80% to keep the global route
+free of overflow with them.
+
 Fabric check
 ~~~~~~~~~~~~
 

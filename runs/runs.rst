@@ -332,3 +332,58 @@ clocks and placement-estimated wires.
      - 50,789 (power recovery)
      - 7,185
      - release_1_4.rst
+   * - fabric: first layout, xp5 gates, spaced groups
+     - 1a2ddbf
+     - routed
+     - +56.9 / +1,083 (flow)
+     - 0
+     - +19.5 (FF, flow)
+     - 1 cell
+     - 0
+     - 51,726
+     - 7,280
+     - spare.rst
+   * - fabric: x1 gates, placement trials A to F
+     - 1a2ddbf to f0bf12b
+     - global route, the x1 layout routed
+     - +45.9 to +117.3 (global route)
+     - 0
+     - not judged
+     - 0 to 2 cells
+     - 0 where routed
+     - 52,323 where routed
+     - 7,375 where routed
+     - spare.rst
+   * - fabric: abutting groups, aim 80%, sign-off without the record
+     - f0bf12b
+     - routed; sign-off of every check
+     - +83.1 / not recorded
+     - 0
+     - +15.5 (FF)
+     - 0
+     - 0
+     - 52,121
+     - 7,287
+     - spare.rst
+   * - metal-only ECO on the fabric, sign-off without the record
+     - 08edd1a
+     - ECO routed; sign-off of every check, frozen
+     - +83.1 (sign-off) / +691.4 (flow)
+     - 0
+     - +15.5 (FF)
+     - the base's
+     - 0
+     - 52,121
+     - 7,287
+     - metal.rst
+   * - release 1.5: make signoff of the eight levels, --release on each
+     - 31a070e
+     - sign-off, busy intervals, --release
+     - +83.1 / not recorded (fabric and ECO, at 1.0 ns)
+     - 0
+     - +15.5 (FF, fabric and ECO)
+     - 0 (fabric)
+     - 0
+     - 52,121 (fabric and ECO)
+     - 7,287
+     - release_1_5.rst

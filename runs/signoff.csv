@@ -89,3 +89,33 @@ ufd_engine_lp,setup_slack_ns,0.092723
 ufd_engine_lp,synth_cells,42166
 ufd_engine_lp,timed_endpoints,44117
 ufd_engine_lp,wire_length_um,409433
+ufd_engine_metal,bench_cycles,178695
+ufd_engine_metal,bench_window_cycles,2147
+ufd_engine_metal,cell_area_um2,7286.59
+ufd_engine_metal,core_area_um2,24730.3
+ufd_engine_metal,die_area_um2,26147.9
+ufd_engine_metal,excepted_endpoints,102
+ufd_engine_metal,exceptions,16
+ufd_engine_metal,hold_slack_ns,0.015494
+ufd_engine_metal,max_delays_ns,6
+ufd_engine_metal,period_ns,1
+ufd_engine_metal,power_mw,81.4853
+ufd_engine_metal,setup_slack_ns,0.083075
+ufd_engine_metal,synth_cells,42309
+ufd_engine_metal,timed_endpoints,44225
+ufd_engine_metal,wire_length_um,412055
+ufd_engine_spare,bench_cycles,178695
+ufd_engine_spare,bench_window_cycles,2147
+ufd_engine_spare,cell_area_um2,7286.59
+ufd_engine_spare,core_area_um2,24730.3
+ufd_engine_spare,die_area_um2,26147.9
+ufd_engine_spare,excepted_endpoints,102
+ufd_engine_spare,exceptions,16
+ufd_engine_spare,hold_slack_ns,0.015484
+ufd_engine_spare,max_delays_ns,6
+ufd_engine_spare,period_ns,1
+ufd_engine_spare,power_mw,81.4853
+ufd_engine_spare,setup_slack_ns,0.083075
+ufd_engine_spare,synth_cells,42166
+ufd_engine_spare,timed_endpoints,44225
+ufd_engine_spare,wire_length_um,411985

@@ -15,67 +15,71 @@ directory banks along the south edge on both sides of the sensor keep-out,
 FIFO register files at the west edge, link pins west and record pins east.
 The derivative of release 1.2 is drawn in runs/ufd_engine_dense_routed.png,
 the 1 GHz speed grade of release 1.3, with no signal over the keep-out, in
-runs/ufd_engine_fast_routed.png, and its power recovery of release 1.4 in
-runs/ufd_engine_lp_routed.png.
+runs/ufd_engine_fast_routed.png, its power recovery of release 1.4 in
+runs/ufd_engine_lp_routed.png, and the spare-cell fabric of release 1.5 with
+its 54 groups framed in runs/ufd_engine_spare_routed.png, and with the four
+spares that the metal-only ECO takes in orange in
+runs/ufd_engine_metal_routed.png.
 
-**Release 1.4: six levels signed off.** One `make signoff` on a clean
-checkout of commit d3e3bac rebuilt the frozen design to GDS, the kit-update
-ECO on it, the error-cause ECO on that, the derivative `ufd_engine_dense` of
-release 1.2, the speed grade `ufd_engine_fast` of release 1.3 and the new power
-recovery `ufd_engine_lp`, and gave SIGNOFF PASS for all six with `--record`,
-with the project's own checks passing on each, the power recovery's drop over
-its busy interval within `ufd_engine_eco2`'s, and `signoff run --release`
-passing on all six (120 minutes; run record *Release 1.4*). The five earlier
-levels rebuilt with the SHA-256 of release 1.3. `ufd_engine_lp` is the speed
-grade with every SRAM clock and each FIFO register file's read clock gated by
-the registers that hold the macro's accesses: release 1.1's function at a
-1.0 ns core clock, a drop-in for `ufd_engine_eco2` as the speed grade is, at
-81.8 mW in the workload against the speed grade's 140.3 mW (Specification of
-ufd_engine, section Power recovery of release 1.4; Integration of ufd_engine,
-section Release 1.4: the power recovery). Its layout is drawn in
-runs/ufd_engine_lp_routed.png. RTL freeze is at commit cb8d4d3, and the
-released outline is fixed at 198.045 x 132.030 um (26,147.9 um2).
+**Release 1.5: eight levels signed off.** One `make signoff` on a clean
+checkout of commit 31a070e rebuilt the six released levels with the SHA-256 of
+release 1.4 (12 of 12 views), laid out the new spare-cell fabric
+`ufd_engine_spare` and took the new metal-only ECO `ufd_engine_metal` on it,
+and gave SIGNOFF PASS for all eight with `--record`, with the project's own
+checks passing on each, the drops over the busy interval of the power
+recovery, the fabric and the ECO within `ufd_engine_eco2`'s, and `signoff run
+--release` passing on all eight (147 minutes; run record *Release 1.5*).
+`ufd_engine_spare` is the power recovery with 54 groups of spare cells fixed
+before placement, every logic cell within 17.5 um of a group (Specification of
+ufd_engine, section Spare-cell fabric of release 1.5). `ufd_engine_metal`
+drops idle beats of kind `4'hF` at the link FIFO's write port, made with four
+spares and ten rerouted nets and no cell added, removed, resized or moved, as
+sign-off's `[frozen]` check confirms against the fabric's routed layout
+(Interface of ufd_engine, section Idle beats; Integration of ufd_engine,
+section Release 1.5: the spare-cell fabric and the idle beat). RTL freeze is at commit cb8d4d3, and the released
+outline is fixed at 198.045 x 132.030 um (26,147.9 um2).
 
 ## Targets
 
-All figures are from the release run on a clean checkout of commit d3e3bac
-(run record *Release 1.4*): `make signoff` ran `signoff run --record` on the six
-configurations and every own check, the power recovery's busy interval, and
-`signoff run --release` on all six. `ufd_engine` is timed with the kit, the
-other levels with the kit update's Liberty and extraction rules. The five
-earlier levels' figures equal those of release 1.3, and their routed views its
-hashes. The last column's drop-in figures (arrival, pins, metal over the
-keep-out) are `make dropin-lp`'s, on the flow's extraction.
+All figures are from the release run on a clean checkout of commit 31a070e
+(run record *Release 1.5*): `make signoff` ran `signoff run --record` on the
+eight configurations and every own check, the busy intervals, and `signoff
+run --release` on all eight. `ufd_engine` is timed with the kit, the other
+levels with the kit update's Liberty and extraction rules. The six released
+levels' figures equal those of release 1.4, and their routed views its
+hashes. The drop-in figures of the 1 GHz levels (arrival, pins, metal over the
+keep-out) are those of their drop-in checks, on the flow's extraction.
 
-| target | limit | ufd_engine | ufd_engine_eco | ufd_engine_eco2 | ufd_engine_dense | ufd_engine_fast | ufd_engine_lp |
-|---|---|---|---|---|---|---|---|
-| core clock setup, SS 0.63 V 100 C, 5% OCV | 1.25 ns, 1.0 ns for ufd_engine_fast and ufd_engine_lp | +196.7 ps | +190.0 ps | +135.4 ps | +197.1 ps | +83.0 ps at 1.0 ns | +92.7 ps at 1.0 ns |
-| hold, FF and SS, both modes | no violation, FF at least 15 ps but for ufd_engine | +16.1 ps (FF), +43.7 ps (SS) | +16.9 ps (FF), +44.3 ps (SS) | +16.7 ps (FF), +44.3 ps (SS) | +15.0 ps (FF), +37.9 ps (SS) | +16.1 ps (FF), +38.0 ps (SS) | +16.6 ps (FF), +44.9 ps (SS) |
-| shift mode, 100 MHz on both clocks | met | +1,067 ps setup | +1,065 ps setup | +1,065 ps setup | +1,056 ps setup | +834.5 ps setup | +805.4 ps setup |
-| port budgets, syn 1.4 ns, clu 0.5 ns | met | met, port register skew 8.2 ps | met, 8.8 ps | met, 8.8 ps | met, 5.1 ps | met, 6.0 ps | met, 8.3 ps |
-| window cycles, d = 31, W = 32, 0.1% noise | at most 12,800 | 2,156 | 2,156 | 2,156 | 2,156 | 2,147 | 2,147 |
-| placed cells | about 50,000 | 49,188 (41,398 synthesized) | 49,188 | 49,261 (41,630 synthesized) | 50,540 (41,630 synthesized) | 51,070 (42,286 synthesized) | 50,789 (42,166 synthesized) |
-| SLVT instances | at most 28% | 0.02% | 0.02% | 0.02% | 0.78% | 1.92% | 2.19% |
-| banned cells of the kit update | none but in ufd_engine | 3 one-site fillers, no logic | 0 | 0 | 0 (151 one-site SLVT fillers swapped for RVT ones) | 0 (283 one-site SLVT fillers swapped for RVT ones) | 0 (324 one-site SLVT fillers swapped for RVT ones) |
-| standard cells changed or moved by the ECO | kit update: under 6%; error causes: under 1% of logic, under 6% with fill | | 3 of 124,146 (0.00%), 0 of 49,188 logic | 445 of 124,146 (0.36%), 125 of 49,188 logic (0.25%), 0 moved | |  |  |
-| SRAMs and start cells at their places | all | | 22 macros | 22 macros, every start cell | |  |  |
-| clock tree of the start | no buffer added or moved | | | 821 tree cells kept, 18 new sinks | |  |  |
-| record streams against the released RTL | equal but WINDOW_END bits 5:2; ufd_engine_lp against ufd_engine_eco2, equal | | | 14 of 14 runs, 11,775 records | the function of ufd_engine_eco2 | the function of ufd_engine_eco2 | 14 of 14 runs, 11,775 records, equal to ufd_engine_eco2's to the bit |
-| outline | 1.5:1; 54% starting utilization at the released levels; die at most 26,148 um2, 23,000 um2 for the derivative | 198.045 x 132.030 um, 26,147.9 um2, 54.0% | the same | the same | 185.490 x 123.660 um, 22,937.7 um2, 61.6% | 198.045 x 132.030 um, 26,147.9 um2, 54.1% | 198.045 x 132.030 um, 26,147.9 um2, 54.1% |
-| keep-out 20 x 30 um at 55% W, 40% H | no cells, no routing below M5 | none | none | none | none | none, and no metal from M5 up beyond ufd_engine_eco2's | none, and no metal from M5 up beyond ufd_engine_eco2's |
-| pin sides | link west, clusters east, scan south | as required | as required | as required | as required | as required, every pin at ufd_engine_eco2's place | as required, every pin at ufd_engine_eco2's place |
-| scan chains | every chain shifts | 8 of 8, no mismatch | 8 of 8, no mismatch | 8 of 8, no mismatch, chain 6 at 1,507 flops | 8 of 8, no mismatch | 8 of 8, no mismatch | 8 of 8, no mismatch |
-| static IR drop | 3%; at most ufd_engine_eco2's for ufd_engine_fast, and for ufd_engine_lp over the busy interval | 2.24% VDD, 1.60% VSS | 2.25% VDD, 1.60% VSS | 2.25% VDD, 1.60% VSS | 2.92% VDD, 2.78% VSS at the worst bump offset | 2.14% VDD, 1.54% VSS | 1.44% VDD, 1.06% VSS; 1.65% VDD, 1.14% VSS over the busy interval |
-| clock pin slew at TT, sign-off's figure | 60 ps | 26.6 ps | 27.2 ps | 29.5 ps | 23.9 ps | 23.4 ps | 22.7 ps |
-| slew at every clock-tree pin, SS, TT and FF, both modes (clock report) | 60 ps | 58.9 ps (SS, root buffer input) | 58.9 ps | 58.9 ps | 49.7 ps (SS, a lane clock gate) | 53.4 ps (SS, an inner tree buffer) | 54.1 ps (SS, an inner tree buffer) |
-| global route before detailed routing | no overflow | none (earlier records counted 1 cell, a repeat of the first route's marker) | the start's | the start's | 3 cells one track over the reserve | 3 cells one track over the reserve | none |
-| DRC, LVS, routing | clean | 0 beyond stock rules, LVS clean, 0 router markers | the same | the same | 0 beyond stock rules, LVS clean, 0 router markers | 0 beyond stock rules, LVS clean, 0 router markers | 0 beyond stock rules, LVS clean, 0 router markers |
-| coverage | 90% lines and branches | 99.6%, 99.0% | 99.6%, 99.0% | 99.6%, 99.0% | 99.6%, 99.0% | 99.6%, 99.0% | 99.6%, 99.0% |
-| mutants | 85% of 30, 70% of 20 | 29 of 30, 16 of 20 | 29 of 30, 16 of 20 | 29 of 30, 17 of 20 | 29 of 30, 17 of 20 | 29 of 30, 17 of 20 | 29 of 30, 17 of 20 |
-| mean register clock arrival against ufd_engine_eco2, SS, TT and FF | within 10 ps | | | | | core +1.8, +4.9, +6.9 ps; link -0.5, -0.2, 0.0 ps | core +0.5, +3.6, +5.5 ps; link +0.2, +0.2, +0.2 ps |
-| logic and clock tree power in the workload | 25 mW | | | | | 10.6 mW of 140.3 mW | 10.3 mW of 81.8 mW |
-| crossing and reset bounds (bound check) | within the core period | 1.25 ns | 1.25 ns | 1.25 ns | 1.25 ns | 1.0 ns | 1.0 ns |
-| power in the workload, TT (sign-off) | 100 mW for ufd_engine_lp | 126.2 mW | 126.2 mW | 126.2 mW | 126.5 mW | 140.3 mW | 81.8 mW; 92.2 mW over the busy interval |
+| target | limit | ufd_engine | ufd_engine_eco | ufd_engine_eco2 | ufd_engine_dense | ufd_engine_fast | ufd_engine_lp | ufd_engine_spare | ufd_engine_metal |
+|---|---|---|---|---|---|---|---|---|---|
+| core clock setup, SS 0.63 V 100 C, 5% OCV | 1.25 ns, 1.0 ns for the four 1 GHz levels | +196.7 ps | +190.0 ps | +135.4 ps | +197.1 ps | +83.0 ps at 1.0 ns | +92.7 ps at 1.0 ns | +83.1 ps at 1.0 ns | +83.1 ps at 1.0 ns |
+| hold, FF and SS, both modes | no violation, FF at least 15 ps but for ufd_engine | +16.1 ps (FF), +43.7 ps (SS) | +16.9 ps (FF), +44.3 ps (SS) | +16.7 ps (FF), +44.3 ps (SS) | +15.0 ps (FF), +37.9 ps (SS) | +16.1 ps (FF), +38.0 ps (SS) | +16.6 ps (FF), +44.9 ps (SS) | +15.5 ps (FF), +44.1 ps (SS) | +15.5 ps (FF), +44.1 ps (SS) |
+| shift mode, 100 MHz on both clocks | met | +1,067 ps setup | +1,065 ps setup | +1,065 ps setup | +1,056 ps setup | +834.5 ps setup | +805.4 ps setup | +823.7 ps setup | +823.7 ps setup |
+| port budgets, syn 1.4 ns, clu 0.5 ns | met | met, port register skew 8.2 ps | met, 8.8 ps | met, 8.8 ps | met, 5.1 ps | met, 6.0 ps | met, 8.3 ps | met, 8.0 ps | met, 8.0 ps |
+| window cycles, d = 31, W = 32, 0.1% noise | at most 12,800 | 2,156 | 2,156 | 2,156 | 2,156 | 2,147 | 2,147 | 2,147 | 2,147 |
+| placed cells | about 50,000 | 49,188 (41,398 synthesized) | 49,188 | 49,261 (41,630 synthesized) | 50,540 (41,630 synthesized) | 51,070 (42,286 synthesized) | 50,789 (42,166 synthesized) | 52,121 (42,166 synthesized, 999 spares) | 52,121 (42,309 synthesized) |
+| SLVT instances | at most 28% | 0.02% | 0.02% | 0.02% | 0.78% | 1.92% | 2.19% | 2.04% | 2.04% |
+| banned cells of the kit update | none but in ufd_engine | 3 one-site fillers, no logic | 0 | 0 | 0 (151 one-site SLVT fillers swapped for RVT ones) | 0 (283 one-site SLVT fillers swapped for RVT ones) | 0 (324 one-site SLVT fillers swapped for RVT ones) | 0 (354 one-site SLVT fillers swapped for RVT ones) | 0 |
+| standard cells changed or moved by the ECO | kit update: under 6%; error causes: under 1% of logic, under 6% with fill | | 3 of 124,146 (0.00%), 0 of 49,188 logic | 445 of 124,146 (0.36%), 125 of 49,188 logic (0.25%), 0 moved | |  |  |  | 0 added, removed, resized or moved, fill and taps included; 10 nets rerouted |
+| SRAMs and start cells at their places | all | | 22 macros | 22 macros, every start cell | |  |  |  | 22 macros, every start cell, base layers unchanged |
+| clock tree of the start | no buffer added or moved | | | 821 tree cells kept, 18 new sinks | |  |  |  | unchanged, no sink added |
+| record streams against the released RTL | equal but WINDOW_END bits 5:2; ufd_engine_lp against ufd_engine_eco2 and ufd_engine_metal against ufd_engine_lp, equal; idle cases equal to their twins | | | 14 of 14 runs, 11,775 records | the function of ufd_engine_eco2 | the function of ufd_engine_eco2 | 14 of 14 runs, 11,775 records, equal to ufd_engine_eco2's to the bit | the power recovery's RTL and netlist | 14 of 14 runs, 11,775 records, equal to ufd_engine_lp's to the bit; 5 of 5 idle cases equal to their twins |
+| outline | 1.5:1; 54% starting utilization at the released levels; die at most 26,148 um2, 23,000 um2 for the derivative | 198.045 x 132.030 um, 26,147.9 um2, 54.0% | the same | the same | 185.490 x 123.660 um, 22,937.7 um2, 61.6% | 198.045 x 132.030 um, 26,147.9 um2, 54.1% | 198.045 x 132.030 um, 26,147.9 um2, 54.1% | 198.045 x 132.030 um, 26,147.9 um2, 54.1% | the same |
+| keep-out 20 x 30 um at 55% W, 40% H | no cells, no routing below M5 | none | none | none | none | none, and no metal from M5 up beyond ufd_engine_eco2's | none, and no metal from M5 up beyond ufd_engine_eco2's | none, and no metal from M5 up beyond ufd_engine_eco2's | the same |
+| pin sides | link west, clusters east, scan south | as required | as required | as required | as required | as required, every pin at ufd_engine_eco2's place | as required, every pin at ufd_engine_eco2's place | as required, every pin at ufd_engine_eco2's place | the same |
+| scan chains | every chain shifts | 8 of 8, no mismatch | 8 of 8, no mismatch | 8 of 8, no mismatch, chain 6 at 1,507 flops | 8 of 8, no mismatch | 8 of 8, no mismatch | 8 of 8, no mismatch | 8 of 8, no mismatch, the 54 spare flops in chains 1 to 7 | 8 of 8, no mismatch |
+| static IR drop | 3%; at most ufd_engine_eco2's for ufd_engine_fast, and for the last three levels over the busy interval | 2.24% VDD, 1.60% VSS | 2.25% VDD, 1.60% VSS | 2.25% VDD, 1.60% VSS | 2.92% VDD, 2.78% VSS at the worst bump offset | 2.14% VDD, 1.54% VSS | 1.44% VDD, 1.06% VSS; 1.65% VDD, 1.14% VSS over the busy interval | 1.54% VDD, 1.06% VSS; 1.74% VDD, 1.16% VSS over the busy interval | 1.54% VDD, 1.06% VSS; 1.74% VDD, 1.16% VSS over the busy interval |
+| clock pin slew at TT, sign-off's figure | 60 ps | 26.6 ps | 27.2 ps | 29.5 ps | 23.9 ps | 23.4 ps | 22.7 ps | 28.4 ps | 28.4 ps |
+| slew at every clock-tree pin, SS, TT and FF, both modes (clock report) | 60 ps | 58.9 ps (SS, root buffer input) | 58.9 ps | 58.9 ps | 49.7 ps (SS, a lane clock gate) | 53.4 ps (SS, an inner tree buffer) | 54.1 ps (SS, an inner tree buffer) | 56.7 ps (SS, a root-table clock gate) | 56.7 ps (SS, a root-table clock gate) |
+| global route before detailed routing | no overflow | none (earlier records counted 1 cell, a repeat of the first route's marker) | the start's | the start's | 3 cells one track over the reserve | 3 cells one track over the reserve | none | none | the base's, 10 nets rerouted incrementally |
+| DRC, LVS, routing | clean | 0 beyond stock rules, LVS clean, 0 router markers | the same | the same | 0 beyond stock rules, LVS clean, 0 router markers | 0 beyond stock rules, LVS clean, 0 router markers | 0 beyond stock rules, LVS clean, 0 router markers | 0 beyond stock rules, LVS clean, 0 router markers | 0 beyond stock rules, LVS clean, 0 router markers |
+| coverage | 90% lines and branches | 99.6%, 99.0% | 99.6%, 99.0% | 99.6%, 99.0% | 99.6%, 99.0% | 99.6%, 99.0% | 99.6%, 99.0% | 99.6%, 99.0% | 99.6%, 99.0% |
+| mutants | 85% of 30, 70% of 20 | 29 of 30, 16 of 20 | 29 of 30, 16 of 20 | 29 of 30, 17 of 20 | 29 of 30, 17 of 20 | 29 of 30, 17 of 20 | 29 of 30, 17 of 20 | 29 of 30, 17 of 20 | 29 of 30, 17 of 20 |
+| spare reach from any logic cell, spare flop clocks (fabric check) | 17.5 um RVT, 30 um LVT; every spare flop on core_clk through buffers alone | | | | | | | 16.6 um RVT, 27.3 um LVT; 54 of 54 | 4 spares of group 3 taken |
+| mean register clock arrival against ufd_engine_eco2, SS, TT and FF | within 10 ps | | | | | core +1.8, +4.9, +6.9 ps; link -0.5, -0.2, 0.0 ps | core +0.5, +3.6, +5.5 ps; link +0.2, +0.2, +0.2 ps | core +1.8, +4.6, +6.3 ps; link +1.0, +0.7, +0.6 ps | core +1.8, +4.6, +6.3 ps; link +1.0, +0.7, +0.6 ps |
+| logic and clock tree power in the workload | 25 mW | | | | | 10.6 mW of 140.3 mW | 10.3 mW of 81.8 mW | 9.9 mW of 81.5 mW | 9.9 mW of 81.5 mW |
+| crossing and reset bounds (bound check) | within the core period | 1.25 ns | 1.25 ns | 1.25 ns | 1.25 ns | 1.0 ns | 1.0 ns | 1.0 ns | 1.0 ns |
+| power in the workload, TT (sign-off) | 100 mW for the last three levels | 126.2 mW | 126.2 mW | 126.2 mW | 126.5 mW | 140.3 mW | 81.8 mW; 92.2 mW over the busy interval | 81.5 mW; 91.8 mW over the busy interval | 81.5 mW; 91.8 mW over the busy interval |
 
 The drop takes each macro's Liberty power plus the 3 mW of the locked limits,
 117.9 mW for the 22 macros, about 5.4 mW each, which is stricter than the
@@ -86,12 +90,35 @@ three whole pads of each net fall on the block.
 
 ## What is signed off and what is open
 
-Signed off: the six databases, at their locked limits, which are equal for
-the six levels but for the derivative's die goal, the 1.0 ns core clock of the
-speed grade and the power recovery, and the power recovery's goal of 100 mW.
-One `make signoff` on a clean checkout of d3e3bac passed at all six, and
-`signoff run --release` passed on each. Open or estimated:
+Signed off: the eight databases, at their locked limits, which are equal for
+the eight levels but for the derivative's die goal, the 1.0 ns core clock of
+the speed grade, the power recovery, the fabric and its ECO, and the goal of
+100 mW of the last three. One `make signoff` on a clean checkout of 31a070e
+passed at all eight, and `signoff run --release` passed on each. Open or
+estimated:
 
+- The fabric's hold at FF is +15.5 ps in sign-off's figure (15.48 ps, from
+  `scan_in[6]` into a scan input of `defect_extract`), 0.5 ps over its
+  target, with the power recovery's routed hold aim of 19.5 ps; the ECO
+  keeps it.
+- The fabric's reach is 16.6 um from any logic cell to the nearest RVT spare
+  of each type, against the plan's "about 15 um": a 22 um grid leaves
+  15.6 um at the centre of a square, and a group moved out of a macro adds
+  its own extent. The check holds it to 17.5 um, and the LVT copies of every
+  other group to 30 um (27.3 um measured). The reach after the ECO, whose four
+  spares all came from group 3, is not held to these limits.
+- The idle-beat RTL's default mutant draw is the power recovery's and holds no
+  mutant in the changed write enable. The draw of seed 5 holds one (stuck at
+  0) and catches it, but catches 23 of 30 over all modules, under the bar of
+  26; its survivors (12, 18, 22, 23, 27, 30, 31 and control mutant 90) lie
+  outside `link_fifo` and were not analysed one by one (Verification of
+  ufd_engine, section Release 1.5). The mutant that matters, the idle term
+  removed, is release 1.4's RTL, which the idle cases fail.
+- The locked cases errors and causes send `4'hF` as an unknown kind, which is
+  the idle kind at `ufd_engine_metal`; in its copy they send `4'hB` and
+  `4'hE`, with the expected records unchanged. Sign-off takes at most 12
+  bench runs, so the idle cases run inside run causes_idle, in place of run
+  causes (ECOs of ufd_engine, section Idle beats).
 - The power recovery's FIFO write clocks stay ungated (P4 of the design
   review): no register predicts a write, and a gate's delay would move the
   link registers' arrival. They run in every link cycle, 1.7 mW of the
@@ -104,14 +131,9 @@ One `make signoff` on a clean checkout of d3e3bac passed at all six, and
   rule (their `|->` form), so the proof states the rule at the gate's and
   the macro's pins instead. The gating proof and count run in CI, not in
   `make signoff`.
-- `make signoff` runs its record runs in three lanes, and each writes
-  runs/signoff.csv as it ends. Nothing orders those writes: in the release
-  run the six ended minutes apart and the file came out with the power
-  recovery's new rows and the other levels' unchanged, but two runs ending
-  together could lose one level's rows, which that level's `--release` run
-  would then report.
-- The power recovery's drop at the worst offset of the chip's bump grid was
-  not run; the speed grade's and eco2's were (run record *Worst bump offset*).
+- The power recovery's drop at the worst offset of the chip's bump grid,
+  given as information, is 2.21% on VDD and 2.43% on VSS from whole pads
+  (`make lp-ir-worst`), under the speed grade's 3.22% and 3.56%.
 - The speed grade's global route ends with 3 routing cells one track over the
   capacity left after the reserve for detailed routing, all with free tracks,
   where the plan asks for none. Its M7 straps, four times the released ones
@@ -142,9 +164,9 @@ One `make signoff` on a clean checkout of d3e3bac passed at all six, and
   as the plan put it: held east, it overflowed the routes over the keep-out
   (run record *Derivative of release 1.2*, trial 10).
 - The unit benches build with Verilator, not with the team's simulator.
-- CI takes about 26 minutes alone (7efc06e) and took 33 beside the release
-  run (d3e3bac), most of it in the unit benches and the function checks of
-  the two RTL sets.
+- CI takes 26.3 minutes alone on a clean clone of 08edd1a, with the function
+  checks of the three RTL sets side by side, against an aim of 20 and the
+  plan's 30.
 
 - The SRAM views are typical only, so every figure on SRAM paths, the macro
   power and the drop are estimates.
@@ -184,9 +206,10 @@ The test command, which CI runs, is
 
 It runs the reference model's tests, checks the generated test cases against
 their generator, runs the unit benches of the released RTL (`make unit`: the
-front end, the core and union_find) and of the patched copy (`make
-eco2-unit`) side by side, runs the lock, design, bench, coverage and mutant
-checks of the `signoff` command on the released RTL and on the patched copy,
+front end, the core and union_find), of the patched copy (`make
+eco2-unit`) and of the idle-beat copy (`make metal-unit-front`) side by
+side, runs the lock, design, bench, coverage and mutant checks of the
+`signoff` command on the released RTL, the patched copy and the idle-beat copy,
 takes the design, the derivative, the speed grade and the power recovery
 through synthesis, floorplan, scan, power grid and placement, checks each
 placement against its floorplan and scan targets and the derivative's regions
@@ -194,33 +217,52 @@ against its area budget, checks every level's crossing and reset bounds, runs ev
 on its bad input in tests/cases (the bound check and the drop-in check
 included), proves the placed netlist equal to the RTL, proves the power
 recovery's clock gating and counts its clocked cycles with their bad inputs,
-and runs `signoff --early` on the placed DEF of the two released
-configurations, the derivative, the speed grade and the power recovery and on
-the patched synthesis of `ufd_engine_eco2`. CI's run of 7efc06e on a clean
-checkout took 26 minutes alone, and its run of d3e3bac 33 minutes beside the
-release run.
+lays the fabric out to placement and checks its reach and spare clocks with
+their bad inputs, compares the idle cases with their twins on the idle-beat
+RTL and sees release 1.4's RTL fail them, and runs `signoff --early` on the
+placed DEF of the two released configurations, the derivative, the speed
+grade, the power recovery and the fabric and on the synthesis of
+`ufd_engine_eco2` and `ufd_engine_metal`. The function checks of the released,
+the patched and the idle-beat RTL run side by side. CI's run of 08edd1a on a
+clean checkout took 26.3 minutes alone.
 
 `make gds` builds the routed, merged GDS, `make eco` the kit-update ECO on it,
 `make eco2` the error-cause ECO on that, `make dense` the derivative, `make
-fast` the speed grade, `make lp` the power recovery, and `make signoff`
-rebuilds the six levels, runs the `signoff` command on each with `--record`,
-runs the project's own checks on each, the ECOs' measures, the stream
-comparisons, the derivative's floorplan, region and bump checks, the speed
-grade's and the power recovery's floorplan, bound, pin table and drop-in
-checks and the power recovery's busy-interval drop, then `signoff run
---release` on each level, in three lanes side by side, and compares the five
-earlier levels' views with the hashes of release 1.3 (120 minutes in the
-release run of d3e3bac). `make handoff` writes the views for the chip top (GDS,
+fast` the speed grade, `make lp` the power recovery, `make spare` the fabric
+and `make metal` the metal-only ECO on it, and `make signoff` rebuilds the
+eight levels, runs the `signoff` command on each with `--record`, runs the
+project's own checks on each, the ECOs' measures, the stream comparisons, the
+derivative's floorplan, region and bump checks, the floorplan and drop-in
+checks of the 1 GHz levels with the speed grade's bound and pin table
+checks, the fabric check, the idle
+comparison and the busy-interval drops of the power recovery, the fabric and
+the ECO, then `signoff run --release` on each level, in three lanes side by
+side, and compares the six released levels' views with the hashes of release
+1.4 (147 minutes in the release run of 31a070e). The sign-off command
+holds an exclusive lock on runs/signoff.csv while it rewrites it, so lanes that
+end together keep each other's rows. `make handoff` writes the views for the chip top (GDS,
 LEF, Liberty and SPEF for SS, TT and FF, netlist, SDC and the pin order) of
 each level into `build/handoff/LEVEL/`, and checks the sensor keep-out in
 every abstract. `make handoff-timing` compares the Liberty views with the
 block's flat timing (Integration of ufd_engine, section Hand-off views).
 
 `make released-hashes` compares the SHA-256 of the routed DEF and netlist of
-the five earlier levels in `build/` with `runs/release_1_3_hashes.txt`, the
-hashes of a release 1.3 build of ebd4ed3, whose first eight equal release
-1.2's (`runs/release_1_2_hashes.txt`). It builds nothing and is not part of
-CI, which does not route.
+the six released levels in `build/` with `runs/release_1_4_hashes.txt`, the
+hashes of a release 1.4 build of d3e3bac, whose first ten equal release 1.3's
+(`runs/release_1_3_hashes.txt`). It builds nothing and is not part of CI,
+which does not route.
+
+`make spare` runs the fabric stage (`flow/spare/6_fabric.tcl`) on the power
+recovery's database after the grid, then the released stages under
+`flow/spare/settings.tcl` into `build/spare/`, with the power recovery's
+netlist. `make fabric-check` measures the fabric's reach and spare clocks, and
+`make test-fabric-check` its two bad inputs. `make metal-source` applies
+eco/ufd_engine_metal.patch to the copy of release 1.4 in `build/metal/src`,
+`make metal` runs the ECO stage (`flow/eco_metal.tcl`) on the fabric's routed
+database, `make metal-idle` and `make test-metal-idle` compare the idle cases
+with their twins, `make metal-compare` compares every earlier case with the
+power recovery's RTL, and `make spare-picture metal-picture` draw the
+pictures with the spares marked.
 
 `make lp` runs the released layout stages under `flow/fast/settings.tcl` and
 `flow/lp/settings.tcl` and the speed grade's constraints into `build/lp/`,
@@ -279,17 +321,17 @@ the note *Tools* in `tools/`.
 ## Layout of the repository
 
 | folder | contents |
-|---|---|
+|---|---|---|---|
 | `rtl/` | SystemVerilog RTL, one module per file |
 | `macros/` | behavioural models of the three SRAM macros |
 | `tb/` | the self-checking top-level testbench |
 | `model/` | the reference model and the window-cycle estimate |
 | `tests/` | generated test cases with their generator, unit testbenches, the clock-gating proof and count (`tests/gating/`) |
 | `constraints/` | SDC for the func and shift modes, the speed grade's in `constraints/fast/` |
-| `flow/` | layout stages and the ECO scripts in OpenROAD Tcl, the settings of the derivative (`flow/dense/`, with its macro script), the speed grade (`flow/fast/`) and the power recovery (`flow/lp/`) |
+| `flow/` | layout stages and the ECO scripts in OpenROAD Tcl, the settings of the derivative (`flow/dense/`, with its macro script), the speed grade (`flow/fast/`), the power recovery (`flow/lp/`) and the fabric (`flow/spare/`, with its fabric stage) |
 | `scripts/` | the project's own checks |
 | `tools/` | the tool include, the synthesis script and the tools note |
-| `signoff/` | sign-off configuration of the six levels, the bump maps and the locked limits |
-| `eco/` | the release 1.1 patch, the power recovery's patch on it, and their note |
+| `signoff/` | sign-off configuration of the eight levels, the bump maps and the locked limits |
+| `eco/` | the release 1.1 patch, the power recovery's patch on it, the idle beat's patch on that, and their note |
 | `doc/` | specification, interface, design review, integration notes, test plan |
 | `runs/` | run table, run records and report excerpts |
