@@ -431,8 +431,9 @@ handoff-timing: $(HANDOFF_TIMING)
 # SIGN-OFF
 # Eight levels: the frozen design, the kit update's ECO on its database, the error-cause ECO on that
 # one's, the derivative of release 1.2, the speed grade of release 1.3, the power recovery of release
-# 1.4, and the spare-cell fabric of release 1.5 with its metal-only ECO. The six released levels'
-# routed views must keep the hashes of release 1.4. Every level is signed off with --record, the power
+# 1.4, and the spare-cell fabric of release 1.5 with its metal-only ECO. All eight levels' routed
+# views must keep the hashes of release 1.5, every level's coverage must hold that of release 1.5, and
+# the gating proof and the clocked-cycle count of the gated RTL run with their bad inputs, as in CI. Every level is signed off with --record, the power
 # recovery, the fabric and the ECO also over their busy interval, and then every level again under the
 # release bars. A whole run of the sign-off command takes about 20 to 25 minutes and up to 12 GB, so
 # three lanes run side by side, each one run at a time. A new level's release run follows its recorded
@@ -456,6 +457,8 @@ signoff: $(FINAL_GDS) $(FINAL_PNG) $(ECO_GDS) $(ECO_PNG) $(ECO_DIR)/timing_shift
 	@status=0; \
 	  $(MAKE) --no-print-directory -j 3 $(SIGNOFF_LANES) || status=1; \
 	  $(MAKE) --no-print-directory released-hashes || status=1; \
+	  $(MAKE) --no-print-directory coverage-compare || status=1; \
+	  $(MAKE) --no-print-directory gating-proof test-gating-proof gating-count test-gating-count || status=1; \
 	  exit $$status
 
 signoff-lane-1:
@@ -825,7 +828,7 @@ clock-report: $(OWN_DEF) scripts/clock_report.tcl scripts/kit_views.tcl $(if $(O
 # every break was named and that the sound parts passed.
 test-own-checks: test-scan-shift test-xprop test-kit-readiness test-keepout-routing test-clock-report test-kit-update \
   test-eco-measures test-eco2-measures test-eco2-names test-eco2-plan test-eco2-compare test-abstract-keepout test-bench-bounds \
-  test-bump-worst test-region-density test-released-hashes test-unit
+  test-bump-worst test-region-density test-released-hashes test-coverage-compare test-unit
 	@echo "own checks: every bad input failed as expected"
 
 test-scan-shift: tests/cases/bad_scan_netlist.v tests/cases/bad_scan_chains.txt scripts/scan_shift.py scripts/scan_shift_tb.sv
@@ -984,10 +987,23 @@ $(ECO2_PATCHED): $(ECO2_PATCH) $(ECO2_SOURCES)
 	@if grep -Ei "fuzz|reject|fail" $(ECO2_SRC)/patch.run; then echo "the patch does not apply cleanly"; exit 1; fi
 	mv $(ECO2_SRC)/patch.run $@
 
+# rtl_hash: TREE
+# The SHA-256 of a copy's RTL, rewritten only when it changes. Synthesis depends on it rather than on
+# the copy, which is made again whenever any file of the bench, model or cases changes, so a stage
+# follows the content of the inputs that it reads and not their dates.
+define rtl_hash
+	@(cd $(1) && LC_ALL=C sha256sum rtl/*.sv) > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+endef
+ECO2_RTL_HASH := $(ECO2_DIR)/rtl.sha256
+
+$(ECO2_RTL_HASH): $(ECO2_PATCHED)
+	$(call rtl_hash,$(ECO2_SRC))
+
 eco2-synth: $(ECO2_NETLIST)
 
 $(ECO2_NETLIST): private SYNTH_DIR := $(ECO2_SYNTH_DIR)
-$(ECO2_NETLIST): $(ECO2_PATCHED) tools/synth.tcl flow/dont_use.tcl constraints/func.sdc | $(KIT_BANNED)
+$(ECO2_NETLIST): $(ECO2_RTL_HASH) tools/synth.tcl flow/dont_use.tcl constraints/func.sdc | $(KIT_BANNED)
 	rm -rf $(ECO2_SYNTH_DIR)
 	mkdir -p $(ECO2_SYNTH_DIR)/reports
 	$(SYNTHESIZE) $@ $(ECO2_SYNTH_DIR)/stages $(ECO2_SYNTH_DIR)/reports constraints/func.sdc $(ECO2_RTL) \
@@ -1405,7 +1421,7 @@ $(FAST_DESIGN): $(ECO2_PATCHED) scripts/design_period.py
 	python3 scripts/design_period.py --design $(ECO2_SRC)/design.json --clock core_clk --period-ns 1.0 --out $@
 
 $(FAST_NETLIST): private SYNTH_DIR := $(FAST_SYNTH_DIR)
-$(FAST_NETLIST): $(ECO2_PATCHED) tools/synth.tcl flow/dont_use.tcl $(FAST_CONSTRAINTS)/func.sdc $(KIT_UPDATE_VIEWS)
+$(FAST_NETLIST): $(ECO2_RTL_HASH) tools/synth.tcl flow/dont_use.tcl $(FAST_CONSTRAINTS)/func.sdc $(KIT_UPDATE_VIEWS)
 	rm -rf $(FAST_SYNTH_DIR)
 	mkdir -p $(FAST_SYNTH_DIR)/reports
 	SYNTH_KIT_FOLDER=$(KIT_UPDATE_DIR) $(SYNTHESIZE) $@ $(FAST_SYNTH_DIR)/stages $(FAST_SYNTH_DIR)/reports \
@@ -1581,10 +1597,15 @@ $(LP_DESIGN): $(LP_PATCHED) scripts/design_period.py
 	@mkdir -p $(@D)
 	python3 scripts/design_period.py --design $(LP_SRC)/design.json --clock core_clk --period-ns 1.0 --out $@
 
+LP_RTL_HASH := $(LP_DIR)/rtl.sha256
+
+$(LP_RTL_HASH): $(LP_PATCHED)
+	$(call rtl_hash,$(LP_SRC))
+
 lp-synth: $(LP_NETLIST)
 
 $(LP_NETLIST): private SYNTH_DIR := $(LP_SYNTH_DIR)
-$(LP_NETLIST): $(LP_PATCHED) tools/synth.tcl flow/dont_use.tcl $(LP_CONSTRAINTS)/func.sdc $(KIT_UPDATE_VIEWS)
+$(LP_NETLIST): $(LP_RTL_HASH) tools/synth.tcl flow/dont_use.tcl $(LP_CONSTRAINTS)/func.sdc $(KIT_UPDATE_VIEWS)
 	rm -rf $(LP_SYNTH_DIR)
 	mkdir -p $(LP_SYNTH_DIR)/reports
 	SYNTH_KIT_FOLDER=$(KIT_UPDATE_DIR) $(SYNTHESIZE) $@ $(LP_SYNTH_DIR)/stages $(LP_SYNTH_DIR)/reports \
@@ -2153,6 +2174,45 @@ function-metal: $(METAL_DESIGN)
 metal-mutants-enable: $(METAL_DESIGN)
 	signoff run signoff/ufd_engine_metal.toml --only mutants --seed 5 -j 4 --out build/signoff/function_metal_seed5
 
+# MUTANT DRAWS
+# Sign-off's mutants check on each of the four RTL sets, at its default draw and at seeds 1 to 6, each
+# draw in its own folder: the released RTL (ufd_engine, ufd_engine_eco), the error-cause RTL
+# (ufd_engine_eco2, _dense, _fast), the gated RTL (ufd_engine_lp, _spare) and the idle-beat RTL
+# (ufd_engine_metal). The seeds were fixed before any draw was run. A draw comes from each expression's
+# own text, so one seed draws nearly the same mutants in every set. DRAW_JOBS draws run side by side at
+# four threads each. A draw that fails is kept, and the table reads every report afterwards: it fails
+# on a missing or unreadable report and on any draw under a bar.
+DRAW_SEEDS := default 1 2 3 4 5 6
+DRAW_SETS := released error_cause gated idle_beat
+DRAW_JOBS := 4
+DRAW_DIR := build/draws
+draw_config_released := signoff/ufd_engine.toml
+draw_config_error_cause := signoff/ufd_engine_eco2.toml
+draw_config_gated := signoff/ufd_engine_lp.toml
+draw_config_idle_beat := signoff/ufd_engine_metal.toml
+DRAW_TARGETS := $(foreach set,$(DRAW_SETS),$(foreach seed,$(DRAW_SEEDS),draw-$(set)-$(seed)))
+.PHONY: draws draw-table $(DRAW_TARGETS)
+
+draws: $(ECO2_PATCHED) $(LP_DESIGN) $(METAL_DESIGN) $(KIT_UPDATE_VIEWS) scripts/draw_table.py
+	@mkdir -p $(DRAW_DIR)
+	@$(MAKE) --no-print-directory -j $(DRAW_JOBS) $(DRAW_TARGETS)
+	@$(MAKE) --no-print-directory draw-table
+
+draw-table:
+	python3 scripts/draw_table.py --root $(DRAW_DIR) --seeds $(DRAW_SEEDS) --report $(DRAW_DIR)/draws.txt \
+	  --csv $(DRAW_DIR)/draws.csv --sets released=released error_cause=error-cause gated=gated idle_beat=idle-beat
+
+# draw: SET SEED
+define draw
+draw-$(1)-$(2):
+	@rm -rf $(DRAW_DIR)/$(1)_$(2) $(DRAW_DIR)/$(1)_$(2).log
+	@start=$$$$(date +%s); \
+	  signoff run $(draw_config_$(1)) --only mutants $(if $(filter default,$(2)),,--seed $(2)) -j 4 \
+	    --out $(DRAW_DIR)/$(1)_$(2) > $(DRAW_DIR)/$(1)_$(2).log 2>&1; \
+	  echo "draw $(1) seed $(2): exit $$$$? after $$$$(( $$$$(date +%s) - start )) s" | tee -a $(DRAW_DIR)/$(1)_$(2).log
+endef
+$(foreach set,$(DRAW_SETS),$(foreach seed,$(DRAW_SEEDS),$(eval $(call draw,$(set),$(seed)))))
+
 # RELEASE 1.5: METAL-ONLY ECO
 # ufd_engine_metal drops idle beats at the link FIFO's write port. Its patch applies to the power
 # recovery's copy under build/lp/src, and flow/eco_metal.tcl takes the change into the routed
@@ -2160,10 +2220,15 @@ metal-mutants-enable: $(METAL_DESIGN)
 # power recovery's is, for the equivalence checks.
 .PHONY: metal-synth metal metal-gds metal-image dropin-metal signoff-metal
 
+METAL_RTL_HASH := $(METAL_DIR)/rtl.sha256
+
+$(METAL_RTL_HASH): $(METAL_PATCHED)
+	$(call rtl_hash,$(METAL_SRC))
+
 metal-synth: $(METAL_NETLIST)
 
 $(METAL_NETLIST): private SYNTH_DIR := $(METAL_SYNTH_DIR)
-$(METAL_NETLIST): $(METAL_PATCHED) tools/synth.tcl flow/dont_use.tcl $(LP_CONSTRAINTS)/func.sdc $(KIT_UPDATE_VIEWS)
+$(METAL_NETLIST): $(METAL_RTL_HASH) tools/synth.tcl flow/dont_use.tcl $(LP_CONSTRAINTS)/func.sdc $(KIT_UPDATE_VIEWS)
 	rm -rf $(METAL_SYNTH_DIR)
 	mkdir -p $(METAL_SYNTH_DIR)/reports
 	SYNTH_KIT_FOLDER=$(KIT_UPDATE_DIR) $(SYNTHESIZE) $@ $(METAL_SYNTH_DIR)/stages $(METAL_SYNTH_DIR)/reports \
@@ -2269,13 +2334,14 @@ test-bound-check: scripts/check_bounds.py tests/cases/bad_bounds.sdc constraints
 	@echo "bound check: the released bounds and the case's bound of 1,250 ps fail at the 1.0 ns level"
 
 # RELEASED LEVELS
-# The routed DEF and netlist of each released level must keep the SHA-256 of the release 1.4 build,
-# whose first five levels kept those of release 1.3.
+# The routed DEF and netlist of each released level must keep the SHA-256 of the release 1.5 build,
+# whose first six levels kept those of release 1.4 and whose first five kept those of release 1.3.
 # The target reads the views as they stand and builds none of them, so a missing view fails it.
 .PHONY: released-hashes test-released-hashes
-RELEASED_HASHES := runs/release_1_4_hashes.txt
+RELEASED_HASHES := runs/release_1_5_hashes.txt
 RELEASED_VIEWS := $(FINAL_DEF) $(FINAL_NETLIST) $(ECO_DEF) $(ECO_NETLIST) $(ECO2_DEF) $(ECO2_LAYOUT_NETLIST) $(DENSE_DEF) \
-  $(DENSE_LAYOUT_NETLIST) $(FAST_DEF) $(FAST_LAYOUT_NETLIST) $(LP_DEF) $(LP_LAYOUT_NETLIST)
+  $(DENSE_LAYOUT_NETLIST) $(FAST_DEF) $(FAST_LAYOUT_NETLIST) $(LP_DEF) $(LP_LAYOUT_NETLIST) $(SPARE_DEF) \
+  $(SPARE_LAYOUT_NETLIST) $(METAL_DEF) $(METAL_LAYOUT_NETLIST)
 RELEASED_DIR := build/own/released_hashes
 
 # released_hashes: LIST ROOT REPORT
@@ -2284,6 +2350,30 @@ released_hashes = python3 scripts/released_hashes.py --list $(1) --root $(2) --r
 released-hashes: $(RELEASED_HASHES) scripts/released_hashes.py
 	@mkdir -p $(RELEASED_DIR)
 	@$(call released_hashes,$(RELEASED_HASHES),.,$(RELEASED_DIR)/released_hashes.txt)
+
+# COVERAGE AGAINST RELEASE 1.5
+# Every level's recorded sign-off run must cover at least the lines and branches of the release 1.5
+# build, and leave uncovered no branch that it covered (runs/release_1_5_coverage.txt, written by the
+# script's --write from that build's reports). No coverage exclusion is used.
+.PHONY: coverage-compare test-coverage-compare
+COVERAGE_REFERENCE := runs/release_1_5_coverage.txt
+
+coverage-compare: $(COVERAGE_REFERENCE) scripts/coverage_compare.py
+	@mkdir -p $(OWN_DIR)
+	python3 scripts/coverage_compare.py --root build/signoff --reference $(COVERAGE_REFERENCE) \
+	  --report $(OWN_DIR)/coverage_compare.txt $(RELEASE_LEVELS)
+
+# A report of the released level with one line and one branch fewer must fail on both.
+test-coverage-compare: $(COVERAGE_REFERENCE) scripts/coverage_compare.py tests/cases/bad_coverage/ufd_engine/report.json
+	@mkdir -p $(OWN_DIR)
+	@if python3 scripts/coverage_compare.py --root tests/cases/bad_coverage --reference $(COVERAGE_REFERENCE) \
+	    --report $(OWN_DIR)/bad_coverage.txt ufd_engine > /dev/null; then \
+	  cat $(OWN_DIR)/bad_coverage.txt; echo "the coverage comparison passed a report with a lost line and branch"; exit 1; fi
+	@grep -q "lines covered 1619, fewer than the reference's 1620" $(OWN_DIR)/bad_coverage.txt \
+	  && grep -q "branch rtl/candidate_arbiter.sv:60 cond_then (candidate_arbiter) is uncovered but was covered" \
+	    $(OWN_DIR)/bad_coverage.txt \
+	  || { cat $(OWN_DIR)/bad_coverage.txt; echo "the coverage comparison did not name the lost line and branch"; exit 1; }
+	@echo "coverage comparison: a lost line and a lost branch fail it"
 
 # The stand-in views must pass against their own hashes and fail on the list with one wrong hash,
 # which must name that view alone.
@@ -2301,6 +2391,6 @@ test-released-hashes: tests/cases/bad_released_hashes.txt $(addprefix $(RELEASED
 	  cat $(RELEASED_BAD_DIR)/bad.txt; echo "the hash check passed a list with a wrong hash"; exit 1; fi
 	@grep -q '^FAIL $(ECO_NETLIST) differs: ' $(RELEASED_BAD_DIR)/bad.txt \
 	  && test "$$(grep -c '^FAIL' $(RELEASED_BAD_DIR)/bad.txt)" = 1 \
-	  && grep -qx 'released views equal to the list: 11 of 12' $(RELEASED_BAD_DIR)/bad.txt \
+	  && grep -qx 'released views equal to the list: 15 of 16' $(RELEASED_BAD_DIR)/bad.txt \
 	  || { cat $(RELEASED_BAD_DIR)/bad.txt; echo "the hash check did not name the wrong hash alone"; exit 1; }
 	@echo "released hashes: the wrong hash of $(ECO_NETLIST) fails the check"

@@ -1,0 +1,1 @@
+stand-in for build/metal/final/ufd_engine_metal.v

@@ -1,0 +1,1 @@
+stand-in for build/spare/final/ufd_engine_spare.def
