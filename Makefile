@@ -459,6 +459,7 @@ signoff: $(FINAL_GDS) $(FINAL_PNG) $(ECO_GDS) $(ECO_PNG) $(ECO_DIR)/timing_shift
 	  $(MAKE) --no-print-directory released-hashes || status=1; \
 	  $(MAKE) --no-print-directory coverage-compare || status=1; \
 	  $(MAKE) --no-print-directory gating-proof test-gating-proof gating-count test-gating-count || status=1; \
+	  $(MAKE) --no-print-directory mutant-proofs test-mutant-proofs || status=1; \
 	  exit $$status
 
 signoff-lane-1:
@@ -932,17 +933,19 @@ test-eco-measures: tests/cases/bad_eco.def tests/cases/bad_eco_signed.def tests/
 	@python3 tests/cases/bad_eco.py --expect $(OWN_DIR)/bad_eco
 
 # The bench's own cycle bounds: the latency case must hold all three, and bad_latency, whose bounds
-# are all too tight, must fail all three. The bench prints its verdict; the simulator exits 0 either way.
+# are all too tight, must fail all three. bad_segment expects one record more in a segment that was
+# drained before its reset, which the bench must name. The bench prints its verdict; the simulator
+# exits 0 either way.
 BENCH_BOUND_DIR := $(OWN_DIR)/bench_bounds
 BENCH_BOUND_FILES := $(RTL) $(sort $(wildcard macros/*.v)) \
   $(FLOW_HOME)/platforms/asap7/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v tb/ufd_engine_tb.sv
 .PHONY: test-bench-bounds
 
 test-bench-bounds: $(BENCH_BOUND_FILES) tests/cases/latency.stim tests/cases/latency.exp tests/cases/bad_latency.stim \
-    tests/cases/bad_latency.exp
+    tests/cases/bad_latency.exp tests/cases/bad_segment.stim tests/cases/bad_segment.exp
 	@mkdir -p $(BENCH_BOUND_DIR)
 	@printf '%s\n' $(BENCH_BOUND_FILES) > $(BENCH_BOUND_DIR)/files.f
-	@for run in latency bad_latency; do \
+	@for run in latency bad_latency bad_segment; do \
 	  $(call SIMULATE,$(BENCH_BOUND_DIR)/files.f,ufd_engine_tb) +case=$$run +seed=11 +period_ns=1.25 \
 	    > $(BENCH_BOUND_DIR)/$$run.log 2>&1; echo "simulator exit $$?" >> $(BENCH_BOUND_DIR)/$$run.log; \
 	done
@@ -951,7 +954,11 @@ test-bench-bounds: $(BENCH_BOUND_FILES) tests/cases/latency.stim tests/cases/lat
 	@grep -q "^BENCH FAIL" $(BENCH_BOUND_DIR)/bad_latency.log && \
 	  test "$$(grep -c 'over its bound' $(BENCH_BOUND_DIR)/bad_latency.log)" = 3 \
 	  || { tail -20 $(BENCH_BOUND_DIR)/bad_latency.log; echo "the bench passed bounds that are too tight"; exit 1; }
-	@echo "bench bounds: latency holds its 3 bounds, bad_latency fails all 3"
+	@grep -q "^BENCH FAIL" $(BENCH_BOUND_DIR)/bad_segment.log && \
+	  test "$$(grep -c '^MISMATCH' $(BENCH_BOUND_DIR)/bad_segment.log)" = 1 && \
+	  grep -q "^MISMATCH segment 0: 1 expected records after the last WINDOW_END never came" $(BENCH_BOUND_DIR)/bad_segment.log \
+	  || { tail -20 $(BENCH_BOUND_DIR)/bad_segment.log; echo "the bench passed a drained segment short of a record"; exit 1; }
+	@echo "bench bounds: latency holds its 3 bounds, bad_latency fails all 3, bad_segment fails its drained segment"
 
 .PHONY: own-bad-scan own-bad-xprop own-bad-clock own-bad-clock-slew
 own-bad-scan:
@@ -2212,6 +2219,54 @@ draw-$(1)-$(2):
 	  echo "draw $(1) seed $(2): exit $$$$? after $$$$(( $$$$(date +%s) - start )) s" | tee -a $(DRAW_DIR)/$(1)_$(2).log
 endef
 $(foreach set,$(DRAW_SETS),$(foreach seed,$(DRAW_SEEDS),$(eval $(call draw,$(set),$(seed)))))
+
+# MUTANT PROOFS
+# A survivor that changes no output is answered by a proof on the smallest unit whose outputs agree:
+# the released RTL and a copy with the mutation of tests/mutants/NAME.patch, every output compared
+# from power-up (tests/mutants/NAME.sby). An undecided proof fails the target.
+.PHONY: mutant-proofs test-mutant-proofs own-bad-mutant-proof
+MUTANT_DIR := build/mutant_proofs
+MUTANT_PROOFS := $(sort $(basename $(notdir $(wildcard tests/mutants/*.sby))))
+MUTANT_FORMAL := $(wildcard tests/mutants/*) scripts/mutant_proof.py
+MUTANT_RTL := $(wildcard rtl/*.sv)
+
+# mutant_proof: FOLDER PROOFS [PATCH]
+# Each proof gets its own copy of the released RTL and of the mutated RTL. A given PATCH takes the
+# place of the proofs' own mutations. Every proof runs one engine, so four proofs run at a time.
+define mutant_proof
+	@rm -rf $(1)
+	@for proof in $(2); do \
+	  mkdir -p $(1)/$$proof/reference $(1)/$$proof/mutant && \
+	  cp -r rtl $(1)/$$proof/reference/rtl && cp -r rtl $(1)/$$proof/mutant/rtl && \
+	  cp tests/mutants/$$proof.sby $(1)/$$proof/$$proof.sby && ln -s $(CURDIR)/tests/mutants $(1)/$$proof/checks && \
+	  patch -p1 -F0 --batch --no-backup-if-mismatch -d $(1)/$$proof/mutant < $(if $(3),$(3),tests/mutants/$$proof.patch) \
+	    > $(1)/$$proof/patch.log 2>&1 || { cat $(1)/$$proof/patch.log; exit 1; }; \
+	done
+	printf '%s\n' $(2) | xargs -P 4 -I @ sh -c 'cd $(1)/@ && sby -f @.sby > sby.log 2>&1; echo "sby exit $$?" >> sby.log'
+	python3 scripts/mutant_proof.py --run $(1) --report $(1)/proofs.txt $(2) > /dev/null \
+	  || { grep -E "^(FAIL|ERROR)" $(1)/proofs.txt; tail -n1 $(1)/proofs.txt; exit 1; }
+	@grep -E "^PASS" $(1)/proofs.txt; tail -n1 $(1)/proofs.txt
+endef
+
+mutant-proofs: $(MUTANT_RTL) $(MUTANT_FORMAL)
+	$(call mutant_proof,$(MUTANT_DIR)/proofs,$(MUTANT_PROOFS))
+
+# A mutant that the bench catches, in place of the row directory's own mutation, must fail that
+# proof with a trace from power-up.
+test-mutant-proofs: $(MUTANT_RTL) $(MUTANT_FORMAL) tests/cases/bad_mutant_proof.patch
+	@mkdir -p $(MUTANT_DIR)
+	@if $(MAKE) --no-print-directory own-bad-mutant-proof > $(MUTANT_DIR)/bad_proof.log 2>&1; then \
+	  cat $(MUTANT_DIR)/bad_proof.log; echo "the mutant proof passed a mutant that the bench catches"; exit 1; fi
+	@grep -Eq "^FAIL flight_valid_reset: a_\w+ fails at step [0-9]+ from power-up" $(MUTANT_DIR)/bad_proof/proofs.txt \
+	  && grep -q "^FAIL flight_valid_reset: counterexample " $(MUTANT_DIR)/bad_proof/proofs.txt \
+	  && test "$$(grep -cE '^(PASS|FAIL|ERROR) ' $(MUTANT_DIR)/bad_proof/proofs.txt)" = \
+	    "$$(grep -cE '^(FAIL) flight_valid_reset: ' $(MUTANT_DIR)/bad_proof/proofs.txt)" \
+	  || { cat $(MUTANT_DIR)/bad_proof.log; echo "the mutant proof failed for another reason"; exit 1; }
+	@grep "^FAIL flight_valid_reset: a_" $(MUTANT_DIR)/bad_proof/proofs.txt
+	@echo "mutant proof: the caught mutant fails the row directory proof"
+
+own-bad-mutant-proof:
+	$(call mutant_proof,$(MUTANT_DIR)/bad_proof,flight_valid_reset,tests/cases/bad_mutant_proof.patch)
 
 # RELEASE 1.5: METAL-ONLY ECO
 # ufd_engine_metal drops idle beats at the link FIFO's write port. Its patch applies to the power

@@ -62,21 +62,21 @@
     "data": [
       "tests/cases"
     ],
-    "seconds": 40,
+    "seconds": 30,
     "timescale": "1ns/1ps",
     "plusargs": [
       "+case=workload +seed=1",
-      "+case=config_flush +seed=2",
+      "+case=config_flush_members +seed=2",
       "+case=dense +seed=3",
-      "+case=resets +seed=4",
+      "+case=resets_scan +seed=4",
       "+case=resets +seed=5 +verilator+rand+reset+2 +verilator+seed+5",
       "+case=errors +seed=6",
       "+case=backpressure +seed=7",
       "+case=sides +seed=8",
-      "+case=long_rows +seed=9",
-      "+case=review +seed=10",
-      "+case=latency +seed=11",
-      "+case=late_merge +seed=12"
+      "+case=long_rows_appends +seed=9",
+      "+case=review_roots +seed=10",
+      "+case=latency_wrap +seed=11",
+      "+case=late_merge_room +seed=12"
     ]
   },
   "spec": "doc/specification.rst",

@@ -1,4 +1,5 @@
 diff --git a/design.json b/design.json
+index 8f4b5e1..cb1a7f5 100644
 --- a/design.json
 +++ b/design.json
 @@ -1,32 +1,32 @@

@@ -41,6 +41,7 @@ OP_BOTH_RESET = 4
 OP_DRAIN = 5
 OP_READY = 6
 OP_BOUND = 7
+OP_SCAN_MODE = 9
 OP_END = 15
 
 
@@ -529,7 +530,7 @@ class Engine:
             self.reset_link()
         elif op in (OP_CORE_RESET, OP_BOTH_RESET):
             self.reset_core()
-        elif op in (OP_IDLE, OP_DRAIN, OP_READY, OP_BOUND, OP_END):
+        elif op in (OP_IDLE, OP_DRAIN, OP_READY, OP_BOUND, OP_SCAN_MODE, OP_END):
             pass
         else:
             raise ValueError(f"unknown step op {op}")

@@ -28,6 +28,7 @@ module ufd_engine_tb;
   localparam logic [3:0] OP_DRAIN = 4'd5;
   localparam logic [3:0] OP_READY = 4'd6;
   localparam logic [3:0] OP_BOUND = 4'd7;
+  localparam logic [3:0] OP_SCAN_MODE = 4'd9;
   localparam logic [3:0] OP_END = 4'd15;
 
   // RECORD KINDS
@@ -87,6 +88,7 @@ module ufd_engine_tb;
   logic [63:0] receive_q [$];                     // records, with EXPECT_RESET at each core reset
   int receive_segment;
   int receive_window_ends;                        // WINDOW_END records in the current segment
+  bit segment_drained [$];                        // every expected window of the segment came before its reset
 
   // RUN STATE
   longint core_cycle;
@@ -362,7 +364,7 @@ module ufd_engine_tb;
     while (stim_count < STIM_DEPTH && stim[stim_count][143:140] != OP_END) begin
       op = stim[stim_count][143:140];
       if (op == OP_CORE_RESET || op == OP_BOTH_RESET) core_resets++;
-      if (op > OP_BOUND) fail($sformatf("stimulus step %0d has unknown op %0d", stim_count, op));
+      if (op > OP_BOUND && op != OP_SCAN_MODE) fail($sformatf("stimulus step %0d has unknown op %0d", stim_count, op));
       if (op == OP_READY && stim[stim_count][139:128] > 12'd3)
         fail($sformatf("stimulus step %0d has unknown READY pattern %0d", stim_count, stim[stim_count][139:128]));
       stim_count++;
@@ -423,6 +425,7 @@ module ufd_engine_tb;
       ready_force = 1;
       clu_ready = 1'b0;
       if (mark) begin
+        segment_drained.push_back(receive_window_ends >= expect_segment_windows[receive_segment]);
         receive_q.push_back(EXPECT_RESET);
         receive_segment++;
         receive_window_ends = 0;
@@ -645,6 +648,8 @@ module ufd_engine_tb;
 
   // WHOLE RUN COMPARISON
   // Windows of a segment that ends in a core reset may be lost by the reset, so only the received ones are compared.
+  // A segment whose expected windows had all come before its reset is held to the last segment's rules, since any
+  // record after its last WINDOW_END is then one too many.
   function automatic void compare_run(input bit complete);
     int expect_index;
     int receive_index;
@@ -694,7 +699,7 @@ module ufd_engine_tb;
       end
       if (receive_done > expect_done)
         fail($sformatf("segment %0d: %0d windows received, %0d expected", segment, receive_done, expect_done));
-      if (segment == segments - 1 && complete) begin
+      if ((segment == segments - 1 && complete) || (segment < segments - 1 && segment_drained[segment])) begin
         if (receive_done < expect_done)
           fail($sformatf("segment %0d: %0d windows received, %0d expected", segment, receive_done, expect_done));
         if (expect_open >= 0 || receive_open >= 0) begin
@@ -880,6 +885,7 @@ module ufd_engine_tb;
     clu_held = '0;
     core_reset_age = 0;
     receive_q.delete();
+    segment_drained.delete();
     receive_segment = 0;
     receive_window_ends = 0;
     worst_window_cycles = 0;
@@ -946,6 +952,11 @@ module ufd_engine_tb;
             ready_mode = arg;
             ready_hold_until = core_cycle + 2000;
           end
+        end
+        OP_SCAN_MODE: begin
+          @(posedge link_clk);
+          #(LINK_DRIVE_NS);
+          scan_mode = arg[0];
         end
         OP_BOUND: begin
           bound_limit[track_sealed] = longint'(stim[step][31:0]);

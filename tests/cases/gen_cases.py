@@ -65,6 +65,9 @@ class Stimulus:
     def ready(self, pattern):
         self.steps.append((model.OP_READY, pattern, 0))
 
+    def scan_mode(self, value):
+        self.steps.append((model.OP_SCAN_MODE, value, 0))
+
     def bound(self, cycles, relative=False):
         assert 0 < cycles < 1 << 32
         self.steps.append((model.OP_BOUND, int(relative), cycles))
@@ -593,6 +596,243 @@ def case_bad_latency():
     return stim, "the latency case with every cycle bound too tight, which the bench must fail"
 
 
+# CLASS 3 POINTER WRAP
+# The fill puts exactly 508 entries into class 3 and none into another class. The one-defect window
+# then takes class-3 slot 508, and the four-defect window slots 509 and 0 of the next lap, so its read
+# range ends past the wrap and its bound is the latency case's.
+WRAP_FILL_PAIRS = [(1, 3), (7, 9), (13, 15), (19, 21), (25, 27), (10, 12), (16, 18), (22, 24), (28, 30)]
+WRAP_FILL = 508
+
+
+def fill_class3(sender, entries):
+    left = entries
+    r = 0
+    while left > 0:
+        flips = []
+        if r % 4 == 0:
+            for y in range(3, 31, 4):
+                for a, b in WRAP_FILL_PAIRS:
+                    if left >= 2:
+                        flips += [(y, a), (y, b)]
+                        left -= 2
+        sender.send(flips)
+        r += 1
+    sender.flush()
+
+
+def section_class3_wrap(stim, sender):
+    stim.ready(0)
+    fill_class3(sender, WRAP_FILL)
+    stim.drain()
+    sender.config(31, 16, 0x00)
+    for count in (1, len(LANE_DEFECTS)):
+        if count > 1:
+            stim.bound(lane_bound(count - 1, 2 * LANE_ROUNDS), relative=True)
+        sender.send(LANE_DEFECTS[:count])
+        for r in range(LANE_ROUNDS - 1):
+            sender.send()
+        sender.flush()
+        stim.drain()
+
+
+# APPENDS DURING THE SEARCH
+# Every row of the target class holds a type-1 defect on the west or east column and two inner ones,
+# each paired with a defect one row down and one column on. The pairs merge in growth round 1, and
+# the side defects touch their side in that round. A dispatcher read that returns another entry of
+# the class drops a side contact or adds one to an inner pair. The later streams are paced so that
+# their appends overlap the search of the window before them.
+def side_pair_rows(round_number, target):
+    flips = []
+    for y in range((target - round_number) % 4, 29, 4):
+        if y == 0:
+            continue
+        side = 0 if y % 2 else 31
+        for x in (side, 10, 18):
+            flips += [(y, x), (y + 1, x + 1 if x < 31 else 30)]
+    return flips
+
+
+def appends_in_search(stim, sender, target):
+    stim.ready(0)
+    sender.config(31, 32, 0xFF)
+    for gap in (0, 50, 100, 30):
+        for r in range(16):
+            sender.send(side_pair_rows(sender.round, target) if r % 2 == 0 else [], gap=gap)
+        sender.flush(gap=gap)
+    stim.drain()
+
+
+def section_search_appends_class1(stim, sender):
+    appends_in_search(stim, sender, 1)
+
+
+def section_search_appends_class2(stim, sender):
+    appends_in_search(stim, sender, 2)
+
+
+# ROOT COMPARE IN LANE 0
+# In each window defect A is the first class-0 entry (ids 0, 128 and 256) and the first active defect
+# that the search hands out, so lane 0 takes it in every growth round. B is the 65th class-0 entry, the
+# id of A plus 64, so the two roots differ in bit 6 alone, and A and B first meet in growth round 4.
+# The other class-0 entries are pairs that close in growth round 2. The windows end at different link
+# cycles, so each reaches lane 0 at another point of the slot period.
+def root_bit_pairs(rows, count):
+    found = []
+    for y in rows:
+        for x in (1, 6, 11, 16, 21, 26):
+            found += [(y, x), (y, x + 2)]
+    return found[:count]
+
+
+def section_root_bit(stim, sender):
+    for gap in range(3):
+        between = [(8, 16), (8, 18)] + root_bit_pairs((12, 16, 20, 24, 28), 60)
+        sender.send([(4, 5)] + between[:62] + [(28, 30), (27, 29)])
+        sender.send([(7, 4)])
+        sender.send()
+        sender.send(root_bit_pairs((13, 17, 21, 25, 29), 60) + [(9, 16), (9, 18), (29, 30), (28, 29)])
+        sender.flush(gap=gap)
+    stim.drain()
+
+
+# LINK RESET IN SCAN MODE
+# With scan_mode high and scan_en low the reset pins reach the logic without their synchronizers. A
+# link reset between two streams must still close syn_ready for its whole length and leave the core's
+# windows as they are.
+def section_scan_link_reset(stim, sender):
+    stim.scan_mode(1)
+    sender.config(9, 8)
+    for r in range(3):
+        sender.send([(2, 2)] if r == 1 else [])
+    stim.idle(1)
+    stim.link_reset(2)
+    for r in range(3):
+        sender.send([(4, 4)] if r == 0 else [])
+    sender.flush()
+    stim.drain()
+    stim.scan_mode(0)
+
+
+# MEMBERS DURING APPENDS
+# A committed member can leave before its index write-back when an append holds the write's bank, so
+# the rounds after the seal keep the appends busy through the output pass of window 0.
+def member_pairs(rows, first):
+    return [f for y in rows for f in ((y, first + (y & 1)), (y, first + 2 + (y & 1)))]
+
+
+def section_member_append(stim, sender):
+    for r in range(32):
+        sender.send(member_pairs(range(2, 30), 4 + 8 * (r % 3)) if 1 <= r <= 3 else ())
+    for r in range(24):
+        sender.send(member_pairs(range(2, 30), 4 + 4 * (r % 4)), gap=70)
+    sender.flush()
+    stim.drain()
+
+
+# ROOT HINT UNDER LOAD
+# The core row of five merges in growth round 2, so its root takes the hint in the round-3 sweep. Ten
+# defects join it in the round-3 search and their finds lead the round-4 sweep, all growing the root,
+# so every find engine is busy before the hint is loaded again. The last defect joins in round 4. The
+# race depends on the slot counter's phase at the seal, so the window runs three times with its first
+# beat two link cycles later each time.
+STALE_CORE = [(4, 16, x) for x in (8, 10, 12, 14, 16)]
+STALE_JOINERS = [(2, 15, 7), (3, 18, 16), (4, 13, 5), (4, 13, 9), (4, 13, 13), (4, 13, 17), (4, 17, 5),
+                 (4, 17, 19), (4, 19, 9), (4, 19, 13)]
+STALE_LAST = [(1, 16, 18)]
+
+
+def section_stale_hint(stim, sender):
+    defects = STALE_CORE + STALE_JOINERS + STALE_LAST
+    for first_gap in (0, 2, 4):
+        for r in range(32):
+            sender.send([(y, x) for t, y, x in defects if t == r], gap=first_gap if r == 0 else 0)
+        sender.flush()
+        stim.drain()
+
+
+# COMMIT OF A CLASS-1 PAIR
+# At W = 12 a class-1 pair in round 6 lies past the commit boundary of window 0 and must wait for
+# window 1.
+def section_commit_class1(stim, sender):
+    sender.config(31, 12)
+    for r in range(18):
+        sender.send([(3, 14), (3, 16)] if r == 6 else [])
+    sender.flush()
+    stim.drain()
+
+
+# ROW FIFO DURING THE CLEAR
+# Six single-defect rows of class 0 queue behind the pair's row while the directory banks are
+# cleared at the start of the build.
+def section_row_fifo_fill(stim, sender):
+    sender.send([(4, 14), (4, 16)] + [(y, 30) for y in range(8, 32, 4)] + [(2, 15)])
+    sender.flush()
+    stim.drain()
+
+
+# ROOM OF A CLASS
+# Classes 0, 2 and 3 end with 500 entries and class 1 with 480, then a row of 20 that still fits
+# class 1's 510 slots.
+ROOM_ROUNDS = 24
+
+
+def section_class_room(stim, sender):
+    rng = random.Random(510)
+    target = [500, 480, 500, 500]
+    last = (ROOM_ROUNDS - 1, (2 - ROOM_ROUNDS) % 4 + 28)
+    slots = [0, 0, 0, 0]
+    for t in range(ROOM_ROUNDS):
+        for y in range(32):
+            if (t, y) < last:
+                slots[(t + y) % 4] += 1
+    for t in range(ROOM_ROUNDS):
+        flips = []
+        for y in range(32):
+            if (t, y) >= last:
+                break
+            home = (t + y) % 4
+            count = min(target[home], -(-target[home] // slots[home] // 2) * 2)
+            slots[home] -= 1
+            starts = [x for x in range(30) if sender.masks[y] >> x & 1 and sender.masks[y] >> (x + 2) & 1]
+            rng.shuffle(starts)
+            taken = set()
+            for x in starts:
+                if len(taken) < count and not {x, x + 2} & taken:
+                    taken |= {x, x + 2}
+                    flips += [(y, x), (y, x + 2)]
+            target[home] -= len(taken)
+        if t == last[0]:
+            flips += [(last[1], x) for x in range(1, 21)]
+        sender.send(flips)
+    sender.flush()
+    stim.drain()
+
+
+# EXTENDED RUNS
+# Sign-off's bench takes at most twelve runs, all in use, so further sections join the run of a case
+# that they extend. The extended case holds every step of the released one, then a pause long enough
+# for a stray record to show before the next reset, then each section after a reset of both domains.
+# The bench holds a segment whose windows had all come before its reset to the rules of the last
+# segment, so the released steps keep every check. Their records stay a prefix of the extended
+# case's, which main() checks.
+TAIL_BLOCKS = 25
+
+
+def extended(base, sections, description):
+    def build():
+        stim, _ = CASES[base]()
+        assert stim.steps[-1][0] == model.OP_END
+        stim.steps.pop()
+        stim.idle(TAIL_BLOCKS)
+        for section in sections:
+            stim.both_reset()
+            section(stim, Sender(stim, 31))
+        stim.end()
+        return stim, f"every step of case {base}, then {description}"
+    build.base = base
+    return build
+
+
 CASES = {
     "workload": case_workload,
     "config_flush": case_config_flush,
@@ -607,6 +847,38 @@ CASES = {
     "latency": case_latency,
     "bad_latency": case_bad_latency,
 }
+
+CASES.update({
+    "config_flush_members": extended("config_flush", [section_commit_class1, section_member_append],
+                                     "a class-1 pair past the commit boundary at W = 12, and committed members "
+                                     "leaving while appends hold the index banks"),
+    "resets_scan": extended("resets", [section_scan_link_reset], "a link reset in scan mode"),
+    "long_rows_appends": extended("long_rows", [section_row_fifo_fill, section_search_appends_class1,
+                                                section_search_appends_class2],
+                                  "a row FIFO filled during the clear, and appends of classes 1 and 2 during "
+                                  "the search"),
+    "late_merge_room": extended("late_merge", [section_class_room], "a class-1 row that fills its class to 500"),
+    "review_roots": extended("review", [section_root_bit, section_stale_hint],
+                             "roots that differ in bit 6 in lane 0, and the root hint under load"),
+    "latency_wrap": extended("latency", [section_class3_wrap], "the lane windows across the wrap of class 3"),
+})
+
+
+
+# The bench's own check of a drained segment: the first extended case with one DEFECT record that
+# never comes added after the last WINDOW_END before the reset, which the bench must fail.
+def case_bad_segment():
+    stim, _ = extended("config_flush", [section_commit_class1], "")()
+    return stim, "case config_flush and a class-1 commit, expecting a record that never comes before the reset"
+
+
+def spoil_segment(records):
+    reset = records.index(model.RESET_MARKER)
+    return records[:reset] + [model.defect_record(0, 3, 14, 0)] + records[reset:]
+
+
+CASES["bad_segment"] = case_bad_segment
+SPOILED = {"bad_segment": spoil_segment}
 
 
 # COVERAGE CHECKS
@@ -671,9 +943,14 @@ def main(argv=None):
         stim, description = CASES[name]()
         engine = model.run_steps(stim.steps, keep_trace=args.summary)
         check_case(name, engine)
+        base = getattr(CASES[name], "base", None)
+        if base:
+            released = model.run_steps(CASES[base]()[0].steps).records
+            assert engine.records[:len(released)] == released, f"{name} does not begin with the records of {base}"
         note = [f"Generated by {SCRIPT} from the reference model, do not edit.",
                 f"Case {name}: {description}."]
-        files = {f"{name}.stim": stim.text(note), f"{name}.exp": model.format_exp(engine.records, note)}
+        records = SPOILED[name](engine.records) if name in SPOILED else engine.records
+        files = {f"{name}.stim": stim.text(note), f"{name}.exp": model.format_exp(records, note)}
         for file_name, text in files.items():
             path = os.path.join(args.out, file_name)
             if not args.check:
