@@ -61,6 +61,8 @@ def main():
                         help="assert the paired state equal in every step, as a lemma for induction")
     parser.add_argument("--differ", action="append", default=[],
                         help="a register that the mutation lets differ, left out of the state lemma")
+    parser.add_argument("--tap", action="append", default=[], metavar="WIRE=SIGNAL",
+                        help="drive an undriven wire of the top module from a signal inside a copy")
     parser.add_argument("input")
     parser.add_argument("output")
     args = parser.parse_args()
@@ -166,6 +168,17 @@ def main():
     if pins:
         added += compare_cells("macro_pins", pins, "1'1", "assert")
 
+    # TAPS
+    # The miter's lemmas and caller rules read signals inside the copies through undriven wires.
+    for tap in args.tap:
+        wire, _, signal = tap.partition("=")
+        wire, signal = "\\" + wire, "\\" + signal
+        if wire not in widths or signal not in widths:
+            sys.exit(f"shared_state: no wire {wire if wire not in widths else signal} for the tap {tap}")
+        if widths[wire] != widths[signal]:
+            sys.exit(f"shared_state: the tap {tap} joins {widths[wire]} bits to {widths[signal]}")
+        added.append(f"  connect {wire} {signal}")
+
     body = [edits.get(index, line) for index, line in enumerate(body)]
     with open(args.output, "w") as stream:
         # RTLIL wants a wire declared before its first use
@@ -177,6 +190,8 @@ def main():
     for signal in unpaired:
         print(f"shared_state: unpaired {signal}")
     print(f"shared_state: {len(shared)} macros share their read data, {len(pins)} macro pins compared")
+    if args.tap:
+        print(f"shared_state: {len(args.tap)} signals tapped for the miter")
 
 
 if __name__ == "__main__":
