@@ -578,3 +578,80 @@ recorded in the run record *Release 1.5*, and of CI on 08edd1a.
        before the release.
      - CI's recorded time: 1,579 s (26.3 min) alone on a clean clone of
        08edd1a, within the plan's 30 minutes and over the aim of 20 (open)
+
+An eighth review covered the release 1.6 plan, the bench's strength across
+mutant draws. Its rows are V1 to V5. Their results are those of the release
+1.6 run of f608501 recorded in the run records *Release 1.6* and
+*Mutant draws of release 1.6*, and of CI on f608501.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 34 8 30 24
+
+   * - id
+     - failing case
+     - severity
+     - fix, or reason for none
+     - covered by
+   * - V1
+     - A coverage bar of 99.6% of lines and 99.0% of branches reads rounded
+       figures: the released RTL covers 1,620 of 1,627 lines (99.57%) and
+       661 of 668 branches (98.95%), so every set misses it unless one more
+       line and branch are reached, and a new exclusion would be the easy way
+       out.
+     - serious
+     - No set loses a line or branch that it covered at release 1.5, counted;
+       no exclusion is added.
+     - ``make coverage-compare`` against runs/release_1_5_coverage.txt in
+       ``make signoff``, and ``make test-coverage-compare`` with a report one
+       line and one branch short: 8 of 8 levels hold release 1.5's counts with no branch lost, the released RTL at 1,620 of 1,627 lines and 663 of 668 branches, two branches more than at release 1.5 (the scan-mode path of the link reset and the lane's slot wrap); the bad report fails on its lost line and branch (passes)
+   * - V2
+     - Exact port timing for the cycles-only survivors would need a cycle
+       table measured on the RTL for each set and seed, which checks the RTL
+       against itself, since the interface states only bounds.
+     - serious
+     - Cycles-only survivors are answered by bounds derived from stated
+       latencies and rates, as the latency case does, and the rest are
+       listed with their measured difference.
+     - the survivor table (Verification of ufd_engine, section Release 1.6):
+       S11 is caught by the lane bound across the class-3 wrap; 17 places are
+       listed as cycles only with their measured differences; no cycle count
+       measured on the RTL is in the bench or the documents (passes)
+   * - V3
+     - At a true rate of 90% a draw of 30 leaves five or more survivors with
+       probability 0.18, and a set's seven draws all pass with probability
+       0.26. One seed draws nearly the same mutants in all four sets, so the
+       28 draws are about seven samples.
+     - moderate
+     - Aim at 96% pooled per set, give each set's worst draw and pooled rate
+       over the seven fixed draws, and claim no rate at any other draw.
+     - the draw table (run record *Mutant draws of release 1.6*): each set's
+       worst draw is seed 5, at 25, 25, 26 and 26 of 30, and the pooled
+       rates over all modules are 94.3%, 94.3%, 94.8% and 94.8%, under the
+       aim of 96%; seed 5 of the released and error-cause sets stays under
+       the bar after three attempts (open)
+   * - V4
+     - Each mutant repeats the twelve runs, the mutants item already ends
+       1,072 to 1,826 s into a sign-off, and CI takes 26.3 of about 30
+       minutes with three function sets side by side. CI runs no gated set.
+     - moderate
+     - The runs' time is set from a CI run with the new bench, CI keeps its
+       three sets, and the gated set's default draw runs in its sign-off in
+       ``make signoff``.
+     - CI's recorded time and the bench's run time: 1,636 s (27.3 min) alone
+       on a clean clone of f608501, within the plan's 30 minutes and over
+       the aim of 20; the twelve runs took 7.3, 7.2 and 9.2 s in CI's three
+       function checks (5.8 s at release 1.5), under the budget of 30 s;
+       the gated set's default draw ran in the sign-off of ``ufd_engine_lp``
+       (passes)
+   * - V5
+     - The lock held the bench, twelve cases and the error-cause patch, not
+       design.json, the gated patch or the idle-beat patch; only the released
+       .exp files had to stay equal, so a changed READY pattern in a .stim
+       would weaken a run with its records unchanged.
+     - moderate
+     - The released cases' .stim files stay byte-equal too; after the release
+       the bench, every case, design.json and the three patches are locked.
+     - ``signoff run --only lock`` in every function check and sign-off run:
+       the twelve released cases' .stim and .exp files byte-equal to the
+       lock (passes); the lock after landing is outside the repository

@@ -508,9 +508,17 @@ The windows are:
        most one slot period and one dispatch cycle for each further defect
        (128). The output pass takes a hop and two records more for each
        (12).
+   * - after 508 entries of class 3 in windows of their own, the last two
+       windows again, so that the four-defect window's class-3 range ends
+       past the wrap from slot 509 to slot 0
+     - the one-defect window + 242
+     - The wrap changes no access, since two consecutive slots lie in
+       different banks also across it (*Specification of ufd_engine*,
+       section Memories), and the derivation above holds.
 
-The latency case of the testbench (``+case=latency``) sends these windows in
-this order and checks each bound.
+The latency case of the testbench (``+case=latency``) sends the first four
+windows in this order and checks each bound. Run latency_wrap sends them, then
+the class-3 fill and the last two windows again.
 
 Resets
 ------

@@ -230,6 +230,8 @@ Notes on the layout of the stores:
 - A class holds 510 slots, an even number, so the buffer wraps from slot 509 in
   bank 2k+1 to slot 0 in bank 2k. Two consecutive slots are always in different
   banks, also across the wrap, and one query reads two entries in one cycle.
+  A window's range of a class may end past the wrap. The scanners, the
+  dispatcher and the lanes read across it at the same rate as within a lap.
 - Slots 510 and 511 never hold a defect. Their root-table entries are the
   virtual boundary nodes, one for each check type and side (codes 0 to 7). A
   cluster that reaches a side is not linked under its node, since that would

@@ -31,7 +31,8 @@ pin or pins low for exactly 64 ns, the minimum length of *Interface of
 ufd_engine*, section Resets. The assertion lies at a random point of the link
 cycle (0.45 ns to 3.1 ns after the edge) that the step's argument selects,
 and the bench moves every pin change at least 30 ps away from both clocks'
-edges. The scan inputs are held at 0.
+edges. The scan inputs are held at 0, but for ``scan_mode`` in a SCAN_MODE
+step.
 
 Inputs change 0.4 ns after a link edge and 0.1 ns after a core edge. A
 nonblocking write at the edge itself, from a process that waits on the clock,
@@ -55,6 +56,9 @@ The bench reads ``NAME.stim`` and ``NAME.exp`` with ``$readmemh`` for
   core cycles and then 1, or random 10%.
 * BOUND gives a cycle bound to the next window sealed, either alone or on top
   of the cycles of the window before it.
+* SCAN_MODE sets ``scan_mode`` to its argument at the next link edge, with
+  ``scan_en`` at 0, so the reset pins reach the logic without their
+  synchronizers. The reference model ignores the step.
 * END waits for the remaining expected windows, then 4,000 core cycles more,
   so that an extra record is seen.
 
@@ -86,7 +90,9 @@ Cluster ids and the order of records inside a window are free, as the
 specification allows. In a segment that ends with a core reset, windows that
 had not sent their WINDOW_END when the reset came may be lost, so only the
 received windows of that segment are compared and none may be extra. The last
-segment must match exactly. The cases put a DRAIN before each core reset, so in
+segment must match exactly, and so must a segment whose expected windows had
+all arrived before its reset, since any record after its last WINDOW_END is
+then one too many. The cases put a DRAIN before each core reset, so in
 practice every window is compared.
 
 Port checks
@@ -174,18 +180,21 @@ Runs
      - d = 31, W = 32, 0.1% noise, 176 rounds at one round per microsecond,
        ``clu_ready`` at 1; window cycles
      - R9, throughput budget
-   * - ``+case=config_flush +seed=2``
+   * - ``+case=config_flush_members +seed=2``
      - CONFIG during a seal and during growth, FLUSH mid-stream, junk at
-       non-check positions, new settings applied only to later windows
+       non-check positions, new settings applied only to later windows; then
+       a class-1 pair past the commit boundary at W = 12, and committed
+       members leaving while appends hold the index banks
      - R1
    * - ``+case=dense +seed=3``
      - a window of 2,016 defects with home class 0 over 510, no loss, then a
        window of 2,112 defects with rows dropped and the overflow flag
      - R2
-   * - ``+case=resets +seed=4``
+   * - ``+case=resets_scan +seed=4``
      - each reset alone and both, in mid-packet and between packets, traffic
        in the first link cycle after each release, the reset walked over eight
-       link cycles after a payload beat, port probes in every pulse
+       link cycles after a payload beat, port probes in every pulse; then a
+       link reset with ``scan_mode`` high
      - R3, R6, R8, S1, S3, S4
    * - ``+case=resets +seed=5 +verilator+rand+reset+2 +verilator+seed+5``
      - the same case from a random start state and another clock phase
@@ -202,22 +211,28 @@ Runs
      - no side for one type (unfinished after round 63), side codes 0 to 7,
        future edge of a cut window, past edge of a reload window
      - R7, R9, S2
-   * - ``+case=long_rows +seed=9``
-     - rows of three to eight defects of one type
+   * - ``+case=long_rows_appends +seed=9``
+     - rows of three to eight defects of one type; then a row FIFO filled
+       while the directory banks are cleared, and appends of classes 1 and 2
+       during the search of the window before
      - R10
-   * - ``+case=review +seed=10``
+   * - ``+case=review_roots +seed=10``
      - the six-defect case, a pair that merges only through an active cluster;
-       then a round gap while window 2 grows, the error flag on window 3 only
+       then a round gap while window 2 grows, the error flag on window 3 only;
+       then roots that differ in bit 6 alone in lane 0, and the root hint
+       while every find engine is busy
      - S2, S3, S5, S6
-   * - ``+case=latency +seed=11``
+   * - ``+case=latency_wrap +seed=11``
      - the cycle bounds of *Interface of ufd_engine*, section Cycle bounds: an
        empty window, 240 side contacts back to back at the union writer, one
-       isolated defect and one defect for each lane
+       isolated defect and one defect for each lane; then the lane windows
+       again with class 3's range across its wrap
      - throughput budget
-   * - ``+case=late_merge +seed=12``
+   * - ``+case=late_merge_room +seed=12``
      - no side enabled, a pair of type 1 that first meets in growth round 33
        with both radii above 32, one round before one of its defects reaches
-       the future edge
+       the future edge; then class 1 filled to 480 entries and a row of 20
+       that still fits
      - R7
 
 The run list for the design description is:
@@ -225,17 +240,23 @@ The run list for the design description is:
 .. code-block:: json
 
    ["+case=workload +seed=1",
-    "+case=config_flush +seed=2",
+    "+case=config_flush_members +seed=2",
     "+case=dense +seed=3",
-    "+case=resets +seed=4",
+    "+case=resets_scan +seed=4",
     "+case=resets +seed=5 +verilator+rand+reset+2 +verilator+seed+5",
     "+case=errors +seed=6",
     "+case=backpressure +seed=7",
     "+case=sides +seed=8",
-    "+case=long_rows +seed=9",
-    "+case=review +seed=10",
-    "+case=latency +seed=11",
-    "+case=late_merge +seed=12"]
+    "+case=long_rows_appends +seed=9",
+    "+case=review_roots +seed=10",
+    "+case=latency_wrap +seed=11",
+    "+case=late_merge_room +seed=12"]
+
+Since release 1.6 six runs take an extended case: every step of the released
+case, a pause of 25 blocks of 64 link cycles, then further sections, each
+after a reset of both domains (section Release 1.6). The released cases'
+stimulus and expected records are unchanged, and the released records are a
+prefix of the extended case's, which the generator checks.
 
 Results
 -------
@@ -732,15 +753,16 @@ of the release run of ``ufd_engine_lp`` (run record *Release 1.4*):
 Not checked
 -----------
 
-* The scan ports are held at 0 and ``scan_out`` is not read. The scan chains
-  are checked by their own shift simulation.
+* The scan ports are held at 0, but for ``scan_mode`` in the link reset of run
+  resets_scan, and ``scan_out`` is not read. The scan chains are checked by
+  their own shift simulation.
 * The bench cannot see when the logic behind a port enters or leaves reset. It
   checks that each port is closed from half the minimum reset length until the
   release, and that the first beat offered after the release is taken and
   used.
-* Window cycles are bounded only for the workload (12,800) and for the four
-  windows of the latency run. Mutants 95, 107 and 111 change cycles that no
-  stated latency bounds.
+* Window cycles are bounded only for the workload (12,800) and for the six
+  windows of the latency_wrap run. The survivors answered as cycles only in
+  section Release 1.6 change cycles that no stated latency bounds.
 * The internal nine-cycle bound on lane queries (R10) is an assertion inside
   the RTL, not in this bench, which reaches no signal inside the design.
 
@@ -798,4 +820,512 @@ and run causes_idle fail. Seed 5 draws mutant 17, ``write_enable`` stuck at 0,
 which run review catches (``make metal-mutants-enable``). That draw catches 23
 of 30 over all modules, under the bar of 26. Its survivors (12, 18, 22, 23, 27,
 30, 31 and control mutant 90) lie outside ``link_fifo`` and were not analysed
-one by one. They stay open.
+one by one at this release; section Release 1.6 answers each of them.
+
+Release 1.6
+-----------
+
+Release 1.6 changes no RTL and no layout. It strengthens the bench and its
+cases against the survivors of seven mutant draws on each of the four RTL
+sets, and measures the bench over those draws.
+
+Draws
+~~~~~
+
+The four sets are the released RTL (``ufd_engine``, ``ufd_engine_eco``), the
+error-cause RTL (``ufd_engine_eco2``, ``ufd_engine_dense``,
+``ufd_engine_fast``), the gated RTL (``ufd_engine_lp``, ``ufd_engine_spare``)
+and the idle-beat RTL (``ufd_engine_metal``). Each is drawn by sign-off's own
+mutants check at its default draw and at ``--seed`` 1 to 6, seeds fixed before
+any draw was run (``make draws``, each draw in its own folder under
+build/draws, four side by side at four threads; ``make draw-table`` writes
+the table from their reports). A draw comes from each expression's own text,
+so one seed draws nearly the same mutants in every set, and the 28 draws are
+about seven samples of the bench, not 28. The table gives no rate at any other
+draw.
+
+On the release commit f608501 (run record *Mutant draws of release 1.6*),
+the draws catch:
+
+.. list-table::
+   :header-rows: 1
+
+   * - set
+     - over all modules, default and seeds 1 to 6 (of 30)
+     - pooled
+     - in control logic (of 20)
+     - pooled
+   * - released
+     - 29, 30, 28, 28, 29, 25, 29
+     - 198 of 210 (94.3%)
+     - 16, 16, 19, 18, 16, 19, 18
+     - 122 of 140 (87.1%)
+   * - error-cause
+     - 29, 30, 28, 28, 29, 25, 29
+     - 198 of 210 (94.3%)
+     - 17, 16, 19, 18, 16, 19, 18
+     - 123 of 140 (87.9%)
+   * - gated
+     - 29, 30, 28, 28, 29, 26, 29
+     - 199 of 210 (94.8%)
+     - 17, 16, 19, 18, 16, 19, 18
+     - 123 of 140 (87.9%)
+   * - idle-beat
+     - 29, 30, 28, 28, 29, 26, 29
+     - 199 of 210 (94.8%)
+     - 17, 16, 19, 17, 16, 19, 18
+     - 122 of 140 (87.1%)
+
+Every draw meets the bar of 14 of 20 in control logic. Over all modules every
+draw of the gated and idle-beat sets meets the bar of 26 of 30, and seed 5 of
+the released and error-cause sets catches 25, one under it. Each set's worst
+draw is seed 5 (25, 25, 26 and 26 of 30), and each pooled rate is under the
+aim of 96%. With the bench of release 1.5 the same draws caught 189, 190, 191
+and 191 of 210, with seeds 3 and 5 under the bar in every set
+(runs/draws_1_5_bench.txt).
+
+Survivors
+~~~~~~~~~
+
+The draws of the release 1.5 bench, on the development build of 249a463
+(runs/draws_1_5_bench.txt), left 43 places and changes, merged over draws and
+sets. Each was run on the 12 runs and on directed windows with the draw's own
+mutant build, and the RTL around it was read. The answers:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 15 30 50
+
+   * - place
+     - mutants (set/seed#number)
+     - change
+     - effect and answer
+   * - S01
+     - all four sets, default #25
+     - ``row_directory``: bit 2 of the index request OR stuck at 1
+     - An extra read of index bank 2 during the directory build, which no
+       unit takes; the 12 runs keep their cycles. The proof on ``ufd_core``
+       (abc pdr) was undecided after 601 s. Survivor.
+   * - S02
+     - all four, seed 5 #17 (#18 idle-beat)
+     - ``candidate_arbiter``: the turn after lane 3 goes to lane 1
+     - Only the order of union requests changes, -98 to +149 cycles on the
+       runs. Cycles only: the clusters are independent of union order
+       (*Specification of ufd_engine*, section Function).
+   * - S03
+     - all four, seed 4 #7 (#8)
+     - ``candidate_arbiter``: bit 0 of a constant in ``l >= turn``
+     - The pick is still a requesting lane and drives both the ready and
+       the registered pair, so no candidate is lost or repeated. Cycles
+       only, as S02.
+   * - S04
+     - idle-beat, seed 3 #104 (control)
+     - ``candidate_arbiter``: ``union_valid`` resets to 1
+     - One stray union request after every core reset. From any state
+       reached by operation it changes nothing (core resets 2 to 70 blocks
+       after a 320-defect window). From a random power-up state, case review
+       with ``+verilator+rand+reset+2`` hangs at 5 of 8 simulator seeds. No
+       run but resets seed 5 starts from a random state. Survivor.
+   * - S05
+     - all four, seed 2 #5
+     - ``candidate_arbiter``: bit 0 of a constant in the turn's wrap test
+     - Order only. Cycles only, as S02.
+   * - S06
+     - all four, default #107 (#108, #109)
+     - ``candidate_arbiter``: ``load`` inverted as the turn's condition
+     - Order only. Cycles only, as S02.
+   * - S07, S08
+     - all four, seed 5 #22
+     - ``union_find``: the root hint's clock stuck at 0
+     - The hint registers keep their power-up value. From the check's
+       all-ones start that is id 0x7FF, which no entry uses, so finds walk
+       one hop further (+702 cycles in the member section). From another
+       power-up value a find could take a wrong root; the dense case from
+       random starts caught it at 1 of 6 simulator seeds, which was not
+       taken as a test. Survivor.
+   * - S09
+     - all four, seed 2 #13
+     - ``defect_extract``: the FLUSH token dropped behind an ABORT or
+       RESTART of the same beat
+     - The ABORT or RESTART already ends the stream, so the FLUSH would do
+       nothing. 38 of 224 beats of a directed window are taken 2 to 376
+       cycles earlier, every record at its cycle. Cycles only: the interface
+       leaves the time at which ``syn_ready`` takes a beat free (*Interface
+       of ufd_engine*, section Ports).
+   * - S10
+     - all four, seed 2 #90 (control)
+     - ``dispatcher``: the read pointer's wrap test stuck at 0
+     - Two extra reads of slots 510 and 511, which are never written and
+       read as consumed; dense takes 33 cycles fewer. Cycles only from the
+       bench's start; from random memory contents a stray defect could
+       follow. Survivor.
+   * - S11
+     - all four, seed 6 #11
+     - ``dispatcher``: bit 9 (the lap) of class 3's read end stuck at 0
+     - About 510 extra reads in every search round once a range ends in the
+       second lap. Caught by run latency_wrap (class-3 wrap): window 2 took
+       19,444 cycles against its bound of 3,153.
+   * - S12
+     - all four, seed 3 #10 (#11)
+     - ``find_pass``: a member's sent flag never cleared
+     - Every committed member after one that left ahead of its index
+       write-back is dropped. Caught by run config_flush_members (members
+       during appends): 11 defects of 168 received in window 0.
+   * - S13
+     - all four, seed 1 #109 (#110)
+     - ``find_pass``: bit 15 of ``tag_fields`` write select stuck at 1
+     - Tag 15 is never allocated, since at most 12 finds are in flight (the
+       highest tag seen was 11). No effect found, not proved. Survivor.
+   * - S14, S17
+     - all four, seed 5 #30; seed 6 #108
+     - ``growth_lane`` 3: the prepared line's registers load when not
+       needed
+     - The extra loads write the value the register holds, and it is
+       reloaded before any read; the runs keep their cycles. Proved
+       equivalent on ``growth_lane`` (lane 3) by ``make mutant-proofs``
+       (smtbmc z3, k-induction at depth 4, 119 s and 111 s) under the
+       caller rule that ``distance`` changes only while the lane is idle,
+       which ``window_ctrl`` keeps by taking a CONFIG only with an empty
+       window queue; the rule itself is not proved. Sign-off's own proof is
+       undecided, so both stay in the draws' count.
+   * - S15
+     - all four, seed 3 #30 (#31)
+     - ``growth_lane`` 0: bit 6 of the context root inverted
+     - The lane drops a candidate whose root differs in bit 6 alone. Caught
+       by run review_roots (root bit 6): a pair takes code 8 instead of 15.
+   * - S16
+     - all four, default #95
+     - ``growth_lane`` 2: ready only while its second context is free
+     - Lane 2 takes fewer defects, up to +3,762 cycles (dense); the
+       workload's worst window goes to 2,200 cycles of 12,800 and the
+       latency windows keep their bounds (2,214 of 2,406; 3,097 of 3,155).
+       Cycles only: lane timing is free (*Specification of ufd_engine*,
+       section Function).
+   * - S18
+     - all four, seed 1 #100 (#101)
+     - ``lane_xbar``: the appender no longer held off in the dispatcher's
+       period of bank 5
+     - Dispatcher and appender are both granted the bank; the dispatcher's
+       read returns another entry. Caught by run long_rows_appends (class-2
+       appends during the search): 164 clusters of 168.
+   * - S19, S20
+     - all four, seed 4 #102, #100 (control)
+     - ``lane_xbar``: lane 0's index use claimed in every cycle
+     - The service slot of bank 7 or 5 is blocked while lane 0 reads an odd
+       slot; the owning lane always wins. -96 to +633 cycles. Cycles only:
+       the appends and the dispatcher take free slots at no stated rate
+       (*Specification of ufd_engine*, section Window sequence).
+   * - S21
+     - all four, seed 3 #95 (control)
+     - ``lane_xbar``: ``app_turn`` reset value stuck at 0
+     - The dispatcher keeps priority; appends only wait. The runs keep
+       their cycles, the sections move by -8 to +38. Cycles only, as S19.
+   * - S22
+     - all four, seed 3 #102 (control)
+     - ``lane_xbar``: ``app_req[2]`` inverted
+     - The double grant of S18 on bank 2. Caught by run long_rows_appends
+       (class-1 appends): 160 clusters of 168.
+   * - S23
+     - all four, seed 6 #13
+     - ``packet_rx``: ``rx_valid`` stuck at 1 into ``defect_extract``
+     - Every event bit and every use of the accept also needs a real event.
+       Proved equivalent on ``packet_rx`` with ``defect_extract`` (smtbmc
+       z3, depth 4, 12 s), assuming only a first core reset. It stays in the
+       draw's count.
+   * - S24
+     - all four, seed 3 #3 (#4)
+     - ``reset_ctrl``: the hold term of ``link_closed`` removed
+     - Differs only for a reset pin low for less than 40.8 ns, against the
+       64 ns minimum; a unit bench of 32,000 legal resets showed no
+       difference. A proof on ``reset_ctrl`` with its synchronizers (both
+       pins low from power-up, every pulse at least 20 link edges) passed
+       with abc pdr in 217 s when run alone, but was undecided at its
+       600 s limit in ``make mutant-proofs`` beside other proofs, so it is
+       not kept. Survivor.
+   * - S25
+     - all four, seed 5 #90 (control)
+     - ``reset_ctrl``: ``releasing`` lasts one cycle
+     - ``syn_ready`` reopens up to one core cycle sooner, still after the
+       core is out of reset; -200 to +55 cycles. Cycles only: the interface
+       states when the ports may reopen, not how soon (*Interface of
+       ufd_engine*, section Resets).
+   * - S26
+     - all four, seed 5 #31
+     - ``reset_ctrl``: the ``3'b110`` item of the hold decode reads
+       ``3'b100``
+     - ``core_hold`` and ``core_rst`` toggle until the acknowledgement
+       drops, so ``syn_ready`` reopens up to 17 ns later (46.3 ns against
+       29.3 ns); up to +287 cycles. Cycles only, as S25.
+   * - S27
+     - all four, seed 3 #23 (#22)
+     - ``reset_sync``: the scan-mode path of the link reset stuck on
+     - With ``scan_mode`` high the link side stays in reset. Caught by run
+       resets_scan (link reset in scan mode): watchdog, no transfer.
+   * - S28
+     - all four, seed 5 #23
+     - ``reset_sync``: ``link_rst_n`` ignored in scan mode
+     - The link port stays open during a link reset. Caught by run
+       resets_scan: a beat taken while a reset is asserted.
+   * - S29
+     - released, seed 1 #8
+     - ``row_directory``: bit 1 of an entry's round lost in the commit test
+     - Invisible when windows start on a multiple of 4 rounds. Caught by run
+       config_flush_members (class-1 commit at W = 12): the pair is
+       committed one window early.
+   * - S30
+     - all four, seed 5 #12
+     - ``row_directory``: the row FIFO's credit misses one read in flight
+     - A fifth row overwrites the class's first row during the clear.
+       Caught by run long_rows_appends (row FIFO during the clear): 9
+       clusters of 8.
+   * - S31
+     - all four, default #99 (control)
+     - ``row_directory``: ``flight_valid`` loses its reset
+     - Proved equivalent on ``row_directory`` by ``make mutant-proofs``
+       (smtbmc z3, k-induction at depth 4, 319 s), with every reset held for
+       4 of its 51 minimum core edges. Sign-off's own proof is undecided, so
+       it stays in the draw's count.
+   * - S32
+     - all four, seed 4 #2
+     - ``spatial_index``: bit 4 of a constant in class 1's free count
+     - Class 1 holds 494 entries instead of 510. Caught by run
+       late_merge_room (class room): a row of 20 dropped, overflow set.
+   * - S33
+     - all four, seed 3 #109 (control)
+     - ``spatial_index``: ``alloc`` stuck at 1 as the condition of the
+       extract round
+     - The window controller hands over a new round only while the appender
+       is idle, so the held round never changes within a row. No effect
+       found, not proved. Survivor.
+   * - S34
+     - released and error-cause, seed 5 #16
+     - ``row_directory``: directory bank 3's enable stuck at 1
+     - The request registers load only with a request, so the bank repeats
+       its last access of the same word; the build's clear erases anything
+       earlier. Proved equivalent on ``row_directory`` with a model of each
+       copy's bank-3 macro (smtbmc z3, depth 3, 233 s), with ``scan_en`` at
+       0 and the caller rule that after a core reset bank 3 reads a word
+       only after writing it (the build clears every bank before the lanes
+       read), which is not proved. Set aside at the gated levels, whose
+       wrapper has the kit RAM's pins; a survivor in the draws' count
+       elsewhere.
+   * - S35, S36
+     - all four, seed 6 #91 (control); seed 3 #11 (#28)
+     - ``uf_bank``: fixed grant priority; one engine never preferred
+     - Only the grant order changes. Cycles only: the find engines are
+       interleaved over the banks at no stated order (*Specification of
+       ufd_engine*, section Union-find unit).
+   * - S37
+     - all four, seed 1 #98 (#99, control)
+     - ``uf_find_engine`` 1: ``free`` also high while it holds a result
+     - Used only while the engine is idle or takes its result, where both
+       agree under union_find's caller rules. No effect found, not proved.
+       Survivor.
+   * - S38, S39
+     - all four, seed 4 #98 (control); seed 1 #101 (#102, control)
+     - ``uf_find_engine``: path compression shortened or off
+     - Paths stay longer and later finds take more hops; the roots are the
+       same. Cycles only: the specification states no rate for the finds
+       that compression shortens (*Specification of ufd_engine*, section
+       Union-find unit).
+   * - S40
+     - all four, seed 5 #27
+     - ``uf_find_engine`` 6: the hint used when not valid
+     - A find takes an old root entry and writes the old size back. Caught
+       by run review_roots (root hint under load): a cluster of size 6
+       instead of 16.
+   * - S41
+     - released, default #111 (control)
+     - ``union_find``: the write token reloaded in every cycle
+     - A waiting write can lose the token for a cycle; latency window 3 went
+       from 3,092 to 3,097 cycles against 3,160. Cycles only: the rate of
+       grow and compression writes is not stated.
+   * - S42
+     - all four, seed 4 #92 (control)
+     - ``window_ctrl``: ``aborting`` not cleared by the abort
+     - A second abort with no row since the first skips a restore that has
+       nothing to undo, one cycle earlier. Cycles only.
+   * - S43
+     - all four, seed 1 #104 (#105, control)
+     - ``window_ctrl``: bit 11 of the window number stuck at 0
+     - Only a core reset restarts the numbering, so window 2,048 needs 2,049
+       streams, 543,000 cycles (about 5 s a run on the RTL and far longer at
+       gate level). A long counter that no short run reaches. Survivor.
+
+New sections
+~~~~~~~~~~~~
+
+Sign-off's bench takes at most twelve runs, all in use, so each new section
+joins a run of a case that it extends (section Runs). The generator builds the
+sections from the reference model like any case and checks that the released
+records are a prefix of the extended case's.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 20 42 16
+
+   * - section
+     - run
+     - what it sends
+     - answers
+   * - class-1 commit
+     - config_flush_members
+     - W = 12, a class-1 pair in round 6, past the commit boundary of window 0
+     - S29
+   * - members during appends
+     - config_flush_members
+     - window 0 of 168 committed defects, and dense rounds every 70 link
+       cycles after its seal, so appends hold the index banks through its
+       output pass
+     - S12
+   * - link reset in scan mode
+     - resets_scan
+     - ``scan_mode`` high, a short stream, a link reset between two streams
+     - S27, S28
+   * - row FIFO during the clear
+     - long_rows_appends
+     - a pair as class 0's first row, then six single-defect rows of class 0
+       while the directory banks are cleared
+     - S30
+   * - appends during the search, classes 1 and 2
+     - long_rows_appends
+     - four 16-round streams at W = 32 with every side enabled, side defects
+       and inner pairs in every row of one class, paced so that each
+       stream's appends overlap the search of the window before
+     - S22, S18
+   * - root bit 6
+     - review_roots
+     - three windows in which lane 0 takes a defect whose partner's root
+       differs from its own in bit 6 alone, ending 0, 1 and 2 link cycles
+       apart
+     - S15
+   * - root hint under load
+     - review_roots
+     - a five-defect cluster whose root takes the hint, ten defects that join
+       it and keep every find engine busy in the next sweep, three times
+       with the first beat 0, 2 and 4 link cycles later
+     - S40
+   * - class-3 wrap
+     - latency_wrap
+     - 508 entries into class 3, then the latency case's one-defect and
+       four-defect windows, whose class-3 range ends past the wrap, with the
+       four-defect window's bound of *Interface of ufd_engine*, section Cycle
+       bounds
+     - S11
+   * - class room
+     - late_merge_room
+     - classes 0, 2 and 3 filled to 500 entries and class 1 to 480, then a
+       class-1 row of 20, which still fits its 510 slots
+     - S32
+
+Each section passed on every set's unmutated design and failed on the mutant
+of every set whose draw holds it, at every seed of the runs tried and, for the
+sections that race with the slot schedule (appends, root bit, root hint), at
+other link phases too.
+
+Two checks of the bench were made stricter:
+
+* A segment whose expected windows had all arrived before its closing reset is
+  now compared as the last segment is, so a record after its last WINDOW_END
+  fails. Before, only the received windows of a segment that ended in a reset
+  were compared, which let the extended cases' released part lose the end
+  checks it had as a whole run. ``make test-bench-bounds`` runs case
+  bad_segment, whose expected records hold one record more before its first
+  reset, and the bench must name that segment alone; the bench of release 1.5
+  passes it.
+* The runs' budget in the design description falls from 40 s to 30 s, so that
+  the bench cannot grow silently. The function checks of the four sets, side
+  by side at four threads each on the development build, took 9.1, 10.9, 10.1
+  and 12.1 s for the twelve runs (5.2 to 11.0 s at release 1.5, in its
+  release run's three lanes).
+
+Proofs
+~~~~~~
+
+``make mutant-proofs`` proves mutant 99 (S31) on ``row_directory``: the
+released unit and a copy with ``flight_valid``'s reset removed
+(tests/mutants/flight_valid_reset.patch), every output compared in every
+cycle from a shared power-up state, the four directory macros cut out with
+their pins compared, and every reset held for 4 core edges of the 51 that the
+minimum reset gives. abc pdr did not finish in 10 minutes; smtbmc z3 proves it
+by k-induction at depth 4, with lemmas that are proved, not assumed, in
+319 s. ``make test-mutant-proofs`` puts a caught mutant (directory bank 3's
+write enable stuck at 0) in place of the mutation, which fails at step 0. A
+proof of mutant 25 (S01) on ``ufd_core`` was run from a scratch copy with abc
+pdr and was undecided after 601 s, so 25 stays a survivor and has no target.
+
+Four more proofs of the same form answer S34, S23, S14 and S17 (table above).
+abc pdr reached its limit on each, and smtbmc z3 proves each by k-induction
+with proved lemmas. Three of them rest on a rule of the unit's caller that is
+read from the RTL and stated as an assumption, not proved: bank 3 of the
+directory is read only at a word written since the last core reset (S34), and
+a lane's ``distance`` changes only while the lane is idle (S14, S17). In all,
+11 places are caught by the new sections, 17 change cycles only, 5 are proved
+to change no output and 10 stay survivors without an answer (S01, S04, S07,
+S08, S10, S13, S24, S33, S37, S43). The
+survivors whose effect was found at no port and that have no proof (S13,
+S24, S33, S37) stay survivors, S24 because its proof did not finish within
+its limit in ``make mutant-proofs``.
+
+Coverage
+~~~~~~~~
+
+``make coverage-compare`` holds every level's recorded run to the line and
+branch counts of the release 1.5 build (runs/release_1_5_coverage.txt) and
+fails on a branch that was covered then and is not now. No exclusion is used.
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - lines covered (release 1.5)
+     - branches covered (release 1.5)
+     - result
+   * - ``ufd_engine``
+     - 1,620 of 1,627 (1,620)
+     - 663 of 668 (661)
+     - passes; newly covered: rtl/growth_lane.sv:760 cond_then (growth_lane), rtl/reset_sync.sv:18 cond_then (reset_sync)
+   * - ``ufd_engine_eco``
+     - 1,620 of 1,627 (1,620)
+     - 663 of 668 (661)
+     - passes; newly covered: rtl/growth_lane.sv:760 cond_then (growth_lane), rtl/reset_sync.sv:18 cond_then (reset_sync)
+   * - ``ufd_engine_eco2``
+     - 1,640 of 1,647 (1,640)
+     - 672 of 677 (670)
+     - passes; newly covered: rtl/growth_lane.sv:760 cond_then (growth_lane), rtl/reset_sync.sv:18 cond_then (reset_sync)
+   * - ``ufd_engine_dense``
+     - 1,640 of 1,647 (1,640)
+     - 672 of 677 (670)
+     - passes; newly covered: rtl/growth_lane.sv:760 cond_then (growth_lane), rtl/reset_sync.sv:18 cond_then (reset_sync)
+   * - ``ufd_engine_fast``
+     - 1,640 of 1,647 (1,640)
+     - 672 of 677 (670)
+     - passes; newly covered: rtl/growth_lane.sv:760 cond_then (growth_lane), rtl/reset_sync.sv:18 cond_then (reset_sync)
+   * - ``ufd_engine_lp``
+     - 1,648 of 1,655 (1,648)
+     - 676 of 681 (674)
+     - passes; newly covered: rtl/growth_lane.sv:760 cond_then (growth_lane), rtl/reset_sync.sv:18 cond_then (reset_sync)
+   * - ``ufd_engine_spare``
+     - 1,648 of 1,655 (1,648)
+     - 676 of 681 (674)
+     - passes; newly covered: rtl/growth_lane.sv:760 cond_then (growth_lane), rtl/reset_sync.sv:18 cond_then (reset_sync)
+   * - ``ufd_engine_metal``
+     - 1,648 of 1,655 (1,648)
+     - 676 of 681 (674)
+     - passes; newly covered: rtl/growth_lane.sv:760 cond_then (growth_lane), rtl/reset_sync.sv:18 cond_then (reset_sync)
+
+``coverage against the reference: 8 of 8 levels pass`` (make coverage-compare in the release run).
+
+Not run
+~~~~~~~
+
+* The draws were run twice: on the release 1.5 bench (development build) and
+  on the release commit's clean checkout. The bench was not drawn again in
+  between; its sections were checked against each survivor with the draws'
+  own mutant builds.
+* No run starts a second time from a random power-up state, which would catch
+  S04 and might catch S07; the one random-start run (resets, seed 5) catches
+  neither.
+* Window 2,048 (S43) is not reached: 2,049 streams take about 543,000 cycles.
+* The survivors without a proof keep their reading of the RTL as the only
+  evidence of no effect.

@@ -169,3 +169,21 @@ level differs from ``ufd_engine_lp`` at one record of causes (record 1,437),
 where the ``4'hF`` after the sequence of both resets no longer sets the error
 flag and cause bit 5. The copy's cases therefore use ``4'hB`` and ``4'hE``.
 
+
+Bench changes of release 1.6
+----------------------------
+
+Release 1.6 changes the released bench, model, case generator and run list,
+and the three patches carry those changes into their copies. Their RTL hunks
+are byte-equal to release 1.5's, so every copy's RTL, and every level's
+netlist and routed views, stay as they were. The copies' benches take the
+SCAN_MODE step (op 9; the idle-beat bench keeps op 8 for its fill step) and
+the rule for drained segments, their generators write the six extended cases
+from their own models, and their run lists take the extended runs, with run
+causes (and causes_idle) in place of run errors as before. The expected
+records of resets_scan and review_roots differ from the released ones in the
+cause bits alone, as those of resets and review do.
+
+The patches were written again from copies merged three ways: each file that a
+patch changes was merged from the release 1.5 copy, the release 1.5 parent
+and the new parent, and the new cases were written by the copy's generator.

@@ -387,3 +387,47 @@ clocks and placement-estimated wires.
      - 52,121 (fabric and ECO)
      - 7,287
      - release_1_5.rst
+   * - mutant draws of release 1.5's bench, 4 sets at 7 seeds
+     - 249a463
+     - function (mutants)
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - draws.rst
+   * - CI with the bench of release 1.6, alone
+     - f608501
+     - placement, early sign-off, function of 3 sets
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - release_1_6.rst
+   * - mutant draws of release 1.6's bench, 4 sets at 7 seeds
+     - f608501
+     - function (mutants)
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - draws.rst
+   * - release 1.6: make signoff of the eight levels, --release on each
+     - f608501
+     - sign-off, busy intervals, --release
+     - +83.1 / not recorded (fabric and ECO, at 1.0 ns)
+     - 0
+     - +15.5 (FF, fabric and ECO)
+     - 0 (fabric)
+     - 0
+     - 52,121 (fabric and ECO)
+     - 7,287
+     - release_1_6.rst

@@ -21,33 +21,45 @@ its 54 groups framed in runs/ufd_engine_spare_routed.png, and with the four
 spares that the metal-only ECO takes in orange in
 runs/ufd_engine_metal_routed.png.
 
-**Release 1.5: eight levels signed off.** One `make signoff` on a clean
-checkout of commit 31a070e rebuilt the six released levels with the SHA-256 of
-release 1.4 (12 of 12 views), laid out the new spare-cell fabric
-`ufd_engine_spare` and took the new metal-only ECO `ufd_engine_metal` on it,
-and gave SIGNOFF PASS for all eight with `--record`, with the project's own
-checks passing on each, the drops over the busy interval of the power
-recovery, the fabric and the ECO within `ufd_engine_eco2`'s, and `signoff run
---release` passing on all eight (147 minutes; run record *Release 1.5*).
-`ufd_engine_spare` is the power recovery with 54 groups of spare cells fixed
-before placement, every logic cell within 17.5 um of a group (Specification of
-ufd_engine, section Spare-cell fabric of release 1.5). `ufd_engine_metal`
-drops idle beats of kind `4'hF` at the link FIFO's write port, made with four
-spares and ten rerouted nets and no cell added, removed, resized or moved, as
-sign-off's `[frozen]` check confirms against the fabric's routed layout
-(Interface of ufd_engine, section Idle beats; Integration of ufd_engine,
-section Release 1.5: the spare-cell fabric and the idle beat). RTL freeze is at commit cb8d4d3, and the released
-outline is fixed at 198.045 x 132.030 um (26,147.9 um2).
+**Release 1.6: the bench across mutant draws.** Release 1.6 changes no RTL
+and no layout. It strengthens the testbench and its cases against the
+survivors of seven fixed mutant draws on each of the four RTL sets: ten
+directed sections in six extended runs, a scan-mode step and a stricter rule
+for drained segments (Verification of ufd_engine, section Release 1.6). One
+`make signoff` on a clean checkout of commit f608501 rebuilt all eight levels
+with the SHA-256 of release 1.5 (16 of 16 views), gave SIGNOFF PASS for all
+eight with `--record` and with `--release`, held every level's coverage to
+release 1.5's, and ran the gating proof and count and the mutant proof with
+their bad inputs (175 minutes; run record *Release 1.6*). The 28
+draws ran once on the same commit's clean checkout (run record *Mutant draws
+of release 1.6*): every draw meets the bar of 14 of 20 in control logic, and every draw of the
+gated and idle-beat sets the bar of 26 of 30 over all modules. Seed 5 of the
+released and error-cause sets catches 25 of 30, one under it. Pooled over the
+seven draws, the sets catch 94.3%, 94.3%, 94.8% and 94.8% over all modules,
+under the aim of 96%.
+
+The levels are those of release 1.5. `ufd_engine_spare` is the power recovery
+with 54 groups of spare cells fixed before placement, every logic cell within
+17.5 um of a group (Specification of ufd_engine, section Spare-cell fabric of
+release 1.5). `ufd_engine_metal` drops idle beats of kind `4'hF` at the link
+FIFO's write port, made with four spares and ten rerouted nets and no cell
+added, removed, resized or moved, as sign-off's `[frozen]` check confirms
+against the fabric's routed layout (Interface of ufd_engine, section Idle
+beats; Integration of ufd_engine, section Release 1.5: the spare-cell fabric
+and the idle beat). RTL freeze is at commit cb8d4d3, and the released outline
+is fixed at 198.045 x 132.030 um (26,147.9 um2).
 
 ## Targets
 
-All figures are from the release run on a clean checkout of commit 31a070e
-(run record *Release 1.5*): `make signoff` ran `signoff run --record` on the
+All figures are from the release run on a clean checkout of commit f608501
+(run record *Release 1.6*): `make signoff` ran `signoff run --record` on the
 eight configurations and every own check, the busy intervals, and `signoff
-run --release` on all eight. `ufd_engine` is timed with the kit, the other
-levels with the kit update's Liberty and extraction rules. The six released
-levels' figures equal those of release 1.4, and their routed views its
-hashes. The drop-in figures of the 1 GHz levels (arrival, pins, metal over the
+run --release` on all eight; the mutant row also gives each RTL set's worst
+draw and pooled rate over the seven draws of the same commit (run record
+*Mutant draws of release 1.6*). `ufd_engine` is timed with the kit, the other
+levels with the kit update's Liberty and extraction rules. Every level's
+routed views have the hashes of release 1.5, and its layout figures equal
+release 1.5's. The drop-in figures of the 1 GHz levels (arrival, pins, metal over the
 keep-out) are those of their drop-in checks, on the flow's extraction.
 
 | target | limit | ufd_engine | ufd_engine_eco | ufd_engine_eco2 | ufd_engine_dense | ufd_engine_fast | ufd_engine_lp | ufd_engine_spare | ufd_engine_metal |
@@ -73,8 +85,8 @@ keep-out) are those of their drop-in checks, on the flow's extraction.
 | slew at every clock-tree pin, SS, TT and FF, both modes (clock report) | 60 ps | 58.9 ps (SS, root buffer input) | 58.9 ps | 58.9 ps | 49.7 ps (SS, a lane clock gate) | 53.4 ps (SS, an inner tree buffer) | 54.1 ps (SS, an inner tree buffer) | 56.7 ps (SS, a root-table clock gate) | 56.7 ps (SS, a root-table clock gate) |
 | global route before detailed routing | no overflow | none (earlier records counted 1 cell, a repeat of the first route's marker) | the start's | the start's | 3 cells one track over the reserve | 3 cells one track over the reserve | none | none | the base's, 10 nets rerouted incrementally |
 | DRC, LVS, routing | clean | 0 beyond stock rules, LVS clean, 0 router markers | the same | the same | 0 beyond stock rules, LVS clean, 0 router markers | 0 beyond stock rules, LVS clean, 0 router markers | 0 beyond stock rules, LVS clean, 0 router markers | 0 beyond stock rules, LVS clean, 0 router markers | 0 beyond stock rules, LVS clean, 0 router markers |
-| coverage | 90% lines and branches | 99.6%, 99.0% | 99.6%, 99.0% | 99.6%, 99.0% | 99.6%, 99.0% | 99.6%, 99.0% | 99.6%, 99.0% | 99.6%, 99.0% | 99.6%, 99.0% |
-| mutants | 85% of 30, 70% of 20 | 29 of 30, 16 of 20 | 29 of 30, 16 of 20 | 29 of 30, 17 of 20 | 29 of 30, 17 of 20 | 29 of 30, 17 of 20 | 29 of 30, 17 of 20 | 29 of 30, 17 of 20 | 29 of 30, 17 of 20 |
+| coverage | 90% lines and branches; no line or branch lost against release 1.5 | 99.6%, 99.3% (1,620 of 1,627; 663 of 668) | 99.6%, 99.3% | 99.6%, 99.3% (1,640 of 1,647; 672 of 677) | 99.6%, 99.3% | 99.6%, 99.3% | 99.6%, 99.3% (1,648 of 1,655; 676 of 681) | 99.6%, 99.3% | 99.6%, 99.3% |
+| mutants: default draw; worst and pooled of the set's seven draws | 85% of 30, 70% of 20 in every draw; 96% pooled as the aim | 29 of 30, 16 of 20; seed 5 25 of 30 (under the bar), 94.3% | 29 of 30, 16 of 20; the released set's draws | 29 of 30, 17 of 20; seed 5 25 of 30 (under the bar), 94.3% | 29 of 30, 17 of 20; the error-cause set's draws | 29 of 30, 17 of 20; the error-cause set's draws | 29 of 30, 17 of 20; seed 5 26 of 30, 94.8% | 29 of 30, 17 of 20; the gated set's draws | 29 of 30, 17 of 20; seed 5 26 of 30, 94.8% |
 | spare reach from any logic cell, spare flop clocks (fabric check) | 17.5 um RVT, 30 um LVT; every spare flop on core_clk through buffers alone | | | | | | | 16.6 um RVT, 27.3 um LVT; 54 of 54 | 4 spares of group 3 taken |
 | mean register clock arrival against ufd_engine_eco2, SS, TT and FF | within 10 ps | | | | | core +1.8, +4.9, +6.9 ps; link -0.5, -0.2, 0.0 ps | core +0.5, +3.6, +5.5 ps; link +0.2, +0.2, +0.2 ps | core +1.8, +4.6, +6.3 ps; link +1.0, +0.7, +0.6 ps | core +1.8, +4.6, +6.3 ps; link +1.0, +0.7, +0.6 ps |
 | logic and clock tree power in the workload | 25 mW | | | | | 10.6 mW of 140.3 mW | 10.3 mW of 81.8 mW | 9.9 mW of 81.5 mW | 9.9 mW of 81.5 mW |
@@ -93,9 +105,29 @@ three whole pads of each net fall on the block.
 Signed off: the eight databases, at their locked limits, which are equal for
 the eight levels but for the derivative's die goal, the 1.0 ns core clock of
 the speed grade, the power recovery, the fabric and its ECO, and the goal of
-100 mW of the last three. One `make signoff` on a clean checkout of 31a070e
+100 mW of the last three. One `make signoff` on a clean checkout of f608501
 passed at all eight, and `signoff run --release` passed on each. Open or
 estimated:
+
+- Seed 5's draw of the released and error-cause RTL catches 25 of 30 mutants
+  over all modules, under the bar of 26, after three attempts at better
+  tests. Its five survivors are the arbiter's turn (order only), the root
+  hint's stopped clock (seen only from a power-up hint id that a defect
+  uses), the reopening of `syn_ready` 17 ns later after a core reset (no
+  stated bound), and two mutants proved to change no output on their units
+  (run record *Mutant draws of release 1.6*). Each set's pooled rate over
+  the seven draws (94.3% to 94.8%) is under the aim of 96%.
+- Of the 43 places and changes that survived the draws of release 1.5, 11
+  are caught by the new sections, 17 change cycles only, and 5 are proved to
+  change no output on their units (three of them under a caller rule read
+  from the RTL). 10 stay survivors without an answer: the extra index read
+  of mutant 25, whose proof was undecided; the arbiter's reset value and the
+  root hint's stopped clock (two places), which only a random power-up state
+  shows; the dispatcher's wrap test, which reads two slots that are never
+  written; tag 15 of the find pass, the reset hold term, the extract round and
+  a find engine's free flag, whose proofs were not written or did not finish;
+  and window 2,048, which takes 543,000 cycles (Verification of ufd_engine,
+  section Release 1.6).
 
 - The fabric's hold at FF is +15.5 ps in sign-off's figure (15.48 ps, from
   `scan_in[6]` into a scan input of `defect_extract`), 0.5 ps over its
@@ -107,13 +139,6 @@ estimated:
   its own extent. The check holds it to 17.5 um, and the LVT copies of every
   other group to 30 um (27.3 um measured). The reach after the ECO, whose four
   spares all came from group 3, is not held to these limits.
-- The idle-beat RTL's default mutant draw is the power recovery's and holds no
-  mutant in the changed write enable. The draw of seed 5 holds one (stuck at
-  0) and catches it, but catches 23 of 30 over all modules, under the bar of
-  26; its survivors (12, 18, 22, 23, 27, 30, 31 and control mutant 90) lie
-  outside `link_fifo` and were not analysed one by one (Verification of
-  ufd_engine, section Release 1.5). The mutant that matters, the idle term
-  removed, is release 1.4's RTL, which the idle cases fail.
 - The locked cases errors and causes send `4'hF` as an unknown kind, which is
   the idle kind at `ufd_engine_metal`; in its copy they send `4'hB` and
   `4'hE`, with the expected records unchanged. Sign-off takes at most 12
@@ -129,8 +154,8 @@ estimated:
   arrive within 243.5 to 277.9 ps at SS, about the registers' 264.5 ps mean.
 - The formal front end does not read the RTL's own assertions of the gating
   rule (their `|->` form), so the proof states the rule at the gate's and
-  the macro's pins instead. The gating proof and count run in CI, not in
-  `make signoff`.
+  the macro's pins instead. The gating proof and count run in CI and, since
+  release 1.6, in `make signoff`.
 - The power recovery's drop at the worst offset of the chip's bump grid,
   given as information, is 2.21% on VDD and 2.43% on VSS from whole pads
   (`make lp-ir-worst`), under the speed grade's 3.22% and 3.56%.
@@ -164,9 +189,9 @@ estimated:
   as the plan put it: held east, it overflowed the routes over the keep-out
   (run record *Derivative of release 1.2*, trial 10).
 - The unit benches build with Verilator, not with the team's simulator.
-- CI takes 26.3 minutes alone on a clean clone of 08edd1a, with the function
-  checks of the three RTL sets side by side, against an aim of 20 and the
-  plan's 30.
+- CI takes 27.3 minutes (1,636 s) alone on a clean clone of f608501, with the
+  function checks of the three RTL sets side by side, against an aim of 20
+  and the plan's 30 (26.3 minutes on 08edd1a before the new bench).
 
 - The SRAM views are typical only, so every figure on SRAM paths, the macro
   power and the drop are estimates.
@@ -179,15 +204,6 @@ estimated:
   random values, with exact comparison of nearly constant inputs. What it
   finds equal is covered by the equivalence proof of the whole patched
   netlist, not by a proof of its own.
-- Three mutants (95, 107, 111) survive at the released levels with measured
-  cycle differences that no stated rate bounds. The patched RTL's draw holds
-  two of them (95, and 107 as 108), and 111 is not in it; the gated RTL's
-  draw holds them as 95 and 109. Mutants 25 and 99 are not observable at the
-  ports at any level. No survivor of the gated RTL's draw is in the enable
-  logic: its one mutant there (104) stops accesses and is caught, and a
-  mutant that only keeps a clock running changes no record, which `make
-  gating-count` catches instead (Verification of ufd_engine, sections
-  Mutation analysis, Release 1.1 and Release 1.4).
 - 5 of 32,679 compare points of the RTL check (spatial index
   `held_count`) rest on 20,000 random cycles, not on proof.
 - The sensor in the keep-out has no pins or supply route of its own through
@@ -223,8 +239,8 @@ RTL and sees release 1.4's RTL fail them, and runs `signoff --early` on the
 placed DEF of the two released configurations, the derivative, the speed
 grade, the power recovery and the fabric and on the synthesis of
 `ufd_engine_eco2` and `ufd_engine_metal`. The function checks of the released,
-the patched and the idle-beat RTL run side by side. CI's run of 08edd1a on a
-clean checkout took 26.3 minutes alone.
+the patched and the idle-beat RTL run side by side. CI's run of f608501 on a
+clean checkout took 27.3 minutes alone.
 
 `make gds` builds the routed, merged GDS, `make eco` the kit-update ECO on it,
 `make eco2` the error-cause ECO on that, `make dense` the derivative, `make
@@ -237,8 +253,10 @@ checks of the 1 GHz levels with the speed grade's bound and pin table
 checks, the fabric check, the idle
 comparison and the busy-interval drops of the power recovery, the fabric and
 the ECO, then `signoff run --release` on each level, in three lanes side by
-side, and compares the six released levels' views with the hashes of release
-1.4 (147 minutes in the release run of 31a070e). The sign-off command
+side, compares the eight levels' views with the hashes of release 1.5 and
+their coverage with release 1.5's, and runs the gating proof and count and
+the mutant proofs with their bad inputs (175 minutes in the
+release run of f608501). The sign-off command
 holds an exclusive lock on runs/signoff.csv while it rewrites it, so lanes that
 end together keep each other's rows. `make handoff` writes the views for the chip top (GDS,
 LEF, Liberty and SPEF for SS, TT and FF, netlist, SDC and the pin order) of
@@ -247,10 +265,19 @@ every abstract. `make handoff-timing` compares the Liberty views with the
 block's flat timing (Integration of ufd_engine, section Hand-off views).
 
 `make released-hashes` compares the SHA-256 of the routed DEF and netlist of
-the six released levels in `build/` with `runs/release_1_4_hashes.txt`, the
-hashes of a release 1.4 build of d3e3bac, whose first ten equal release 1.3's
-(`runs/release_1_3_hashes.txt`). It builds nothing and is not part of CI,
-which does not route.
+the eight levels in `build/` with `runs/release_1_5_hashes.txt`, the hashes of
+the release 1.5 build of 31a070e, whose first twelve equal release 1.4's
+(`runs/release_1_4_hashes.txt`). It builds nothing and is not part of CI,
+which does not route. `make coverage-compare` holds every level's recorded
+sign-off run to the line and branch coverage of that build
+(`runs/release_1_5_coverage.txt`).
+
+`make draws` runs sign-off's mutants check on the four RTL sets at the
+default draw and seeds 1 to 6, four side by side (`DRAW_JOBS`), each in its
+own folder under `build/draws/`, and `make draw-table` writes the table of
+the 28 draws and their merged survivors. `make mutant-proofs` proves the
+survivors that change no output on their unit (tests/mutants), and `make
+test-mutant-proofs` sees a caught mutant fail the proof.
 
 `make spare` runs the fabric stage (`flow/spare/6_fabric.tcl`) on the power
 recovery's database after the grid, then the released stages under
