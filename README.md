@@ -115,8 +115,10 @@ estimated:
   hint's stopped clock (seen only from a power-up hint id that a defect
   uses), the reopening of `syn_ready` 17 ns later after a core reset (no
   stated bound), and two mutants proved to change no output on their units
-  (run record *Mutant draws of release 1.6*). Each set's pooled rate over
-  the seven draws (94.3% to 94.8%) is under the aim of 96%.
+  (run record *Mutant draws of release 1.6*). The two draws stand in
+  signoff/pending under the project's own keys, which sign-off does not
+  judge. Each set's pooled rate over the seven draws (94.3% to 94.8%) is
+  under the aim of 96%.
 - Of the 43 places and changes that survived the draws of release 1.5, 11
   are caught by the new sections, 17 change cycles only, and 5 are proved to
   change no output on their units (three of them under a caller rule read
