@@ -590,7 +590,7 @@ module growth_lane
                   && serve_valid
                   && own_idx_next_valid
                   && (serve.class_id == own_idx_next[1:0])
-                  && (pipe3_valid || (room >= (serve.two ? 6'sd2 : 6'sd1)));
+                  && (pipe3_valid || (room >= (serve.two ? 6'sd2 : 6'sd1) + (issue ? 6'sd2 : 6'sd0)));
 
   assign query_take = home_query || job_serve;
   assign query_slot = home_query ? entry_start : serve.slot_id;

@@ -242,7 +242,7 @@ module spatial_index
         end else if (fits_home) begin
           placed <= 1'b1;
           placed_class <= home_class;
-        end else if (roomy_fresh && fits_roomy) begin
+        end else if (roomy_fresh && !room_coming && fits_roomy) begin
           placed <= 1'b1;
           placed_class <= roomy_class;
         end else if (roomy_fresh && !room_coming) begin

@@ -808,6 +808,103 @@ def section_class_room(stim, sender):
     stim.drain()
 
 
+# ROWS THAT WAIT FOR A SEALED WINDOW
+# A sealed window that clu_ready holds back keeps its slots. A READY step of pattern 2 holds clu_ready
+# low for 2,000 core cycles from the step, so the hold is renewed at every idle block.
+def hold_ready(stim, blocks):
+    for _ in range(blocks):
+        stim.ready(2)
+        stim.idle(1)
+
+
+def check_columns(sender, y, count):
+    columns = [x for x in range(32) if sender.masks[y] >> x & 1]
+    assert len(columns) >= count
+    return [(y, x) for x in columns[:count]]
+
+
+def class_rows(sender, round_number, targets):
+    flips = []
+    for y in range(32):
+        home = (round_number + y) % 4
+        count = min(targets[home], bin(sender.masks[y]).count("1"))
+        if count:
+            flips += check_columns(sender, y, count)
+            targets[home] -= count
+    return flips
+
+
+# Up to four defects a row, two pairs that close in growth round 2, placed so that few other defects
+# lie that near. Whole rows would merge most of the window in growth round 1 and keep the union writer
+# busy past the bench's watchdog.
+SPACED_PAIRS = (0, 2, 10, 12)
+SPACED_ROW_OFFSETS = (9, 4, 9)
+SPACED_ROUND_OFFSETS = (4, 7, 0)
+
+
+def spaced_rows(round_number, targets):
+    flips = []
+    for y in range(1, 31):
+        home = (round_number + y) % 4
+        count = min(targets[home], len(SPACED_PAIRS))
+        first = SPACED_ROW_OFFSETS[y % 3] + SPACED_ROUND_OFFSETS[round_number % 3]
+        flips += [(y, first + x) for x in SPACED_PAIRS[:count]]
+        targets[home] -= count
+    return flips
+
+
+# Window 0 leaves 505 entries in class 0. The first row of the next stream, ten defects of class 0,
+# misses its home class only because of them, so it waits until window 0 has left and then goes home.
+# The stream then fills class 0 to 510 and class 1 to 495, and its last row of 12 misses class 2 and
+# fits only class 1. Placed at once in the roomiest class, the first row leaves the last one nowhere.
+HOME_WAIT_BLOCKS = 123
+
+
+def section_home_wait(stim, sender):
+    stim.ready(2)
+    targets = [505, 0, 0, 0]
+    while targets[0]:
+        sender.send(class_rows(sender, sender.round, targets))
+        stim.ready(2)
+    sender.flush()
+    sender.send(check_columns(sender, 0, 10))
+    hold_ready(stim, HOME_WAIT_BLOCKS)
+    stim.ready(0)
+    stim.drain()
+    targets = [500, 495, 510, 510]
+    while any(targets):
+        sender.send(spaced_rows(sender.round, targets))
+    last_row = next(y for y in range(1, 31) if (sender.round + y) % 4 == 2)
+    sender.send(check_columns(sender, last_row, 12))
+    sender.flush()
+    stim.drain()
+
+
+# TWO PLACE RESERVATIONS IN ONE CYCLE
+# The sparse defects of rounds 1 to 6 grow for several rounds before their balls reach many defects
+# of the dense round 7 at once. A lane then issues a row and serves a two-entry job in one cycle with
+# three candidate places left, which the lane's room assertion must never see.
+BOOKING_DEFECTS = """
+1,15,13 1,17,4 2,2,13 2,6,14 3,2,5 3,18,4 4,2,1 4,2,14 4,11,10 6,4,1 6,13,4 6,13,8 7,0,2 7,0,8 7,0,10 7,0,14
+7,0,18 7,1,2 7,1,5 7,1,15 7,1,17 7,2,3 7,2,17 7,3,1 7,3,14 7,3,18 7,4,1 7,4,4 7,4,10 7,4,11 7,4,19 7,5,5 7,5,7
+7,5,11 7,5,12 7,5,13 7,5,14 7,6,2 7,6,3 7,6,9 7,6,11 7,6,12 7,6,14 7,6,17 7,6,18 7,7,5 7,7,8 7,7,9 7,7,16 7,8,4
+7,8,7 7,8,9 7,8,14 7,8,17 7,9,4 7,9,5 7,9,10 7,9,11 7,9,14 7,10,1 7,10,2 7,10,5 7,10,6 7,10,14 7,11,0 7,11,1
+7,11,2 7,11,4 7,11,7 7,11,9 7,11,12 7,11,13 7,11,18 7,12,3 7,12,4 7,12,11 7,12,17 7,12,19 7,13,0 7,13,3 7,13,8
+7,13,9 7,13,10 7,13,11 7,14,7 7,14,8 7,14,10 7,14,12 7,14,17 7,15,1 7,15,3 7,15,4 7,15,9 7,15,11 7,15,13
+7,15,18 7,16,2 7,16,5 7,16,6 7,16,7 7,16,13 7,16,17 7,16,19 7,17,1 7,17,3 7,17,4 7,17,5 7,17,8 7,18,5 7,18,6
+7,18,7 7,18,8 7,18,9 7,18,10 7,18,19 7,19,5 7,19,7 7,19,9 7,19,17
+"""
+
+
+def section_double_booking(stim, sender):
+    defects = [tuple(int(v) for v in item.split(",")) for item in BOOKING_DEFECTS.split()]
+    sender.config(19, 24)
+    for r in range(8):
+        sender.send([(y, x) for t, y, x in defects if t == r])
+    sender.flush()
+    stim.drain()
+
+
 # EXTENDED RUNS
 # Sign-off's bench takes at most twelve runs, all in use, so further sections join the run of a case
 # that they extend. The extended case holds every step of the released one, then a pause long enough
@@ -857,10 +954,14 @@ CASES.update({
                                                 section_search_appends_class2],
                                   "a row FIFO filled during the clear, and appends of classes 1 and 2 during "
                                   "the search"),
-    "late_merge_room": extended("late_merge", [section_class_room], "a class-1 row that fills its class to 500"),
+    "late_merge_room": extended("late_merge", [section_class_room, section_home_wait],
+                                "a class-1 row that fills its class to 500, and rows that wait for a sealed "
+                                "window before they leave their home class"),
     "review_roots": extended("review", [section_root_bit, section_stale_hint],
                              "roots that differ in bit 6 in lane 0, and the root hint under load"),
-    "latency_wrap": extended("latency", [section_class3_wrap], "the lane windows across the wrap of class 3"),
+    "latency_wrap": extended("latency", [section_class3_wrap, section_double_booking],
+                             "the lane windows across the wrap of class 3, and a lane that issues a row and serves "
+                             "a job in one cycle"),
 })
 
 
@@ -927,6 +1028,13 @@ def check_case(name, engine):
         for window, count in ((single, 1), (lanes, len(LANE_DEFECTS))):
             assert len(window.clusters) == count
             assert all(c.radius == 16 and c.code == model.CODE_FUTURE and c.size == 1 for c in window.clusters)
+    elif name == "late_merge_room":
+        waited = [w for w in logs if len(w.defects) == 2037]
+        assert len(waited) == 1 and waited[0].redirected_rows == 1 and waited[0].dropped_rows == 0
+        assert not waited[0].overflow
+    elif name == "latency_wrap":
+        booked = [w for w in logs if w.config.distance == 19]
+        assert len(booked) == 1 and len(booked[0].defects) == 119
 
 
 def main(argv=None):
