@@ -412,16 +412,24 @@ foreach chain [lsort -integer [dict keys $grown]] {
 }
 
 # FILL AND ROUTES
+# The filler placement closes a one-site gap between two SLVT cells only with the one-site SLVT
+# filler, which the kit update bans, so each one it places is swapped for the RVT filler of that size.
 proc fill_around {removed changed} {
   global fill_cells banned
   set restored [restore_fill $removed $changed]
-  set allowed_fill {}
-  foreach cell $fill_cells {
-    if {$cell ni $banned} {
-      lappend allowed_fill $cell
+  filler_placement -prefix ECO2_FILL_ $fill_cells
+  set twin [[ord::get_db] findMaster FILLERxp5_ASAP7_75t_R]
+  set swapped 0
+  foreach inst [[block] getInsts] {
+    if {[string match ECO2_FILL_* [$inst getName]] && [[$inst getMaster] getName] in $banned} {
+      if {[[$inst getMaster] getName] ne "FILLERxp5_ASAP7_75t_SL"} {
+        error "eco2: filler placement used the banned [[$inst getMaster] getName]"
+      }
+      $inst swapMaster $twin
+      incr swapped
     }
   }
-  filler_placement -prefix ECO2_FILL_ $allowed_fill
+  puts "eco2: $swapped one-site SLVT fillers swapped for RVT ones"
   global_connect
   check_placement -verbose
   return $restored
