@@ -431,9 +431,9 @@ handoff-timing: $(HANDOFF_TIMING)
 # SIGN-OFF
 # Eight levels: the frozen design, the kit update's ECO on its database, the error-cause ECO on that
 # one's, the derivative of release 1.2, the speed grade of release 1.3, the power recovery of release
-# 1.4, and the spare-cell fabric of release 1.5 with its metal-only ECO. All eight levels' routed
-# views must keep the hashes of release 1.5, every level's coverage must hold that of release 1.5, and
-# the gating proof and the clocked-cycle count of the gated RTL run with their bad inputs, as in CI. Every level is signed off with --record, the power
+# 1.4, and the spare-cell fabric of release 1.5 with its metal-only ECO. Every level's coverage must
+# hold that of release 1.5. The gating proof and the clocked-cycle count of the gated RTL run as in CI,
+# and the mutant proofs too, each with its bad input. Every level is signed off with --record, the power
 # recovery, the fabric and the ECO also over their busy interval, and then every level again under the
 # release bars. A whole run of the sign-off command takes about 20 to 25 minutes and up to 12 GB, so
 # three lanes run side by side, each one run at a time. A new level's release run follows its recorded
@@ -456,7 +456,6 @@ signoff: $(FINAL_GDS) $(FINAL_PNG) $(ECO_GDS) $(ECO_PNG) $(ECO_DIR)/timing_shift
       $(addprefix build/handoff/$(level)/$(level),.lef .pins))
 	@status=0; \
 	  $(MAKE) --no-print-directory -j 3 $(SIGNOFF_LANES) || status=1; \
-	  $(MAKE) --no-print-directory released-hashes || status=1; \
 	  $(MAKE) --no-print-directory coverage-compare || status=1; \
 	  $(MAKE) --no-print-directory gating-proof test-gating-proof gating-count test-gating-count || status=1; \
 	  $(MAKE) --no-print-directory mutant-proofs test-mutant-proofs || status=1; \
@@ -829,7 +828,7 @@ clock-report: $(OWN_DEF) scripts/clock_report.tcl scripts/kit_views.tcl $(if $(O
 # every break was named and that the sound parts passed.
 test-own-checks: test-scan-shift test-xprop test-kit-readiness test-keepout-routing test-clock-report test-kit-update \
   test-eco-measures test-eco2-measures test-eco2-names test-eco2-plan test-eco2-compare test-abstract-keepout test-bench-bounds \
-  test-bump-worst test-region-density test-released-hashes test-coverage-compare test-unit
+  test-bump-worst test-region-density test-coverage-compare test-unit
 	@echo "own checks: every bad input failed as expected"
 
 test-scan-shift: tests/cases/bad_scan_netlist.v tests/cases/bad_scan_chains.txt scripts/scan_shift.py scripts/scan_shift_tb.sv
@@ -2389,9 +2388,10 @@ test-bound-check: scripts/check_bounds.py tests/cases/bad_bounds.sdc constraints
 	@echo "bound check: the released bounds and the case's bound of 1,250 ps fail at the 1.0 ns level"
 
 # RELEASED LEVELS
-# The routed DEF and netlist of each released level must keep the SHA-256 of the release 1.5 build,
-# whose first six levels kept those of release 1.4 and whose first five kept those of release 1.3.
-# The target reads the views as they stand and builds none of them, so a missing view fails it.
+# Compares the routed DEF and netlist of each level with the SHA-256 of the release 1.5 build. It
+# served the releases that changed no RTL and holds at commit f608501; the RTL of release 1.7
+# changes every view, so neither make signoff nor CI runs it. The target reads the views as they
+# stand and builds none of them, so a missing view fails it.
 .PHONY: released-hashes test-released-hashes
 RELEASED_HASHES := runs/release_1_5_hashes.txt
 RELEASED_VIEWS := $(FINAL_DEF) $(FINAL_NETLIST) $(ECO_DEF) $(ECO_NETLIST) $(ECO2_DEF) $(ECO2_LAYOUT_NETLIST) $(DENSE_DEF) \
