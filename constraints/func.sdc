@@ -59,10 +59,11 @@ set_output_delay {*}$core_outside -max 500 $core_scan_outputs
 set_output_delay {*}$core_outside -min 0 $core_scan_outputs
 
 # RESETS
-# The resets assert asynchronously and are released through reset_sync in each domain, so they have
-# no input delay. The bound keeps the raw reset within one core period of every synchronizer it clears.
+# The reset pins are asynchronous to both clocks, and reset_sync synchronizes their assertion and
+# release in each domain, so they have no input delay. The bound keeps the raw reset within one core
+# period of every synchronizer it reaches.
 set_max_delay 1250 -ignore_clock_latency -from [get_ports {core_rst_n link_rst_n}]
-# Hold is not checked on the raw resets: their release is resynchronized in each domain.
+# Hold is not checked on the raw resets: they are resynchronized in each domain.
 set_false_path -hold -from [get_ports {core_rst_n link_rst_n}]
 
 # CLOCK CROSSINGS
