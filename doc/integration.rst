@@ -197,11 +197,13 @@ conditions:
   in any order.
 
 A port closes from its own register within five edges of its own clock after
-its reset pin falls. A transfer on those edges is a normal transfer. A beat
-taken then is dropped with the FIFO contents, and a record taken then has been
-delivered. After release, ``syn_ready`` rises only when the reset handshake has
-ended, so the sender can offer a beat at once and it is taken when
-``syn_ready`` rises.
+its own reset pin falls. ``syn_ready`` also closes under a core reset, within
+the time given in Interface of ufd_engine, section Resets. A transfer on those
+edges is a normal transfer, and a record taken then has been delivered.
+A beat taken then may still be read by the core, and a SYNDROME packet that
+such beats leave unfinished is cut, which restarts the stream. After release,
+``syn_ready`` rises only when the reset handshake has ended, so the sender can
+offer a beat at once and it is taken when ``syn_ready`` rises.
 
 Modes and scan
 --------------

@@ -83,13 +83,13 @@ Ports
      - 1
      - static
      - south
-     - shift enable, 0 in func
+     - shift enable, 0 in func: opens the clock gates
    * - ``scan_mode``
      - in
      - 1
      - static
      - south
-     - test mode, 0 in func: opens clock gates, bypasses reset synchronizers
+     - test mode, 0 in func: bypasses the reset synchronizers
    * - ``scan_in``
      - in
      - 8
@@ -212,7 +212,7 @@ round r-1, at the check positions of the current distance. Window k of a stream
 covers stream rounds kW/2 to kW/2 + W - 1, so each window starts W/2 rounds
 after the one before it. A window's round t is counted from its first round. A
 window is sealed when its last round has arrived, or when the stream ends with
-at least one of its rounds received.
+at least one of its rounds complete.
 
 Two events restart a stream:
 
@@ -231,10 +231,13 @@ Framing details
 
 * A header arriving in place of a payload beat first cuts the packet, then is
   decoded as a new packet. A SYNDROME packet cut right after its header is a
-  cut packet too. A link reset with no packet in progress changes nothing.
+  cut packet too. A link reset changes nothing when no packet is in progress
+  as the core stops reading.
 * The SYNDROME whose round number causes a restart is itself the reload round
   when it completes. After a restart the next complete round reloads the
   register whatever its number, and the round after it starts the new stream.
+* A FLUSH or a legal CONFIG also cancels a pending reload: the next SYNDROME
+  starts a new stream at round 0.
 * At the end of a stream only the open window, the next one to be sealed, is
   sealed. The window that a CONFIG seals still uses the old settings, while the
   new distance applies at once to the rounds after the CONFIG.
@@ -390,7 +393,8 @@ window to be sealed. It is reported only in that window's WINDOW_END, and the
 window after it starts with both flags clear. The error flag is set by a
 restart, a dropped CONFIG, an unknown kind and a payload beat discarded while a
 header was expected. The overflow flag is set when a defect is dropped because
-the spatial index holds nothing but the window being filled.
+the spatial index holds nothing but the window being filled. Whether a row
+dropped from a round that is later cut leaves the overflow flag set is free.
 
 Bits 5:2 of WINDOW_END give the causes of the error flag, one bit each, and
 bit 0 is the OR of them. ``ufd_engine_eco2`` sends the causes, while
@@ -488,7 +492,7 @@ The windows are:
    * - 240 defects in the even rounds 0 to 14 of a 15-round window, on the
        west column (odd rows) and the east column (even rows), both sides
        enabled for type 1 (enables ``8'h30``)
-     - the window above + 2,136
+     - 2,436 (the bound of the window above, 300, + 2,136)
      - Every defect touches its side in growth round 1, so the union writer
        takes 240 contacts back to back. Each defect costs 5/4 for its entry
        in the seal, 5/4 in each of the two sweeps, 3 at the writer and 2 for
@@ -523,9 +527,10 @@ the class-3 fill and the last two windows again.
 Resets
 ------
 
-Both clocks must run while either reset is asserted. Each reset must stay
-asserted for at least 64 ns. Assertion and release are both synchronized into
-each clock domain, so every port changes only on its own clock.
+Both clocks must run while either reset is asserted. Outside a reset and its
+release, either clock may stop between packets. Each reset must stay asserted
+for at least 64 ns. Assertion and release are both synchronized into each
+clock domain, so every port changes only on its own clock.
 
 A core reset alone lowers ``clu_valid`` and ``syn_ready`` at an edge of their
 own clocks first, then clears the whole core: window state, spatial index
@@ -539,8 +544,53 @@ The window state is kept, and windows already sealed are output as usual.
 
 No port takes a transfer while the logic behind it is in reset: ``syn_ready``
 is 0 while either domain is in reset, and ``clu_valid`` is 0 while the core is.
-Both ports are closed at most 32 ns after their reset pin falls. A port may
-still complete a transfer before that, while the logic behind it runs.
+``syn_ready`` is closed at most 32 ns after either reset pin falls, and
+``clu_valid`` at most 32 ns after ``core_rst_n`` falls. A port may still
+complete a transfer before that, while the logic behind it runs.
+
+``syn_ready`` rises at most 9 link edges and 9 core edges (40.05 ns at the
+rated clocks) after the later reset pin rises. The longest release is that of
+the core reset, alone or with the link reset, in the steps of Specification of
+ufd_engine, section Resets, with a synchronizer counted at three edges:
+
+.. list-table::
+   :header-rows: 1
+
+   * - step
+     - link edges
+     - core edges
+   * - core reset release synchronized
+     -
+     - 3
+   * - hold lowered
+     -
+     - 1
+   * - hold synchronized into the link side
+     - 3
+     -
+   * - closed and the acknowledge lowered, FIFO reset dropped
+     - 1
+     -
+   * - acknowledge synchronized into the core
+     -
+     - 3
+   * - release flag cleared, then stopped lowered
+     -
+     - 2
+   * - stopped synchronized into the link side
+     - 3
+     -
+   * - open flag, then ``syn_ready`` raised
+     - 2
+     -
+   * - total
+     - 9 (28.8 ns)
+     - 9 (11.25 ns)
+
+A link reset released alone or after the core's takes a shorter path from its
+own pin: the link reset synchronized and closed lowered (4 link edges), closed
+synchronized into the core and stopped lowered (4 core edges), then the last
+two rows (5 link edges), 9 link and 4 core edges in all.
 
 Idle beats (``ufd_engine_metal``)
 ---------------------------------

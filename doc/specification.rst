@@ -545,9 +545,9 @@ use a synchronous reset, because no ASAP7 scan flop has an asynchronous one.
 ``syn_ready`` and ``clu_valid`` are closed by their own registers first, and the
 logic behind them is reset only after that. No output is gated by a raw reset,
 and the reset needs no timing exception of its own. A port closes at most five
-edges of its own clock after its reset pin falls (up to three to synchronize,
-one for the open flag and one for the port register). A transfer on those
-edges is a normal one, taken by logic that is not yet in reset.
+edges of its own clock after its own reset pin falls (up to three to
+synchronize, one for the open flag and one for the port register). A transfer on
+those edges is a normal one, taken by logic that is not yet in reset.
 
 A core reset runs as follows:
 
@@ -571,9 +571,9 @@ A link reset alone runs as follows:
   stale beat can be read.
 
 On release the core lowers hold together with its own reset. The link side
-then drops its FIFO reset and lowers closed, the core lowers stopped and
-resumes reads, and the link side raises ``syn_ready`` only when stopped has
-fallen. A sequence that has started always completes, even if the reset pin
+then drops its FIFO reset and lowers closed and the acknowledge, the core lowers
+stopped once the acknowledge has fallen and resumes reads, and the link side
+raises ``syn_ready`` only when stopped has fallen. A sequence that has started always completes, even if the reset pin
 rises early.
 
 A two-flop synchronizer passes a change in at most three edges of its clock.
