@@ -433,7 +433,7 @@ handoff-timing: $(HANDOFF_TIMING)
 # one's, the derivative of release 1.2, the speed grade of release 1.3, the power recovery of release
 # 1.4, and the spare-cell fabric of release 1.5 with its metal-only ECO. Every level's coverage must
 # hold that of release 1.5. The gating proof and the clocked-cycle count of the gated RTL run as in CI,
-# and the mutant proofs too, each with its bad input. Every level is signed off with --record, the power
+# and the mutant and room proofs too, each with its bad input. Every level is signed off with --record, the power
 # recovery, the fabric and the ECO also over their busy interval, and then every level again under the
 # release bars. A whole run of the sign-off command takes about 20 to 25 minutes and up to 12 GB, so
 # three lanes run side by side, each one run at a time. A new level's release run follows its recorded
@@ -459,6 +459,7 @@ signoff: $(FINAL_GDS) $(FINAL_PNG) $(ECO_GDS) $(ECO_PNG) $(ECO_DIR)/timing_shift
 	  $(MAKE) --no-print-directory coverage-compare || status=1; \
 	  $(MAKE) --no-print-directory gating-proof test-gating-proof gating-count test-gating-count || status=1; \
 	  $(MAKE) --no-print-directory mutant-proofs test-mutant-proofs || status=1; \
+	  $(MAKE) --no-print-directory room-proofs test-room-proofs || status=1; \
 	  exit $$status
 
 signoff-lane-1:
@@ -2386,6 +2387,48 @@ test-bound-check: scripts/check_bounds.py tests/cases/bad_bounds.sdc constraints
 	  && grep -q "^FAIL func: crossing bound from link_clk to core_clk of 1250 ps, over the core period of 1000 ps" $(BOUND_DIR)/bad/case.txt \
 	  || { cat $(BOUND_DIR)/bad/case.txt; echo "the bound check did not name the one bad bound alone"; exit 1; }
 	@echo "bound check: the released bounds and the case's bound of 1,250 ps fail at the 1.0 ns level"
+
+# ROOM PROOFS
+# The growth lane's own room assertions by k-induction on each of the four lanes, and the index
+# appender's rule that a row leaves its home class or is dropped only when no room is coming. The
+# formal front end reads no concurrent assertions, so each unit is read without its property block
+# and the lane's assertions are restated in a checker bound into it. The appender's proof assumes the
+# window controller's pointer rules. Each cover task shows that the checks are reached.
+.PHONY: room-proofs test-room-proofs
+ROOM_DIR := build/room_proofs
+ROOM_RTL := rtl/ufd_pkg.sv rtl/clock_gate.sv rtl/growth_lane.sv rtl/spatial_index.sv rtl/sram_256x32.sv
+ROOM_TASKS := growth_lane_room:lane0 growth_lane_room:lane1 growth_lane_room:lane2 growth_lane_room:lane3 \
+  growth_lane_room:cover spatial_index_wait:prove spatial_index_wait:cover
+
+# room_proof: FOLDER PATCH TASKS; each task runs in a folder of its own, since tasks of one job
+# that share a folder share its status database, and its line in FOLDER/results.txt ends in its
+# verdict
+define room_proof
+	@rm -rf $(1) && mkdir -p $(1)/rtl && cp $(ROOM_RTL) $(1)/rtl/ && touch $(1)/results.txt
+	$(if $(2),@patch -p1 -F0 --batch --no-backup-if-mismatch -d $(1) < $(2) > $(1)/patch.log 2>&1 || { cat $(1)/patch.log; exit 1; })
+	@for task in $(3); do mkdir -p $(1)/$$task && cp -r $(1)/rtl tests/proofs/* $(1)/$$task/; done
+	printf '%s\n' $(3) | xargs -P 4 -I @ sh -c 'cd $(1)/@ && job=$${PWD##*/} && sby -f $${job%%:*}.sby $${job#*:} > sby.log 2>&1; \
+	  echo "@ $$(sed -n "s/.*DONE (\([A-Z]*\), rc=.*/\1/p" sby.log)" | tr ":" " " >> ../results.txt'
+endef
+
+room-proofs: $(ROOM_RTL) $(wildcard tests/proofs/*)
+	$(call room_proof,$(ROOM_DIR)/rtl,,$(ROOM_TASKS))
+	@cat $(ROOM_DIR)/rtl/results.txt
+	@test "$$(grep -c ' PASS$$' $(ROOM_DIR)/rtl/results.txt)" = "$(words $(ROOM_TASKS))" \
+	  || { echo "a room proof did not pass"; exit 1; }
+
+# The lane and the appender of release 1.6 must fail their proofs with a trace.
+test-room-proofs: $(ROOM_RTL) $(wildcard tests/proofs/*) tests/cases/bad_lane_room.patch tests/cases/bad_index_wait.patch
+	$(call room_proof,$(ROOM_DIR)/bad_lane,tests/cases/bad_lane_room.patch,growth_lane_room:unmended)
+	$(call room_proof,$(ROOM_DIR)/bad_index,tests/cases/bad_index_wait.patch,spatial_index_wait:unmended)
+	@grep -qx 'growth_lane_room unmended FAIL' $(ROOM_DIR)/bad_lane/results.txt \
+	  && grep -q 'failed assertion .*u_room_check' $(ROOM_DIR)/bad_lane/growth_lane_room:unmended/sby.log \
+	  || { cat $(ROOM_DIR)/bad_lane/results.txt; echo "the lane proof passed the unmended lane"; exit 1; }
+	@grep -qx 'spatial_index_wait unmended FAIL' $(ROOM_DIR)/bad_index/results.txt \
+	  && grep -q 'failed assertion .*u_wait_check.away_after_wait_a' $(ROOM_DIR)/bad_index/spatial_index_wait:unmended/sby.log \
+	  || { cat $(ROOM_DIR)/bad_index/results.txt; echo "the appender proof passed the unmended appender"; exit 1; }
+	@grep -h 'failed assertion' $(ROOM_DIR)/bad_lane/growth_lane_room:unmended/sby.log $(ROOM_DIR)/bad_index/spatial_index_wait:unmended/sby.log
+	@echo "room proofs: the unmended lane and appender fail"
 
 # RELEASED LEVELS
 # Compares the routed DEF and netlist of each level with the SHA-256 of the release 1.5 build. It
