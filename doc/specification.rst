@@ -370,6 +370,12 @@ still has entries to read. Both kinds of query are within the limit of nine
 cycles from issue to candidate. An assertion in the lane checks this bound on
 every query.
 
+A lane keeps a count of the free places of its candidate queue, less two for
+every row in the directory pipe and one or two for every query in the index
+pipe. A row issue and a continuation query are taken only when the count
+covers both, together when they fall in the same cycle, so a candidate never
+meets a full queue.
+
 A row stored outside its home class is read at the lane's next index slot of
 its storage class, later than the nine-cycle path allows. The bound holds for
 each row stored at home, which at 0.1% is all rows.

@@ -226,13 +226,17 @@ Runs
      - the cycle bounds of *Interface of ufd_engine*, section Cycle bounds: an
        empty window, 240 side contacts back to back at the union writer, one
        isolated defect and one defect for each lane; then the lane windows
-       again with class 3's range across its wrap
+       again with class 3's range across its wrap, and a window at d = 19,
+       W = 24 whose dense last round makes a lane issue a row and serve a
+       two-entry job in one cycle
      - throughput budget
    * - ``+case=late_merge_room +seed=12``
      - no side enabled, a pair of type 1 that first meets in growth round 33
        with both radii above 32, one round before one of its defects reaches
        the future edge; then class 1 filled to 480 entries and a row of 20
-       that still fits
+       that still fits; then a class-0 row that must wait for a sealed window
+       held by ``clu_ready`` before it goes home, so that the last row of the
+       next window still fits class 1 (2,037 defects, overflow clear)
      - R7
 
 The run list for the design description is:
@@ -1329,3 +1333,121 @@ Not run
 * Window 2,048 (S43) is not reached: 2,049 streams take about 543,000 cycles.
 * The survivors without a proof keep their reading of the RTL as the only
   evidence of no effect.
+
+Release 1.7
+-----------
+
+Release 1.7 mends two faults of the RTL, each seen at the ports:
+
+* The index appender placed a row that missed its home class in the class with
+  the most free slots at once, while a sealed window still held slots. The
+  rule of *Interface of ufd_engine*, section Spatial index capacity, makes such
+  a row wait until the index holds only the window being filled. The row now
+  waits as a drop already did.
+* A growth lane could issue a row and serve a two-entry job in one cycle, each
+  tested against the room count as it stood, so room fell to -1 and the
+  candidate queue overran (the lane's assertion ``candidate_room_a``). The
+  job's test now counts the issue's two places.
+
+The reference model already followed both rules, so no released record
+changes. The error-cause, gated and idle-beat patches apply unchanged on the
+mended RTL and carry both mends.
+
+New sections
+~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - section
+     - run
+     - stimulus
+   * - rows that wait for a sealed window
+     - late_merge_room
+     - window 0 leaves 505 entries in class 0 and is held by ``clu_ready``
+       (READY steps of pattern 2 renewed at every idle block); the next
+       stream's first row, ten class-0 defects, then 123 idle blocks, the
+       output released and drained; then 2,015 defects that fill class 0 to
+       510, class 1 to 495 and classes 2 and 3 to 510, and a last row of 12
+       of home class 2 that fits only class 1 (2,037 defects, overflow clear)
+   * - two place reservations in one cycle
+     - latency_wrap
+     - at d = 19, W = 24, sparse defects in rounds 1 to 6 and 103 defects in
+       round 7, whose balls reach many round-7 defects at once
+
+The rows of the first section after the wait are pairs spaced across rows and
+rounds, not whole rows: whole rows merge most of the window in growth round 1
+and keep the union writer busy past the watchdog.
+
+Each section was run with the simulator, the design's assertions on, on the
+mended RTL and on the RTL of release 1.6, in every set (runs/release_1_7.txt):
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - mended RTL, four sets
+     - release 1.6 RTL, four sets
+   * - late_merge_room
+     - BENCH PASS
+     - BENCH FAIL: the 12 defects of the last row missing, overflow set in
+       WINDOW_END
+   * - latency_wrap
+     - BENCH PASS, no assertion failed
+     - ``candidate_room_a`` fails in the growth lane; the records match
+
+Sign-off's bench runs without the design's assertions, so in sign-off only
+the first section fails on the unmended RTL. The second is held by the
+simulator's runs of every case in the stream comparisons of ``make signoff``
+and CI, and by the room proofs.
+
+The issue's second example, three 31-defect rows of class 2 that wait for a
+window of 1,920 entries, is not a case: it changes only the slots and so the
+cluster ids, which are free at the ports, and the bench compares each window
+as a set of clusters.
+
+Room proofs
+~~~~~~~~~~~
+
+``make room-proofs`` proves, with smtbmc and yices from reset and every input
+free:
+
+* the lane's ``pipe_count_a``, ``candidate_room_a`` and ``job_room_a`` by
+  k-induction on each of the four lanes, restated as immediate assertions in
+  a checker bound into the unit (the formal front end reads no concurrent
+  assertions), with lemmas on room, the job queue and the reset, and every
+  reset held two edges or more
+* the appender's rule that a row is placed away from its home class, or
+  dropped, only in a cycle with no room coming, assuming the window
+  controller's rules that tails move only with the appender idle and that a
+  loaded head stands at or behind its tail
+
+Cover tasks reach a full candidate queue, empty room, a full job queue, a
+placement away from home, a drop and a home placement after a wait. ``make
+test-room-proofs`` runs the same jobs on the units of release 1.6: the lane
+fails ``room_sign_l`` at step 29 and the appender ``away_after_wait_a`` at
+step 7.
+
+Every counter and choice point of the RTL and of the three patches' RTL hunks
+was read for a third case of either fault: the row queues, job places,
+candidate count, dispatcher and find-pass FIFOs and tags, the arbiter, the
+union-find engines and writer, the crossbar grants, the sealed-window queue,
+the output stage, the directory scanners, the entry queue and the FIFO write
+side. Each has one requester a cycle or a test that counts the other's take.
+
+Not checked
+~~~~~~~~~~~
+
+* Liveness of the mended lane: a job now gives way to an issue when room is
+  short, and waits at least one more slot of its class. No run or proof
+  bounds that wait; the workload's worst window went from 2,156 to 2,157
+  cycles at the released levels.
+* The lane's proof needs a reset of two edges or more. ``tested_hit`` has no
+  reset and is counted without ``tested_valid``, so a reset of one edge while
+  a query is at the distance test counts stale hits. The core reset is far
+  longer than that.
+* The appender's proof rests on the window controller's two pointer rules,
+  which are read from the RTL and not proved.
+* Of the seven draws of each set, the default draws ran in sign-off and
+  seed 5 of the released and error-cause sets again; the other draws were not
+  run on the mended RTL.
