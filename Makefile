@@ -154,7 +154,7 @@ endef
 $(eval $(call stage,1,floorplan,$(NETLIST)))
 $(eval $(call stage,2,scan_swap,build/floorplan/floorplan.odb))
 $(eval $(call stage,3,macros,build/scan_swap/scan_swap.odb))
-$(eval $(call stage,4,pins,build/macros/macros.odb))
+$(eval $(call stage,4,pins,build/macros/macros.odb flow/pins.tcl))
 $(eval $(call stage,5,taps,build/pins/pins.odb))
 $(eval $(call stage,6,power,build/taps/taps.odb))
 $(eval $(call stage,7,global_place,build/power/power.odb))
@@ -1446,7 +1446,7 @@ endef
 $(eval $(call fast_stage,1,floorplan,$(FAST_NETLIST)))
 $(eval $(call fast_stage,2,scan_swap,$(FAST_DIR)/floorplan/floorplan.odb))
 $(eval $(call fast_stage,3,macros,$(FAST_DIR)/scan_swap/scan_swap.odb))
-$(eval $(call fast_stage,4,pins,$(FAST_DIR)/macros/macros.odb flow/fast/pins.tcl))
+$(eval $(call fast_stage,4,pins,$(FAST_DIR)/macros/macros.odb flow/pins.tcl))
 $(eval $(call fast_stage,5,taps,$(FAST_DIR)/pins/pins.odb))
 $(eval $(call fast_stage,6,power,$(FAST_DIR)/taps/taps.odb))
 $(eval $(call fast_stage,7,global_place,$(FAST_DIR)/power/power.odb))
@@ -1519,9 +1519,9 @@ fast-paths: $(foreach stage,$(FAST_PATH_STAGES),$(FAST_DIR)/$(stage)/$(stage).od
 fast-pin-table: $(ECO2_DEF) scripts/pin_table.py
 	@mkdir -p $(FAST_DIR)
 	@python3 scripts/pin_table.py --def $(ECO2_DEF) --out $(FAST_DIR)/pins.tcl
-	@diff -q $(FAST_DIR)/pins.tcl flow/fast/pins.tcl > /dev/null \
-	  || { echo "flow/fast/pins.tcl is not the table of $(ECO2_DEF): copy $(FAST_DIR)/pins.tcl"; exit 1; }
-	@echo "flow/fast/pins.tcl equals the table of $(ECO2_DEF)"
+	@diff -q $(FAST_DIR)/pins.tcl flow/pins.tcl > /dev/null \
+	  || { echo "flow/pins.tcl is not the table of $(ECO2_DEF): copy $(FAST_DIR)/pins.tcl"; exit 1; }
+	@echo "flow/pins.tcl equals the table of $(ECO2_DEF)"
 
 # DROP-IN
 # ufd_engine_fast replaces ufd_engine_eco2 in the chip: the same outline, keep-out, pins and pin order,
@@ -1630,7 +1630,7 @@ endef
 $(eval $(call lp_stage,1,floorplan,$(LP_NETLIST)))
 $(eval $(call lp_stage,2,scan_swap,$(LP_DIR)/floorplan/floorplan.odb))
 $(eval $(call lp_stage,3,macros,$(LP_DIR)/scan_swap/scan_swap.odb))
-$(eval $(call lp_stage,4,pins,$(LP_DIR)/macros/macros.odb flow/fast/pins.tcl))
+$(eval $(call lp_stage,4,pins,$(LP_DIR)/macros/macros.odb flow/pins.tcl))
 $(eval $(call lp_stage,5,taps,$(LP_DIR)/pins/pins.odb))
 $(eval $(call lp_stage,6,power,$(LP_DIR)/taps/taps.odb))
 $(eval $(call lp_stage,7,global_place,$(LP_DIR)/power/power.odb))

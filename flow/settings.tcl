@@ -47,7 +47,10 @@ set pin_edges {
 set pin_layer_horizontal M4
 set pin_layer_vertical M5
 set pin_macro_clearance 2.0           ;# um of edge kept free beside a macro that touches it
-set pin_table ""                      ;# place_pin commands for every signal pin, empty to place them afresh
+# The released outline keeps its pins where the released layout placed them, from a table of that
+# layout's places, so that a new layout keeps the chip's pin order. Placed afresh on the layout of
+# release 1.7's RTL, 75 of the 218 signal pins moved, since the placer follows the netlist.
+set pin_table flow/pins.tcl           ;# place_pin commands for every signal pin, empty to place them afresh
 
 # TAPS
 set tap_master TAPCELL_ASAP7_75t_R

@@ -14,6 +14,10 @@ set utilization 0.616                 ;# starting utilization at that die, from 
 # routing cells just west of it. Cells keep a macro halo away from it.
 set keepout_row_halo 1.08
 
+# PINS
+# The derivative's die is smaller than the released outline, so its pins are placed afresh.
+set pin_table ""
+
 # MACROS
 # The north row keeps the released 8 um channels: with 7 um the second trial overflowed at the root
 # tables' pin edges. The south row's 7 um leave its west end 4 um from the core's edge, so that the

@@ -15,11 +15,6 @@ set shift_sdc constraints/fast/shift.sdc
 # halo two cells stayed over at its north-west corner.
 set keepout_row_halo 2.16
 
-# PINS
-# Every signal pin stands where ufd_engine_eco2 has it, from a table of that layout's pin places. A
-# fresh placement of the pins follows the netlist and moved 75 of the 218.
-set pin_table flow/fast/pins.tcl
-
 # CLOCK TREE
 # The chip balanced its tree and fixed hold at the ports against ufd_engine_eco2's register arrival, so
 # the root gets a buffer just inside the core clock's pin, as in the derivative, and the tree is aimed
