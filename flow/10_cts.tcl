@@ -111,8 +111,9 @@ proc tree_leaves {net} {
 # closest to that of the leaf's registers: the macros keep their timing against the registers that
 # launch into and capture from them. At the north row the leaf stands up to 36 um from the pin: an
 # ICGx1 there gave a 127 ps edge at SS, and with the gate beside the pin the tree net's own edge
-# reached 59 ps. So each tap takes the smallest gate of the list that keeps the edges at the buffer
-# and the pin within macro_gate_max_slew.
+# reached 59 ps. So each tap takes the smallest gate of the list that keeps the edges at the buffer,
+# at the pin and at every load of the tapped net within macro_gate_max_slew. Without the tapped net's
+# loads, five gates took one upper net of the fabric's tree and its routed edge reached 68 ps at SS.
 proc branch_nets {leaf} {
   set nets {}
   set inst $leaf
@@ -122,6 +123,16 @@ proc branch_nets {leaf} {
     set inst [net_driver $net]
   }
   return $nets
+}
+
+proc net_worst_slew {net corner} {
+  set worst 0.0
+  foreach load [$net getITerms] {
+    if {[$load isInputSignal]} {
+      set worst [expr {max($worst, [worst_slew [get_pins [$load getName /]] $corner])}]
+    }
+  }
+  return $worst
 }
 
 proc leaf_register_arrival {leaf} {
@@ -192,7 +203,8 @@ foreach entry $macro_clocks {
           begin_trial
           [$gate findITerm CLK] connect $tap
           estimate_parasitics -placement
-          set slew [expr {max([worst_slew [get_pins [[$buffer findITerm A] getName /]] SS], [worst_slew $pin SS])}]
+          set slew [expr {max([worst_slew [get_pins [[$buffer findITerm A] getName /]] SS], [worst_slew $pin SS],
+            [net_worst_slew $tap SS])}]
           set arrival [clock_arrival $pin core_clk SS]
           end_trial -undo
           if {$slew <= $macro_gate_max_slew || $master eq [lindex $macro_gate_masters end]} {
