@@ -28,10 +28,11 @@ set clock_arrival_aim {core_clk 239.4}
 set clock_arrival_buffers {BUFx4f_ASAP7_75t_R BUFx6f_ASAP7_75t_R BUFx12f_ASAP7_75t_R BUFx12f_ASAP7_75t_L}
 # Without an inner slew aim the tree grew eight levels deep, and its arrival of 270 ps at SS was over
 # the aim, which buffers can only raise. An aim of 40 ps at the tree's inner pins gave seven levels
-# and 243 ps, but 283 ps after the next floorplan change, where 30 ps gave 233 ps. The clock stage
-# builds a tree at each of these inner slews and keeps the earliest. Above 40 ps the routed trunk
-# under the dense M7 straps would pass the 60 ps that the clock report allows (as in the derivative).
-set clock_max_slew {30 40}
+# and 243 ps, but 283 ps after the next floorplan change, where 30 ps gave 233 ps. On the layouts of
+# release 1.7's RTL the trees built at 40 ps passed the clock report's 60 ps on their long routed
+# trunks under the M7 straps (65.7 ps at the speed grade, 60.2 ps at the power recovery), so the tree
+# is built at 30 ps alone, as in the derivative.
+set clock_max_slew 30
 
 # POWER
 # At 1 GHz the macros draw about a tenth more, and with the released grid the drop at the released bump
