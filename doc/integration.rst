@@ -1216,3 +1216,50 @@ build/handoff/ufd_engine_spare/ and build/handoff/ufd_engine_metal/, as for
 the power recovery, and their port arcs are within 0.5 ps of the block's flat
 timing. Release 1.5 is signed off from commit 31a070e, as the run record
 *Release 1.5* records.
+
+Release 1.7: two RTL mends, every level laid out again
+------------------------------------------------------
+
+Release 1.7 mends two faults of the RTL (Verification of ufd_engine, section
+Release 1.7) and lays every level out again from its synthesis. What the chip
+sees:
+
+- Function: a row that misses its home class now waits for the sealed windows
+  before it goes to another class, as Interface of ufd_engine, section Spatial
+  index capacity, states. The stored and dropped rows no longer depend on
+  when a WINDOW_END is taken, so a window that follows one held back by
+  ``clu_ready`` can keep rows that release 1.6 dropped. A lane no longer
+  overruns its candidate queue. No other record changes.
+- Pins and pin order: unchanged at every level on the released outline, from
+  the pin table of the released layout. The derivative places its own pins,
+  as before, and its pin order file gives them.
+- Outline, keep-out, macro places and supply pins: unchanged.
+- Clock arrival: the frozen design's tree is new, so ``ufd_engine_eco2``'s
+  mean register arrival moves, and the four 1 GHz levels follow it within
+  10 ps. The chip's tree and hold fixing at the ports must be checked against
+  these figures:
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - ``core_clk``, SS / TT / FF (flow)
+     - ``link_clk``, SS / TT / FF (flow)
+   * - ``ufd_engine_eco2``, release 1.6
+     - 244.5 / 179.7 / 143.3 ps
+     - 63.0 / 46.4 / 37.5 ps
+   * - ``ufd_engine_eco2``
+     - 239.4 / 175.5 / 140.5 ps
+     - 63.8 / 47.2 / 38.3 ps
+   * - ``ufd_engine_fast``
+     - 244.9 / 183.6 / 149.6 ps
+     - 64.0 / 47.2 / 38.2 ps
+   * - ``ufd_engine_lp``
+     - 240.7 / 180.1 / 146.2 ps
+     - 65.7 / 48.3 / 39.0 ps
+   * - ``ufd_engine_spare``, ``ufd_engine_metal``
+     - 246.0 / 184.0 / 149.3 ps
+     - 64.4 / 47.4 / 38.4 ps
+
+The timing, power and drop of each level on its new layout are in the README's
+table of targets, from the release run of release 1.7.

@@ -1492,8 +1492,9 @@ The targets are the released levels', with these changes and additions:
   M9 supply pins of ``ufd_engine_eco2``. Inside the keep-out every shape from
   M5 up is one of ``ufd_engine_eco2``'s (S2).
 - The mean register clock arrival of each clock at SS, TT and FF within 10 ps
-  of ``ufd_engine_eco2``'s (S4): 244.5, 179.7 and 143.3 ps for ``core_clk``,
-  63.0, 46.4 and 37.5 ps for ``link_clk``.
+  of ``ufd_engine_eco2``'s (S4): at release 1.3 244.5, 179.7 and 143.3 ps for
+  ``core_clk``, 63.0, 46.4 and 37.5 ps for ``link_clk``, and on the layout of
+  release 1.7 those of Integration of ufd_engine, section Release 1.7.
 
 What changes for the chip is the clock period and the supply current. The
 integration notes give both.
@@ -1623,10 +1624,11 @@ What stays identical for the chip, and how the layout keeps it:
 
 - Outline, rows, keep-out and macro places: the released floorplan and macro
   scripts, unchanged.
-- Pins and pin order: ``flow/fast/pins.tcl`` places every signal pin where
-  ``ufd_engine_eco2``'s routed layout has it. ``scripts/pin_table.py`` writes
-  it, and ``make fast-pin-table`` fails if it differs from the table of that
-  layout. A fresh pin placement follows the netlist and moved 75 of the 218.
+- Pins and pin order: ``flow/pins.tcl`` places every signal pin where
+  ``ufd_engine_eco2``'s routed layout has it, at every level on the released
+  outline. ``scripts/pin_table.py`` writes it, and ``make fast-pin-table``
+  fails if it differs from the table of that layout. A fresh pin placement
+  follows the netlist and moved 75 of the 218.
 - Supply pins and the M8 and M9 mesh: as released.
 - Metal over the keep-out: obstructions keep signals off the keep-out from M5
   to M7 from the power stage, where the placer's routing estimates see them,
@@ -1636,12 +1638,13 @@ What stays identical for the chip, and how the layout keeps it:
   ``ufd_engine_eco2`` go round it, and the rows stop 2.16 um from it to give
   their detour room.
 - Clock arrival: a BUFx12f stands just inside the ``core_clk`` pin, as in the
-  derivative. The clock stage builds the tree with inner slews of 30 and
-  40 ps and keeps the one with the earlier arrival, since the tree came out
-  six to eight levels deep from one floorplan to the next. It then tries a
-  buffer behind the port buffer against the aim of 244.5 ps at SS and keeps
-  the one closest to it, or none. The final tree took 30 ps (232.5 ps against
-  272.0 at 40 ps) and a BUFx12f, which gave 247.8 ps.
+  derivative. The clock stage builds the tree with an inner slew of 30 ps,
+  then tries a buffer behind the port buffer against the aim, which is
+  ``ufd_engine_eco2``'s mean register arrival at SS in the flow's report, and
+  keeps the one closest to it, or none. The aim was 244.5 ps up to release 1.6
+  and is 239.4 ps on the layout of release 1.7's RTL. At release 1.3 the
+  clock stage also tried 40 ps and kept the earlier tree; on the layouts of
+  release 1.7 the 40-ps trees passed 60 ps on their routed trunks.
 
 ``scripts/check_dropin.py`` compares the two levels' routed DEFs, abstracts,
 pin order files and clock summaries (``make dropin``), and fails on the case
