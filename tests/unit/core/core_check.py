@@ -144,14 +144,15 @@ class Expect:
             if free[home] >= count:
                 chosen = home
                 break
+            if self.sealed:
+                self.process()
+                continue
             roomy = max(range(model.NUM_CLASSES), key=lambda k: (free[k], -k))
             if free[roomy] >= count:
                 chosen = roomy
                 break
-            if not self.sealed:
-                self.overflow = 1
-                return
-            self.process()
+            self.overflow = 1
+            return
         for x in range(model.GRID):
             if mask >> x & 1:
                 key = (self.stream, round_number, row, x)
