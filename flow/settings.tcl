@@ -104,7 +104,10 @@ set clock_max_slew ""                   ;# ps anywhere in the tree; empty for th
 set clock_cluster_size 24
 set macro_clock_buffer BUFx16f_ASAP7_75t_L
 set macro_clock_gates 0                  ;# 1 where the RTL gates the macros' clocks
-set clock_port_buffers {}               ;# port and buffer master pairs, for a buffer just inside the pin
+# A buffer just inside the core_clk pin drives the way to the tree's root, so that the driver that
+# the constraints assume at the port sees a short wire. Without it the root buffer of release 1.7's
+# tree, which stands farther from the pin than release 1.6's, saw a 75.3 ps edge at SS.
+set clock_port_buffers {core_clk BUFx12f_ASAP7_75t_L} ;# port and buffer master pairs, for a buffer just inside the pin
 set clock_arrival_aim {}                ;# clock and mean register arrival at SS in ps, behind a port buffer
 set clock_arrival_buffers {}            ;# buffers tried behind the port buffer to meet that aim
 
