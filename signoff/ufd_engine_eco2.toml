@@ -61,10 +61,9 @@ except = [
   "u_defect_extract.tok_cause*",
   # gates and buffers of the old inputs of clu_data[5:2] and skid_data[5:2] in cluster_out, which
   # nothing reads once the patched logic drives those flops (names from build/eco2/changes.txt)
-  "_46710_", "_46711_", "_46712_", "_46713_", "_46714_", "_46715_",
-  "_46716_", "_46718_", "_46719_", "_46720_", "_46722_", "_46723_",
-  "_46984_", "_46985_", "_46986_", "_46987_", "rebuffer4479", "rebuffer4480",
-  "rebuffer4481", "rebuffer4482", "rebuffer4483", "rebuffer5823", "rebuffer5887", "rebuffer5888",
-  "rebuffer5937",
+  "_47108_", "_47110_", "_47111_", "_47112_", "_47113_", "_47114_",
+  "_47115_", "_47116_", "_47117_", "_47118_", "_47119_", "_47120_",
+  "_47121_", "_47122_", "_47123_", "_47379_", "_47380_", "_47381_",
+  "_47382_", "rebuffer4223", "rebuffer4224", "rebuffer4225", "rebuffer6139", "rebuffer6140",
 ]
 reason = "functional ECO for the error causes of WINDOW_END on the routed database of ufd_engine_eco: the new cause flops hang on existing core_clk leaf nets, and the gates of the old record bits are swept"
