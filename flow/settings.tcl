@@ -108,8 +108,11 @@ set macro_clock_gates 0                  ;# 1 where the RTL gates the macros' cl
 # the constraints assume at the port sees a short wire. Without it the root buffer of release 1.7's
 # tree, which stands farther from the pin than release 1.6's, saw a 75.3 ps edge at SS.
 set clock_port_buffers {core_clk BUFx12f_ASAP7_75t_L} ;# port and buffer master pairs, for a buffer just inside the pin
-set clock_arrival_aim {}                ;# clock and mean register arrival at SS in ps, behind a port buffer
-set clock_arrival_buffers {}            ;# buffers tried behind the port buffer to meet that aim
+# The chip balanced its tree and fixed hold at the ports against ufd_engine_eco2's mean register
+# arrival of release 1.6, 244.5 ps at SS. Behind the port buffer release 1.7's tree arrives at 231.3 ps,
+# so a buffer behind it brings the arrival back to that figure.
+set clock_arrival_aim {core_clk 244.5}  ;# clock and mean register arrival at SS in ps, behind a port buffer
+set clock_arrival_buffers {BUFx4f_ASAP7_75t_R BUFx6f_ASAP7_75t_R BUFx12f_ASAP7_75t_R BUFx12f_ASAP7_75t_L} ;# tried behind the port buffer
 
 # REPAIR AFTER THE TREE
 set port_buffer BUFx4_ASAP7_75t_R

@@ -60,6 +60,7 @@ set clock_max_slew 30
 # assumed driver (BUFx4) gave 60.9 ps at its input at SS. A clock buffer just inside the pin drives
 # that wire instead.
 set clock_port_buffers {core_clk BUFx12f_ASAP7_75t_L}
+set clock_arrival_aim {}                ;# the derivative has a die and an arrival of its own
 
 # FILL
 # The kit update bans the one-site SLVT filler, and the filler placement closes a one-site gap
