@@ -1449,5 +1449,6 @@ Not checked
 * The appender's proof rests on the window controller's two pointer rules,
   which are read from the RTL and not proved.
 * Of the seven draws of each set, the default draws ran in sign-off and
-  seed 5 of the released and error-cause sets again; the other draws were not
-  run on the mended RTL.
+  seed 5 of the released and error-cause sets again (25 of 30 each, with
+  release 1.6's survivors 16, 17, 22, 30 and 31); the other draws were not run
+  on the mended RTL.

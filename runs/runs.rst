@@ -431,3 +431,36 @@ clocks and placement-estimated wires.
      - 52,121 (fabric and ECO)
      - 7,287
      - release_1_6.rst
+   * - release 1.7: first layout of the mended RTL, clean checkout (stopped)
+     - ed4707a
+     - sign-off of three levels, own checks
+     - +92.6 (fabric, at 1.0 ns) / not recorded
+     - 0
+     - +16.1 (FF, fabric)
+     - 0
+     - 0
+     - 52,378 (fabric)
+     - 7,355
+     - release_1_7.rst
+   * - release 1.7: make signoff, clean checkout (stopped before its end)
+     - 63b212f
+     - sign-off of seven levels, --release of two
+     - +76.6 / not recorded (speed grade, at 1.0 ns)
+     - 0
+     - +15.4 (FF, derivative)
+     - not recorded
+     - 0
+     - 50,770 (speed grade)
+     - not recorded
+     - release_1_7.rst
+   * - release 1.7: port buffer and arrival aim of the frozen design, development build
+     - d21f20e
+     - layout of ufd_engine, eco, eco2 and the speed grade; clock report
+     - +164.0 (frozen design, flow's report) / not recorded
+     - 0
+     - +17.5 (FF, flow's report)
+     - not recorded
+     - not run
+     - 50,078
+     - 7,101.9
+     - release_1_7.rst

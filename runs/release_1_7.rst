@@ -1,0 +1,170 @@
+Release 1.7
+===========
+
+Release 1.7 mends two faults of the RTL that were seen at the ports, and lays
+every level out again from its synthesis (*Verification of ufd_engine*,
+section Release 1.7).
+
+The faults and the mends
+------------------------
+
+The index appender placed a row that missed its home class in the class with
+the most free slots at once, while a sealed window still held slots; only the
+drop waited for ``room_coming``. In the new section of run late_merge_room
+window 0 keeps 505 class-0 entries behind a held ``clu_ready``, the next
+stream's first row of ten class-0 defects went to class 1 at once, and the
+last row of that window then fitted no class. On the RTL of release 1.6, in
+all four sets::
+
+  MISMATCH segment 2 window 1: received WINDOW_END window 1 defects 2025 clusters 284 side 29 rounds 19 past 0 overflow 1 error 0 (80007f491c03a982), expected WINDOW_END window 1 defects 2037 clusters 286 side 29 rounds 19 past 0 overflow 0 error 0 (80007fa91e03a980)
+  MISMATCH segment 2 window 1: missing defect (round 18 row 4 column 1)
+  BENCH FAIL
+
+A growth lane could issue a row and serve a two-entry job in one cycle, each
+tested against ``room`` as it stood, so room fell below zero and the candidate
+queue overran. The new section of run latency_wrap (d = 19, W = 24, 119
+defects) gives, on the RTL of release 1.6 in all four sets, with the records
+still right::
+
+  Time: 66109375  Scope: ufd_engine_tb.dut.u_core.g_lane[2].u_growth_lane.candidate_room_a
+  simulator exit 1
+
+The appender's most-free branch now waits for ``!room_coming`` as the drop
+does, and the job's room test counts the issue's two places. Both sections
+pass on the mended RTL of all four sets with the design's assertions on (the
+simulator, per set and run, in runs/release_1_7.txt). ``make room-proofs``
+proves the lane's three room assertions by k-induction on each lane and the
+appender's wait rule; ``make test-room-proofs`` sees both fail on the units of
+release 1.6 (``room_sign_l`` at step 29, ``away_after_wait_a`` at step 7).
+Every other counter and choice point of the RTL and of the three patches' RTL
+hunks was read and has one requester a cycle or a test that counts the
+other's take. The three patches apply unchanged on the mended RTL.
+
+Layouts
+-------
+
+The first layout of the mended RTL (development build, then a clean checkout
+of ed4707a, stopped after the fabric's and the ECO's sign-off) placed the pins
+afresh and built a new tree at the frozen design. Four checks failed:
+
+- drop-in of the fabric and the ECO: ``75 of 218 differ`` (signal pins against
+  ``ufd_engine_eco2``), and ``clock arrival SS core_clk: 245.5 ps, reference
+  280.2 ps, -34.7 ps against a limit of 10.0``;
+- clock report of the fabric and the ECO: ``12 clock pins over 60 ps, worst
+  u_core.u_row_directory.g_request[0].u_request_gate.u_cell/CLK at 68.4 ps``,
+  where five macro clock gates had taken one upper tree net of 128.7 um;
+- the error-cause ECO stopped once on ``DPL-0002 Could not fill gap of 1
+  sites`` between two SLVT cells, which only the banned one-site SLVT filler
+  fits.
+
+The fixes, each a commit of its own:
+
+- Every level on the released outline takes its pins from the pin table of
+  the released layout (flow/pins.tcl), so the pin order stays. With the
+  released pins the frozen design's tree came to 239.4 ps at SS at
+  ``ufd_engine_eco2``, 5.1 ps before release 1.6's 244.5 ps.
+- The 1 GHz levels aim their arrival at 239.4 ps. At 244.5 ps the speed grade
+  took a buffer behind its port and arrived 12.1 to 14.1 ps after
+  ``ufd_engine_eco2`` at SS, TT and FF.
+- A macro clock gate is hung on a branch only where the tapped net's own loads
+  keep their edge within the gate aim, as well as the buffer and the pin.
+- The 1 GHz levels build their trees at an inner slew of 30 ps alone: kept at
+  40 ps, the speed grade's tree reached 65.7 ps (21 pins over 60 ps) and the
+  power recovery's 60.2 ps on long routed trunks.
+- The error-cause ECO places every fill cell and swaps each one-site SLVT
+  filler it places for the RVT one (1 swapped).
+
+On the development build of 63b212f, before the release run, the clock report
+at SS read 58.3, 49.5, 59.5 and 59.5 ps at the speed grade, the power
+recovery, the fabric and the ECO, the four drop-in checks and the pin table
+check passed, and the fabric check passed 97 of 97 items.
+
+Release run
+-----------
+
+``make signoff`` ran on a clean checkout of 63b212f with an empty home
+folder from 11:16. The session stopped before it ended, with the frozen
+design's sign-off run and six ``--release`` runs still to come.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - ``--record``
+     - own checks
+     - ``--release``
+   * - ``ufd_engine``
+     - not ended
+     - not ended
+     - not run
+   * - ``ufd_engine_eco``
+     - SIGNOFF PASS, 28 passed
+     - clock report failed: ``1 clock pins over 60 ps, worst clkbuf_0_core_clk/A at 75.6 ps``
+     - not run
+   * - ``ufd_engine_eco2``
+     - SIGNOFF FAIL, frozen: ``24 changes: _47108_ (removed), ...``, ``25 frozen.except names that match no change``
+     - clock report failed, 75.6 ps; stream comparison 20 of 20 runs, 24,869 records
+     - not run
+   * - ``ufd_engine_dense``
+     - SIGNOFF PASS, 27 passed
+     - passed
+     - not run
+   * - ``ufd_engine_fast``
+     - SIGNOFF PASS, 27 passed
+     - passed, drop-in included
+     - not run
+   * - ``ufd_engine_lp``
+     - SIGNOFF PASS, 27 passed
+     - passed, drop-in and stream comparison included
+     - not run
+   * - ``ufd_engine_spare``
+     - SIGNOFF PASS, 27 passed
+     - passed, fabric check 97 of 97
+     - SIGNOFF PASS, 28 passed
+   * - ``ufd_engine_metal``
+     - SIGNOFF PASS, 28 passed
+     - passed, idle comparison 5 of 5
+     - SIGNOFF PASS, 29 passed
+
+The figures are in the README's table of targets and the excerpts in
+runs/release_1_7.txt.
+
+Two misses followed, each mended on the development build after the run:
+
+- ``[frozen]`` of ``ufd_engine_eco2`` named the 25 cells that release 1.6's
+  ECO swept. The new layout's ECO sweeps 24 others (build/eco2/changes.txt,
+  equal in the release run and on the development build), which the table
+  now names: frozen passed 7 of 7 items on the development build.
+- The clock report at the frozen design's levels: with the pins at their
+  released places the new tree's root stands far from the ``core_clk`` pin.
+  A BUFx12f just inside the pin, as in the derivative, drives that wire. It
+  made the tree arrive at 231.3 ps at SS, and the fabric, whose tree alone
+  arrives at 246.0 ps, then came 13.6 ps late at the drop-in check, so the
+  frozen design and the 1 GHz levels aim at release 1.6's arrival of 244.5 ps
+  behind the port buffer. On the development build: ``ufd_engine`` 248.1 /
+  187.0 / 152.7 ps at SS / TT / FF and 59.1 ps at its worst clock pin,
+  ``ufd_engine_eco2`` 249.2 / 187.7 / 153.2 ps and 59.4 ps, the speed grade
+  244.9 / 183.6 / 149.6 ps and 58.3 ps. The power recovery, the fabric and
+  the ECO were not laid out again after that commit.
+
+The core unit bench's checker placed a row that missed its home class at
+once, as the unmended appender did, so CI of 6f5c9cb failed its dense_11
+stream (973 defects expected in window 7, 1,014 kept). It now processes the
+sealed windows first; the unit benches of the released and the error-cause
+RTL pass 12 of 12.
+
+The pictures of the frozen design, the derivative, the speed grade and the
+power recovery are from this run. Those of the fabric and the ECO are
+release 1.6's, since ``make spare-picture metal-picture`` was not run.
+
+
+What was not run
+----------------
+
+- The 28 mutant draws were not run again; the default draws ran in every
+  sign-off run, and seed 5 of the released and error-cause sets on the
+  development build of ed4707a (25 of 30 each, the survivors 16, 17, 22, 30
+  and 31 of release 1.6).
+- The issue's second example of the appender, whose rows change only slots
+  and cluster ids, is not a case, since ids are free at the ports.
+- No liveness bound is checked for a job that gives way to an issue.

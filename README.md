@@ -21,22 +21,18 @@ its 54 groups framed in runs/ufd_engine_spare_routed.png, and with the four
 spares that the metal-only ECO takes in orange in
 runs/ufd_engine_metal_routed.png.
 
-**Release 1.6: the bench across mutant draws.** Release 1.6 changes no RTL
-and no layout. It strengthens the testbench and its cases against the
-survivors of seven fixed mutant draws on each of the four RTL sets: ten
-directed sections in six extended runs, a scan-mode step and a stricter rule
-for drained segments (Verification of ufd_engine, section Release 1.6). One
-`make signoff` on a clean checkout of commit f608501 rebuilt all eight levels
-with the SHA-256 of release 1.5 (16 of 16 views), gave SIGNOFF PASS for all
-eight with `--record` and with `--release`, held every level's coverage to
-release 1.5's, and ran the gating proof and count and the mutant proof with
-their bad inputs (175 minutes; run record *Release 1.6*). The 28
-draws ran once on the same commit's clean checkout (run record *Mutant draws
-of release 1.6*): every draw meets the bar of 14 of 20 in control logic, and every draw of the
-gated and idle-beat sets the bar of 26 of 30 over all modules. Seed 5 of the
-released and error-cause sets catches 25 of 30, one under it. Pooled over the
-seven draws, the sets catch 94.3%, 94.3%, 94.8% and 94.8% over all modules,
-under the aim of 96%.
+**Release 1.7: two RTL mends, every level laid out again.** The index
+appender now waits for the sealed windows before a row leaves its home class,
+and a growth lane counts both of its candidate-place reservations in one cycle
+(Verification of ufd_engine, section Release 1.7). Two new sections show each
+fault on the RTL of release 1.6 in all four RTL sets and pass on the mended
+RTL, `make room-proofs` proves the lane's room assertions and the appender's
+wait, and the three patches carry both mends unchanged. Every level was laid
+out again from its synthesis, with the pins of the released layout on every
+level on the released outline. **Release 1.7 is not signed off.** The release
+run on a clean checkout of 63b212f (run record *Release 1.7*) is the last
+whole `make signoff`; its misses and the commits after it that mend them on
+the development build are listed under *What is signed off and what is open*.
 
 The levels are those of release 1.5. `ufd_engine_spare` is the power recovery
 with 54 groups of spare cells fixed before placement, every logic cell within
@@ -51,47 +47,44 @@ is fixed at 198.045 x 132.030 um (26,147.9 um2).
 
 ## Targets
 
-All figures are from the release run on a clean checkout of commit f608501
-(run record *Release 1.6*): `make signoff` ran `signoff run --record` on the
-eight configurations and every own check, the busy intervals, and `signoff
-run --release` on all eight; the mutant row also gives each RTL set's worst
-draw and pooled rate over the seven draws of the same commit (run record
-*Mutant draws of release 1.6*). `ufd_engine` is timed with the kit, the other
-levels with the kit update's Liberty and extraction rules. Every level's
-routed views have the hashes of release 1.5, and its layout figures equal
-release 1.5's. The drop-in figures of the 1 GHz levels (arrival, pins, metal over the
-keep-out) are those of their drop-in checks, on the flow's extraction.
+All figures are from the release run on a clean checkout of commit 63b212f
+(run record *Release 1.7*): `make signoff` ran `signoff run --record` on the
+levels and every own check. It was stopped with the session before the
+frozen design's sign-off run and most `--release` runs had ended, so the
+`ufd_engine` column has no sign-off figure (its own checks on the
+development build are in the run record). `ufd_engine` is timed with the kit,
+the other levels with the kit update's Liberty and extraction rules. The
+commits after 63b212f change the clock tree of every level but the
+derivative and were laid out on the development build only (*What is signed
+off and what is open*). Rows that this run did not measure say so.
 
 | target | limit | ufd_engine | ufd_engine_eco | ufd_engine_eco2 | ufd_engine_dense | ufd_engine_fast | ufd_engine_lp | ufd_engine_spare | ufd_engine_metal |
 |---|---|---|---|---|---|---|---|---|---|
-| core clock setup, SS 0.63 V 100 C, 5% OCV | 1.25 ns, 1.0 ns for the four 1 GHz levels | +196.7 ps | +190.0 ps | +135.4 ps | +197.1 ps | +83.0 ps at 1.0 ns | +92.7 ps at 1.0 ns | +83.1 ps at 1.0 ns | +83.1 ps at 1.0 ns |
-| hold, FF and SS, both modes | no violation, FF at least 15 ps but for ufd_engine | +16.1 ps (FF), +43.7 ps (SS) | +16.9 ps (FF), +44.3 ps (SS) | +16.7 ps (FF), +44.3 ps (SS) | +15.0 ps (FF), +37.9 ps (SS) | +16.1 ps (FF), +38.0 ps (SS) | +16.6 ps (FF), +44.9 ps (SS) | +15.5 ps (FF), +44.1 ps (SS) | +15.5 ps (FF), +44.1 ps (SS) |
-| shift mode, 100 MHz on both clocks | met | +1,067 ps setup | +1,065 ps setup | +1,065 ps setup | +1,056 ps setup | +834.5 ps setup | +805.4 ps setup | +823.7 ps setup | +823.7 ps setup |
-| port budgets, syn 1.4 ns, clu 0.5 ns | met | met, port register skew 8.2 ps | met, 8.8 ps | met, 8.8 ps | met, 5.1 ps | met, 6.0 ps | met, 8.3 ps | met, 8.0 ps | met, 8.0 ps |
-| window cycles, d = 31, W = 32, 0.1% noise | at most 12,800 | 2,156 | 2,156 | 2,156 | 2,156 | 2,147 | 2,147 | 2,147 | 2,147 |
-| placed cells | about 50,000 | 49,188 (41,398 synthesized) | 49,188 | 49,261 (41,630 synthesized) | 50,540 (41,630 synthesized) | 51,070 (42,286 synthesized) | 50,789 (42,166 synthesized) | 52,121 (42,166 synthesized, 999 spares) | 52,121 (42,309 synthesized) |
-| SLVT instances | at most 28% | 0.02% | 0.02% | 0.02% | 0.78% | 1.92% | 2.19% | 2.04% | 2.04% |
-| banned cells of the kit update | none but in ufd_engine | 3 one-site fillers, no logic | 0 | 0 | 0 (151 one-site SLVT fillers swapped for RVT ones) | 0 (283 one-site SLVT fillers swapped for RVT ones) | 0 (324 one-site SLVT fillers swapped for RVT ones) | 0 (354 one-site SLVT fillers swapped for RVT ones) | 0 |
-| standard cells changed or moved by the ECO | kit update: under 6%; error causes: under 1% of logic, under 6% with fill | | 3 of 124,146 (0.00%), 0 of 49,188 logic | 445 of 124,146 (0.36%), 125 of 49,188 logic (0.25%), 0 moved | |  |  |  | 0 added, removed, resized or moved, fill and taps included; 10 nets rerouted |
-| SRAMs and start cells at their places | all | | 22 macros | 22 macros, every start cell | |  |  |  | 22 macros, every start cell, base layers unchanged |
-| clock tree of the start | no buffer added or moved | | | 821 tree cells kept, 18 new sinks | |  |  |  | unchanged, no sink added |
-| record streams against the released RTL | equal but WINDOW_END bits 5:2; ufd_engine_lp against ufd_engine_eco2 and ufd_engine_metal against ufd_engine_lp, equal; idle cases equal to their twins | | | 14 of 14 runs, 11,775 records | the function of ufd_engine_eco2 | the function of ufd_engine_eco2 | 14 of 14 runs, 11,775 records, equal to ufd_engine_eco2's to the bit | the power recovery's RTL and netlist | 14 of 14 runs, 11,775 records, equal to ufd_engine_lp's to the bit; 5 of 5 idle cases equal to their twins |
-| outline | 1.5:1; 54% starting utilization at the released levels; die at most 26,148 um2, 23,000 um2 for the derivative | 198.045 x 132.030 um, 26,147.9 um2, 54.0% | the same | the same | 185.490 x 123.660 um, 22,937.7 um2, 61.6% | 198.045 x 132.030 um, 26,147.9 um2, 54.1% | 198.045 x 132.030 um, 26,147.9 um2, 54.1% | 198.045 x 132.030 um, 26,147.9 um2, 54.1% | the same |
-| keep-out 20 x 30 um at 55% W, 40% H | no cells, no routing below M5 | none | none | none | none | none, and no metal from M5 up beyond ufd_engine_eco2's | none, and no metal from M5 up beyond ufd_engine_eco2's | none, and no metal from M5 up beyond ufd_engine_eco2's | the same |
-| pin sides | link west, clusters east, scan south | as required | as required | as required | as required | as required, every pin at ufd_engine_eco2's place | as required, every pin at ufd_engine_eco2's place | as required, every pin at ufd_engine_eco2's place | the same |
-| scan chains | every chain shifts | 8 of 8, no mismatch | 8 of 8, no mismatch | 8 of 8, no mismatch, chain 6 at 1,507 flops | 8 of 8, no mismatch | 8 of 8, no mismatch | 8 of 8, no mismatch | 8 of 8, no mismatch, the 54 spare flops in chains 1 to 7 | 8 of 8, no mismatch |
-| static IR drop | 3%; at most ufd_engine_eco2's for ufd_engine_fast, and for the last three levels over the busy interval | 2.24% VDD, 1.60% VSS | 2.25% VDD, 1.60% VSS | 2.25% VDD, 1.60% VSS | 2.92% VDD, 2.78% VSS at the worst bump offset | 2.14% VDD, 1.54% VSS | 1.44% VDD, 1.06% VSS; 1.65% VDD, 1.14% VSS over the busy interval | 1.54% VDD, 1.06% VSS; 1.74% VDD, 1.16% VSS over the busy interval | 1.54% VDD, 1.06% VSS; 1.74% VDD, 1.16% VSS over the busy interval |
-| clock pin slew at TT, sign-off's figure | 60 ps | 26.6 ps | 27.2 ps | 29.5 ps | 23.9 ps | 23.4 ps | 22.7 ps | 28.4 ps | 28.4 ps |
-| slew at every clock-tree pin, SS, TT and FF, both modes (clock report) | 60 ps | 58.9 ps (SS, root buffer input) | 58.9 ps | 58.9 ps | 49.7 ps (SS, a lane clock gate) | 53.4 ps (SS, an inner tree buffer) | 54.1 ps (SS, an inner tree buffer) | 56.7 ps (SS, a root-table clock gate) | 56.7 ps (SS, a root-table clock gate) |
-| global route before detailed routing | no overflow | none (earlier records counted 1 cell, a repeat of the first route's marker) | the start's | the start's | 3 cells one track over the reserve | 3 cells one track over the reserve | none | none | the base's, 10 nets rerouted incrementally |
-| DRC, LVS, routing | clean | 0 beyond stock rules, LVS clean, 0 router markers | the same | the same | 0 beyond stock rules, LVS clean, 0 router markers | 0 beyond stock rules, LVS clean, 0 router markers | 0 beyond stock rules, LVS clean, 0 router markers | 0 beyond stock rules, LVS clean, 0 router markers | 0 beyond stock rules, LVS clean, 0 router markers |
-| coverage | 90% lines and branches; no line or branch lost against release 1.5 | 99.6%, 99.3% (1,620 of 1,627; 663 of 668) | 99.6%, 99.3% | 99.6%, 99.3% (1,640 of 1,647; 672 of 677) | 99.6%, 99.3% | 99.6%, 99.3% | 99.6%, 99.3% (1,648 of 1,655; 676 of 681) | 99.6%, 99.3% | 99.6%, 99.3% |
-| mutants: default draw; worst and pooled of the set's seven draws | 85% of 30, 70% of 20 in every draw; 96% pooled as the aim | 29 of 30, 16 of 20; seed 5 25 of 30 (under the bar), 94.3% | 29 of 30, 16 of 20; the released set's draws | 29 of 30, 17 of 20; seed 5 25 of 30 (under the bar), 94.3% | 29 of 30, 17 of 20; the error-cause set's draws | 29 of 30, 17 of 20; the error-cause set's draws | 29 of 30, 17 of 20; seed 5 26 of 30, 94.8% | 29 of 30, 17 of 20; the gated set's draws | 29 of 30, 17 of 20; seed 5 26 of 30, 94.8% |
-| spare reach from any logic cell, spare flop clocks (fabric check) | 17.5 um RVT, 30 um LVT; every spare flop on core_clk through buffers alone | | | | | | | 16.6 um RVT, 27.3 um LVT; 54 of 54 | 4 spares of group 3 taken |
-| mean register clock arrival against ufd_engine_eco2, SS, TT and FF | within 10 ps | | | | | core +1.8, +4.9, +6.9 ps; link -0.5, -0.2, 0.0 ps | core +0.5, +3.6, +5.5 ps; link +0.2, +0.2, +0.2 ps | core +1.8, +4.6, +6.3 ps; link +1.0, +0.7, +0.6 ps | core +1.8, +4.6, +6.3 ps; link +1.0, +0.7, +0.6 ps |
-| logic and clock tree power in the workload | 25 mW | | | | | 10.6 mW of 140.3 mW | 10.3 mW of 81.8 mW | 9.9 mW of 81.5 mW | 9.9 mW of 81.5 mW |
-| crossing and reset bounds (bound check) | within the core period | 1.25 ns | 1.25 ns | 1.25 ns | 1.25 ns | 1.0 ns | 1.0 ns | 1.0 ns | 1.0 ns |
-| power in the workload, TT (sign-off) | 100 mW for the last three levels | 126.2 mW | 126.2 mW | 126.2 mW | 126.5 mW | 140.3 mW | 81.8 mW; 92.2 mW over the busy interval | 81.5 mW; 91.8 mW over the busy interval | 81.5 mW; 91.8 mW over the busy interval |
+| sign-off verdict, `--record` | SIGNOFF PASS | not run to its end | PASS, 28 passed | FAIL: `frozen` (25 excepted names of release 1.6's ECO, 24 other cells swept) | PASS, 27 passed | PASS, 27 passed | PASS, 27 passed | PASS, 27 passed; `--release` PASS, 28 passed | PASS, 28 passed; `--release` PASS, 29 passed |
+| core clock setup, SS 0.63 V 100 C, 5% OCV | 1.25 ns, 1.0 ns for the four 1 GHz levels | not run to its end | +208.1 ps | +186.7 ps | +218.5 ps | +76.6 ps at 1.0 ns | +49.5 ps at 1.0 ns | +92.6 ps at 1.0 ns | +92.6 ps at 1.0 ns |
+| hold, FF and SS, both modes | no violation, FF at least 15 ps but for ufd_engine | not run to its end | +16.7 ps (FF), +43.7 ps (SS) | +16.6 ps (FF), +43.1 ps (SS) | +15.4 ps (FF), +43.5 ps (SS) | +15.9 ps (FF), +43.2 ps (SS) | +17.0 ps (FF), +44.2 ps (SS) | +16.1 ps (FF), +43.8 ps (SS) | +16.1 ps (FF), +43.8 ps (SS) |
+| shift mode, 100 MHz on both clocks | met | not run to its end | +1,069 ps setup | +1,069 ps setup | +1,068 ps setup | +810.4 ps setup | +835.6 ps setup | +828.9 ps setup | +828.9 ps setup |
+| port budgets, syn 1.4 ns, clu 0.5 ns | met | not run to its end | met, port register skew 7.5 ps | met, 7.4 ps | met, 4.9 ps | met, 8.0 ps | met, 11.7 ps | met, 9.7 ps | met, 9.7 ps |
+| window cycles, d = 31, W = 32, 0.1% noise | at most 12,800 | not run to its end | 2,157 | 2,157 | 2,157 | 2,142 | 2,142 | 2,142 | 2,142 |
+| placed cells | about 50,000 | not run to its end | 49,960 (41,812 synthesized) | 50,033 (42,560 synthesized) | 50,714 (42,560 synthesized) | 50,770 (42,394 synthesized) | 51,047 (42,557 synthesized) | 52,378 (42,557 synthesized) | 52,378 (43,155 synthesized) |
+| SLVT instances (kit readiness) | at most 28% | not run to its end | 0.08% of logic | 0.10% | 1.40% | 1.53% | 0.84% | 2.52% | 2.52% |
+| banned cells of the kit update | none but in ufd_engine | not run to its end | 0 | 0 | 0 | 0 | 0 | 0 | 0 |
+| standard cells changed or moved by the ECO | kit update: under 6%; error causes: under 1% of logic, under 6% with fill | | 9 of 125,196 (0.01%), 0 of 49,960 logic | 443 of 125,196 (0.35%), 0 moved | | | | | not measured in this run |
+| SRAMs and start cells at their places | all | | 22 macros | 22 macros, no cell moved | | | | | the ECO's `[frozen]` check passed |
+| clock tree of the start | no buffer added or moved | | | 18 new sinks, none gone | | | | | passed `[frozen]` |
+| record streams against the released RTL | equal but WINDOW_END bits 5:2; ufd_engine_lp against ufd_engine_eco2 and ufd_engine_metal against ufd_engine_lp, equal; idle cases equal to their twins | | | 20 of 20 runs, 24,869 records | the function of ufd_engine_eco2 | the function of ufd_engine_eco2 | 20 of 20 runs, 24,869 records | the power recovery's RTL and netlist | 20 of 20 runs, 24,869 records; 5 of 5 idle cases equal to their twins |
+| outline | 1.5:1; 54% starting utilization at the released levels; die at most 26,148 um2, 23,000 um2 for the derivative | 198.045 x 132.030 um, 26,147.9 um2 | the same | the same | 185.490 x 123.660 um, 22,937.7 um2 | 198.045 x 132.030 um | the same | the same | the same |
+| pin sides and places | link west, clusters east, scan south; the released pin table on the released outline | from flow/pins.tcl | the same | the same | placed afresh, as required | the drop-in check: every pin at ufd_engine_eco2's place | the same | the same | the same |
+| scan chains | every chain shifts | not run to its end | 8 of 8, no mismatch | 8 of 8 | 8 of 8 | 8 of 8 | 8 of 8 | 8 of 8 | 8 of 8 |
+| static IR drop | 3%; at most ufd_engine_eco2's for ufd_engine_fast | not run to its end | 2.25% VDD, 1.61% VSS | 2.25% VDD, 1.61% VSS | 2.92% VDD, 2.78% VSS at the worst bump offset | 2.15% VDD, 1.49% VSS | 1.43% VDD, 1.13% VSS | 1.42% VDD, 1.16% VSS | 1.42% VDD, 1.16% VSS |
+| clock pin slew at TT, sign-off's figure | 60 ps | not run to its end | 29.3 ps | 32.4 ps | 20.6 ps | 22.2 ps | 22.5 ps | 22.8 ps | 22.8 ps |
+| slew at every clock-tree pin, SS, TT and FF, both modes (clock report) | 60 ps | not run to its end; 75.3 ps at the root buffer's input on the development build | **75.6 ps** (SS, root buffer input), missed | **75.6 ps**, missed | 47.4 ps (SS) | 58.3 ps (SS) | 49.5 ps (SS) | 59.5 ps (SS) | 59.5 ps (SS) |
+| DRC, LVS, routing | clean | not run to its end | 0 beyond stock rules, 0 router markers | the same | the same | the same | the same | the same | the same |
+| coverage | 90% lines and branches; no line or branch lost against release 1.5 | not run to its end | 99.6%, 99.3% | 99.6%, 99.3% | 99.6%, 99.3% | 99.6%, 99.3% | 99.6%, 99.3% | 99.6%, 99.3% | 99.6%, 99.3% |
+| mutants, default draw | 85% of 30, 70% of 20 | not run to its end | 29 of 30, 16 of 20 | 29 of 30, 17 of 20 | 29 of 30, 17 of 20 | 29 of 30, 17 of 20 | 29 of 30, 17 of 20 | 29 of 30, 17 of 20 | 29 of 30, 17 of 20 |
+| spare reach and spare flop clocks (fabric check) | 17.5 um RVT, 30 um LVT; every spare flop on core_clk through buffers alone | | | | | | | 97 of 97 items | 4 spares of group 3 taken |
+| mean register clock arrival against ufd_engine_eco2, SS, TT and FF (drop-in check) | within 10 ps | | | | | passed | passed | passed | passed |
+| power in the workload, TT (sign-off) | 100 mW for the last three levels | not run to its end | 126.3 mW | 126.3 mW | 126.5 mW | 140.6 mW | 81.8 mW | 81.8 mW | 81.8 mW |
 
 The drop takes each macro's Liberty power plus the 3 mW of the locked limits,
 117.9 mW for the 22 macros, about 5.4 mW each, which is stricter than the
@@ -102,23 +95,48 @@ three whole pads of each net fall on the block.
 
 ## What is signed off and what is open
 
-Signed off: the eight databases, at their locked limits, which are equal for
-the eight levels but for the derivative's die goal, the 1.0 ns core clock of
-the speed grade, the power recovery, the fabric and its ECO, and the goal of
-100 mW of the last three. One `make signoff` on a clean checkout of f608501
-passed at all eight, and `signoff run --release` passed on each. Open or
-estimated:
+Not signed off: release 1.7. The last whole `make signoff`, on a clean checkout of
+63b212f (run record *Release 1.7*), gave SIGNOFF PASS with `--record` at
+`ufd_engine_eco`, `ufd_engine_dense`, `ufd_engine_fast`, `ufd_engine_lp`,
+`ufd_engine_spare` and `ufd_engine_metal`, and `--release` at the last two,
+with every own check of those six passing but the clock report of
+`ufd_engine_eco`. It missed:
+
+- `ufd_engine_eco2`: sign-off's `[frozen]` check, whose exceptions still named
+  the 25 cells that release 1.6's ECO swept, where the new layout's ECO sweeps
+  24 others.
+- The clock report at `ufd_engine_eco` and `ufd_engine_eco2` (75.6 ps at SS at
+  the root buffer's input, over 60 ps), and on the development build at
+  `ufd_engine` (75.3 ps): with the released pins, the new tree's root stands
+  far from the `core_clk` pin.
+- The frozen design's sign-off run and the `--release` runs of six levels had
+  not ended when the session stopped, so they give no verdict.
+
+The commits after 63b212f mend the two misses, and were checked on the
+development build only: the error-cause ECO's `[frozen]` exceptions name the
+24 cells it now sweeps (frozen 7 of 7 items); a buffer just inside the
+`core_clk` pin, behind which the tree is aimed at release 1.6's arrival of
+244.5 ps at SS, brings the clock report's worst pin to 59.1 ps at
+`ufd_engine`, 59.4 ps at `ufd_engine_eco2` and 58.3 ps at the speed grade;
+and the core unit bench's checker follows the index capacity rule. They
+change the clock tree of every level but the derivative. The power
+recovery, the fabric and the ECO were not laid out again on the development
+build after the last of them, and no whole `make signoff` has run on them.
+signoff/pending lists what is open.
+
+Also open:
 
 - Seed 5's draw of the released and error-cause RTL catches 25 of 30 mutants
   over all modules, under the bar of 26, after three attempts at better
-  tests. Its five survivors are the arbiter's turn (order only), the root
-  hint's stopped clock (seen only from a power-up hint id that a defect
-  uses), the reopening of `syn_ready` 17 ns later after a core reset (no
-  stated bound), and two mutants proved to change no output on their units
-  (run record *Mutant draws of release 1.6*). The two draws stand in
-  signoff/pending under the project's own keys, which sign-off does not
-  judge. Each set's pooled rate over the seven draws (94.3% to 94.8%) is
-  under the aim of 96%.
+  tests at release 1.6, and again on the mended RTL with the same five
+  survivors: the arbiter's turn (order only), the root hint's stopped clock
+  (seen only from a power-up hint id that a defect uses), the reopening of
+  `syn_ready` 17 ns later after a core reset (no stated bound), and two
+  mutants proved to change no output on their units (run record *Mutant
+  draws of release 1.6*). The two draws stand in signoff/pending under the
+  project's own keys, which sign-off does not judge. Each set's pooled rate
+  over the seven draws of release 1.6 (94.3% to 94.8%) is under the aim of
+  96%; the other draws were not run on the mended RTL.
 - Of the 43 places and changes that survived the draws of release 1.5, 11
   are caught by the new sections, 17 change cycles only, and 5 are proved to
   change no output on their units (three of them under a caller rule read
@@ -130,6 +148,9 @@ estimated:
   a find engine's free flag, whose proofs were not written or did not finish;
   and window 2,048, which takes 543,000 cycles (Verification of ufd_engine,
   section Release 1.6).
+
+Carried over from release 1.6, not measured again on the layouts of release
+1.7:
 
 - The fabric's hold at FF is +15.5 ps in sign-off's figure (15.48 ps, from
   `scan_in[6]` into a scan input of `defect_extract`), 0.5 ps over its
@@ -255,10 +276,9 @@ checks of the 1 GHz levels with the speed grade's bound and pin table
 checks, the fabric check, the idle
 comparison and the busy-interval drops of the power recovery, the fabric and
 the ECO, then `signoff run --release` on each level, in three lanes side by
-side, compares the eight levels' views with the hashes of release 1.5 and
-their coverage with release 1.5's, and runs the gating proof and count and
-the mutant proofs with their bad inputs (175 minutes in the
-release run of f608501). The sign-off command
+side, compares the eight levels' coverage with release 1.5's, and runs the
+gating proof and count, the mutant proofs and the room proofs with their bad
+inputs (175 minutes in the release run of f608501). The sign-off command
 holds an exclusive lock on runs/signoff.csv while it rewrites it, so lanes that
 end together keep each other's rows. `make handoff` writes the views for the chip top (GDS,
 LEF, Liberty and SPEF for SS, TT and FF, netlist, SDC and the pin order) of
@@ -268,11 +288,14 @@ block's flat timing (Integration of ufd_engine, section Hand-off views).
 
 `make released-hashes` compares the SHA-256 of the routed DEF and netlist of
 the eight levels in `build/` with `runs/release_1_5_hashes.txt`, the hashes of
-the release 1.5 build of 31a070e, whose first twelve equal release 1.4's
-(`runs/release_1_4_hashes.txt`). It builds nothing and is not part of CI,
-which does not route. `make coverage-compare` holds every level's recorded
-sign-off run to the line and branch coverage of that build
-(`runs/release_1_5_coverage.txt`).
+the release 1.5 build of 31a070e. It served the releases that changed no RTL
+and holds at commit f608501; since release 1.7 changes every view, neither
+`make signoff` nor CI runs it. `make coverage-compare` holds every level's
+recorded sign-off run to the line and branch coverage of that build
+(`runs/release_1_5_coverage.txt`). `make room-proofs` proves the growth
+lane's room assertions on each lane and the index appender's wait, and `make
+test-room-proofs` sees the units of release 1.6 fail both (Verification of
+ufd_engine, section Release 1.7).
 
 `make draws` runs sign-off's mutants check on the four RTL sets at the
 default draw and seeds 1 to 6, four side by side (`DRAW_JOBS`), each in its
