@@ -51,6 +51,35 @@ file delete $build_root/route_repair/violations.rpt
 detailed_route -bottom_routing_layer $bottom_routing_layer -top_routing_layer $top_routing_layer \
   -output_drc $build_root/route_repair/violations.rpt -verbose 1
 
+# ROUTER MARKERS
+# A marker between a net and the pin shapes of a cell can stay through every round of the router,
+# since the cell's neighbour fixes where the wire may end. Each cell that a marker names is
+# legalized again with two sites of padding on both sides and every other cell locked, then its nets
+# and the marked nets are routed again.
+lassign [marker_sources $build_root/route_repair/violations.rpt] marked_cells marked_nets
+if {[llength $marked_cells] || [llength $marked_nets]} {
+  puts "route repair: markers on [llength $marked_cells] cells and [llength $marked_nets] nets"
+  set removed [take_out_fill]
+  global_route -start_incremental
+  foreach inst $marked_cells {
+    set_placement_padding -instances [get_cells [$inst getName]] -left 2 -right 2
+  }
+  place_changed $marked_cells
+  foreach inst $marked_cells {
+    set_placement_padding -instances [get_cells [$inst getName]] -left 0 -right 0
+  }
+  set restored [restore_fill $removed $marked_cells]
+  filler_placement -prefix MARKER_FILL_ $fill_cells
+  global_connect
+  check_placement -verbose
+  set unrouted [expr {[unroute_nets_of $marked_cells] + [unroute_nets $marked_nets]}]
+  puts "route repair: [llength $removed] fill cells taken out, $restored put back, $unrouted nets routed again"
+  global_route -end_incremental
+  file rename -force $build_root/route_repair/violations.rpt $build_root/route_repair/violations_first.rpt
+  detailed_route -bottom_routing_layer $bottom_routing_layer -top_routing_layer $top_routing_layer \
+    -output_drc $build_root/route_repair/violations.rpt -verbose 1
+}
+
 set counts [change_counts $before]
 set summary [open $build_root/route_repair/summary.txt w]
 puts $summary "changes $counts"

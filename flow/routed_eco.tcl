@@ -142,6 +142,47 @@ proc unroute_nets_of {changed} {
   return [dict size $nets]
 }
 
+# Standard cells and signal nets that the markers of a violation report name.
+proc marker_sources {report} {
+  set cells {}
+  set nets {}
+  if {![file exists $report]} {
+    return [list {} {}]
+  }
+  set channel [open $report]
+  foreach line [split [read $channel] \n] {
+    if {![regexp {^\s*srcs:} $line]} {
+      continue
+    }
+    foreach {match kind name} [regexp -all -inline {(net|inst):(\S+)} $line] {
+      if {$kind eq "inst"} {
+        set inst [[block] findInst $name]
+        if {$inst ne "NULL" && ![[$inst getMaster] isBlock] && ![is_fill [[$inst getMaster] getName]]} {
+          dict set cells [$inst getName] $inst
+        }
+      } else {
+        set net [[block] findNet $name]
+        if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
+          dict set nets [$net getName] $net
+        }
+      }
+    }
+  }
+  close $channel
+  return [list [dict values $cells] [dict values $nets]]
+}
+
+# Wires of the listed nets are taken off, so that the routers take them again.
+proc unroute_nets {nets} {
+  foreach net $nets {
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+    }
+  }
+  return [llength $nets]
+}
+
 # Counts against a snapshot: added, removed, resized or swapped, and moved standard cells.
 proc change_counts {before} {
   set counts {added 0 removed 0 changed 0 moved 0 added_fill 0 removed_fill 0}
