@@ -1641,10 +1641,12 @@ What stays identical for the chip, and how the layout keeps it:
   derivative. The clock stage builds the tree with an inner slew of 30 ps,
   then tries a buffer behind the port buffer against the aim, which is
   ``ufd_engine_eco2``'s mean register arrival at SS in the flow's report, and
-  keeps the one closest to it, or none. The aim was 244.5 ps up to release 1.6
-  and is 239.4 ps on the layout of release 1.7's RTL. At release 1.3 the
-  clock stage also tried 40 ps and kept the earlier tree; on the layouts of
-  release 1.7 the 40-ps trees passed 60 ps on their routed trunks.
+  keeps the one closest to it, or none. The aim is 244.5 ps, release 1.6's
+  arrival, and the frozen design's tree is aimed at it in the same way, so
+  that ``ufd_engine_eco2`` keeps the arrival that the chip was balanced to.
+  At release 1.3 the clock stage also tried 40 ps and kept the earlier tree.
+  On the layouts of release 1.7 the 40 ps trees passed 60 ps on their routed
+  trunks.
 
 ``scripts/check_dropin.py`` compares the two levels' routed DEFs, abstracts,
 pin order files and clock summaries (``make dropin``), and fails on the case
