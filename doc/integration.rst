@@ -1234,10 +1234,13 @@ sees:
   the pin table of the released layout. The derivative places its own pins,
   as before, and its pin order file gives them.
 - Outline, keep-out, macro places and supply pins: unchanged.
-- Clock arrival: the frozen design's tree is new, so ``ufd_engine_eco2``'s
-  mean register arrival moves, and the four 1 GHz levels follow it within
-  10 ps. The chip's tree and hold fixing at the ports must be checked against
-  these figures:
+- Clock arrival: the frozen design's tree is new and aimed at release 1.6's
+  arrival behind a buffer just inside the ``core_clk`` pin, so
+  ``ufd_engine_eco2``'s mean register arrival of ``core_clk`` comes 4.7 ps
+  later at SS, 8.0 ps at TT and 9.9 ps at FF, and the four 1 GHz levels
+  follow it within 10 ps. The chip's tree and hold fixing at the
+  ports must be checked against these figures, the flow's clock summaries of
+  the release run of 093ac41:
 
 .. list-table::
    :header-rows: 1
@@ -1249,8 +1252,8 @@ sees:
      - 244.5 / 179.7 / 143.3 ps
      - 63.0 / 46.4 / 37.5 ps
    * - ``ufd_engine_eco2``
-     - 239.4 / 175.5 / 140.5 ps
-     - 63.8 / 47.2 / 38.3 ps
+     - 249.2 / 187.7 / 153.2 ps
+     - 63.9 / 47.3 / 38.3 ps
    * - ``ufd_engine_fast``
      - 244.9 / 183.6 / 149.6 ps
      - 64.0 / 47.2 / 38.2 ps

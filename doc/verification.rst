@@ -1401,10 +1401,10 @@ the first section fails on the unmended RTL. The second is held by the
 simulator's runs of every case in the stream comparisons of ``make signoff``
 and CI, and by the room proofs.
 
-The issue's second example, three 31-defect rows of class 2 that wait for a
-window of 1,920 entries, is not a case: it changes only the slots and so the
-cluster ids, which are free at the ports, and the bench compares each window
-as a set of clusters.
+A second input of the same fault, three 31-defect rows of class 2 that wait
+for a window of 1,920 entries, is not a case. It changes only the slots and so
+the cluster ids, which are free at the ports, and the bench compares each
+window as a set of clusters.
 
 Room proofs
 ~~~~~~~~~~~

@@ -165,6 +165,6 @@ What was not run
   sign-off run, and seed 5 of the released and error-cause sets on the
   development build of ed4707a (25 of 30 each, the survivors 16, 17, 22, 30
   and 31 of release 1.6).
-- The issue's second example of the appender, whose rows change only slots
-  and cluster ids, is not a case, since ids are free at the ports.
-- No liveness bound is checked for a job that gives way to an issue.
+- The appender's second input, whose rows change only slots and cluster ids,
+  is not a case, since ids are free at the ports.
+- No liveness bound is checked for a lane job that gives way to a row issue.

@@ -373,7 +373,7 @@ the note *Tools* in `tools/`.
 ## Layout of the repository
 
 | folder | contents |
-|---|---|---|---|
+|---|---|
 | `rtl/` | SystemVerilog RTL, one module per file |
 | `macros/` | behavioural models of the three SRAM macros |
 | `tb/` | the self-checking top-level testbench |
