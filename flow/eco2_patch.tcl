@@ -474,14 +474,20 @@ set router_violations [count_markers $eco2/violations_patch.rpt]
 
 # TIMING ON EXTRACTED WIRES
 # Only what misses the flow's aims is repaired: hold under the routed aim at any corner, setup under
-# 0, and the electrical limits.
+# 0, and the electrical limits. Slew is repaired to 10% under each pin's limit, because sign-off's
+# extraction read 4% more slew than this one on the patched WINDOW_END select (325.9 against
+# 313.3 ps, limit 320 ps).
+set slew_margin 10                     ;# percent of each pin's limit
 proc check_and_measure {spef} {
-  global eco2
+  global eco2 slew_margin
   extract_and_read $spef
   report_check_types -max_slew -max_capacitance -max_fanout -violators > $eco2/electrical.txt
   set channel [open $eco2/electrical.txt]
   set electrical [regexp -all -line {\(VIOLATED\)} [read $channel]]
   close $channel
+  if {[sta::max_slew_check_slack_limit] < $slew_margin / 100.0} {
+    incr electrical
+  }
   return [list [worst_slack_of max] [worst_slack_of min] $electrical]
 }
 
@@ -498,14 +504,14 @@ write_views
 set repaired {}
 set repair_nets 0
 lassign [check_and_measure $eco2/patched.spef] worst_setup worst_hold electrical
-puts [format "eco2: after the patch worst setup %.1f ps, worst hold %.1f ps, %d electrical violations" \
+puts [format "eco2: after the patch worst setup %.1f ps, worst hold %.1f ps, %d electrical violations or near misses" \
   $worst_setup $worst_hold $electrical]
 if {$worst_setup < 0 || $worst_hold < $routed_hold_margin || $electrical} {
   set round_before [cell_snapshot]
   set removed_fill [take_out_fill]
   global_route -start_incremental
   if {$electrical} {
-    repair_design
+    repair_design -slew_margin $slew_margin
   }
   if {$worst_setup < 0} {
     repair_timing -setup -setup_margin 0
