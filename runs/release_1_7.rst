@@ -79,8 +79,8 @@ at SS read 58.3, 49.5, 59.5 and 59.5 ps at the speed grade, the power
 recovery, the fabric and the ECO, the four drop-in checks and the pin table
 check passed, and the fabric check passed 97 of 97 items.
 
-Release run
------------
+Release run of 63b212f
+----------------------
 
 ``make signoff`` ran on a clean checkout of 63b212f with an empty home
 folder from 11:16. The session stopped before it ended, with the frozen
@@ -153,10 +153,160 @@ stream (973 defects expected in window 7, 1,014 kept). It now processes the
 sealed windows first; the unit benches of the released and the error-cause
 RTL pass 12 of 12.
 
-The pictures of the frozen design, the derivative, the speed grade and the
-power recovery are from this run. Those of the fabric and the ECO are
-release 1.6's, since ``make spare-picture metal-picture`` was not run.
+Release run of 2c9708b
+----------------------
 
+``make signoff`` ran on a clean checkout of 2c9708b from 14:42 and was
+stopped at 15:51, once the kit update's ECO had failed. By then
+``ufd_engine_spare`` (27 passed) and ``ufd_engine_metal`` (28 passed) had
+given SIGNOFF PASS with ``--record``, with their own checks, the fabric check
+(97 of 97), both drop-in checks and both busy-interval drops (1.62% VDD,
+1.28% VSS, limits 2.25% and 1.60%) passing. ``ufd_engine_eco`` failed
+routing::
+
+  FAIL  routing      4 of 6 items passed, 865 s
+        fail rules/Lef58EolKeepOut/M2: 3 in .../ufd_engine_eco/routing/violations.txt: _10401_ and inst:u_core.u_row_directory.fifo_data[156]$_DFFE_PP_ at 72.578 53.298 um, ...
+        fail rules/Lef58SpacingEndOfLine/M2: 1 in .../ufd_engine_eco/routing/violations.txt: _10401_ and inst:u_core.u_row_directory.fifo_data[156]$_DFFE_PP_ at 72.578 53.307 um
+  SIGNOFF FAIL ufd_engine_eco (not signed off): 27 passed; failed: routing
+
+The markers were the frozen design's. Its detailed route had ended with
+``3 violations are left after 6 rounds; this layout does not close``, the
+route repair had not touched the net, and both ECOs inherited them
+(``router_violations 3`` in the kit update's summary, and the same 3 after
+each of the error-cause ECO's two routing passes). Net ``_10401_`` ends on pin A1 of ``_46997_`` (OAI31xp67), which
+abuts the scan flop, and the wire's end on M2 stood too close to the flop's
+pin shapes at their shared edge. The checks of the development build after
+d21f20e had covered the clock report and ``[frozen]`` but not routing. The
+three levels of other lineages ended their route repair with no marker.
+
+The route repair stage now reads the cells and nets that its markers name,
+legalizes those cells again with two sites of padding and every other cell
+locked, puts the fill back, and routes their nets and the marked nets again
+(7fb30c4). On the development build:
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - router markers before
+     - after
+   * - ``ufd_engine`` (route repair)
+     - 3 (2 Lef58EolKeepOut, 1 Lef58SpacingEndOfLine, M2)
+     - 0; the flop moved one site (0.1 um), 6 nets routed again
+   * - ``ufd_engine_eco``
+     - 3
+     - 0, sign-off's routing check passed
+   * - ``ufd_engine_eco2``
+     - 3 after each routing pass
+     - 0, routing and ``[frozen]`` (7 of 7, the same 24 swept cells) passed
+
+The clock report passed at ``ufd_engine`` and ``ufd_engine_eco2``. The routed
+DEFs of the derivative, the speed grade, the power recovery, the fabric and
+the ECO came out byte for byte equal to those of the run of 2c9708b. The error-cause ECO's repair chose other sizes on its WINDOW_END
+select path, whose slack at SS in the flow's report fell from 101.6 ps to
+35.1 ps.
+
+
+Release run of 093ac41
+----------------------
+
+``make signoff`` ran on a clean checkout of 093ac41 with an empty home folder
+from 15:51 to 18:38 (10,049 s) and ended with exit 2. The five layouts of the
+other lineages came out byte for byte equal to those of 2c9708b; the frozen
+design and its two ECOs had no router marker.
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - ``--record``
+     - own checks
+     - ``--release``
+   * - ``ufd_engine``
+     - SIGNOFF PASS, 27 passed
+     - passed, clock report 59.1 ps at SS
+     - SIGNOFF PASS, 28 passed
+   * - ``ufd_engine_eco``
+     - SIGNOFF PASS, 28 passed
+     - passed, measures 3 of 125,193 cells, 0 of 50,078 logic cells
+     - SIGNOFF PASS, 29 passed
+   * - ``ufd_engine_eco2``
+     - SIGNOFF FAIL, electrical
+     - passed, frozen 7 of 7, stream comparison 20 of 20 runs
+     - SIGNOFF FAIL, electrical
+   * - ``ufd_engine_dense``
+     - SIGNOFF PASS, 27 passed
+     - passed
+     - SIGNOFF PASS, 28 passed
+   * - ``ufd_engine_fast``
+     - SIGNOFF PASS, 27 passed
+     - passed, drop-in -4.3 ps at SS
+     - SIGNOFF PASS, 28 passed
+   * - ``ufd_engine_lp``
+     - SIGNOFF PASS, 27 passed
+     - passed, drop-in -8.5 ps at SS, busy drop 1.65% and 1.25%
+     - SIGNOFF PASS, 28 passed
+   * - ``ufd_engine_spare``
+     - SIGNOFF PASS, 27 passed
+     - passed, fabric check 97 of 97
+     - SIGNOFF PASS, 28 passed
+   * - ``ufd_engine_metal``
+     - SIGNOFF PASS, 28 passed
+     - passed, idle comparison 5 of 5
+     - SIGNOFF PASS, 29 passed
+
+The coverage comparison (8 of 8 levels), the gating proof and count, the
+mutant proofs (5 of 5) and the room proofs passed, and each bad input failed
+as it must. The error-cause ECO failed electrical in both runs::
+
+  fail slew/func/SS 3 pins over; worst eco2__47877_/A2 0.3259 ns (at most 0.32), eco2__47877_/A3 0.3259 ns (at most 0.32)
+  fail slew/shift/SS 3 pins over; worst eco2__47877_/A2 0.3259 ns (at most 0.32), eco2__47877_/A3 0.3259 ns (at most 0.32)
+
+The pins are the inputs of the AO32 that the ECO adds at ``clu_data[3]``'s
+WINDOW_END select, driven by an OAI22xp33 across a slew buffer. The ECO's own
+extraction read 313.3 ps there, so its repair saw no violation; sign-off's
+extraction reads 4% more. The ECO's repair round now counts a pin within 10%
+of its limit as a miss and runs its slew repair with a 10% margin (3c928f3).
+
+The error-cause ECO's lane ran again at 3c928f3 on a copy of the run's build
+(sources and build copied with their dates, then 3c928f3 checked out, which
+changes only flow/eco2_patch.tcl among the build's inputs): ``make eco2
+signoff-eco2 release-ufd_engine_eco2``, then ``make dropin dropin-lp
+dropin-spare dropin-metal handoff handoff-timing``, from 17:19 to 18:04.
+
+.. list-table::
+   :header-rows: 1
+
+   * - ``ufd_engine_eco2``
+     - 093ac41
+     - 3c928f3
+   * - sign-off, ``--record`` / ``--release``
+     - FAIL / FAIL, electrical
+     - PASS, 28 passed / PASS, 29 passed
+   * - worst slew at SS (sign-off)
+     - 325.9 ps, 3 pins over 320 ps
+     - 277.8 ps
+   * - setup at SS (sign-off)
+     - +104.4 ps
+     - +170.4 ps
+   * - cells added or resized by the repair round
+     - 20
+     - 25
+   * - ECO measures
+     - 123 of 50,078 logic cells, 439 of 125,193 with fill
+     - 125 of 50,078, 442 of 125,193
+   * - ``[frozen]``
+     - 7 of 7, the 24 excepted cells removed
+     - the same
+
+The four drop-in checks against the new ``ufd_engine_eco2`` and the hand-off
+views and their timing comparison (within 0.3 ps of flat timing) passed. The
+pictures in runs/ are drawn from the layouts of the run of 093ac41.
+
+The global routes of this run end with gcell edges one track over the
+capacity left after the reserve, all with free tracks: 3 at the frozen
+design, 4 at the derivative and 1 at the speed grade. The route repair ended
+every layout with no router marker. They were left as they are.
 
 What was not run
 ----------------
@@ -168,3 +318,5 @@ What was not run
 - The appender's second input, whose rows change only slots and cluster ids,
   is not a case, since ids are free at the ports.
 - No liveness bound is checked for a lane job that gives way to a row issue.
+- No whole ``make signoff`` has run on 3c928f3. Its sign-off rests on the run
+  of 093ac41 for seven levels and on the lane above for ``ufd_engine_eco2``.

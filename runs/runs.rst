@@ -464,3 +464,36 @@ clocks and placement-estimated wires.
      - 50,078
      - 7,101.9
      - release_1_7.rst
+   * - release 1.7: release run, stopped after the kit update's ECO failed routing
+     - 2c9708b
+     - sign-off of the fabric, the ECO and the kit update's ECO
+     - not recorded
+     - 0
+     - not recorded
+     - not recorded
+     - 3 router markers (M2, inherited from the frozen design)
+     - 50,078 (frozen design)
+     - 7,101.9
+     - release_1_7.rst
+   * - release 1.7: release run
+     - 093ac41
+     - sign-off of eight levels, --record and --release
+     - +183.4 (frozen design) / not recorded
+     - 0
+     - +15.2 (FF, frozen design)
+     - 3 gcell edges one track over the reserve, all with free tracks (frozen design)
+     - 0
+     - 50,078 (frozen design)
+     - 7,101.9
+     - release_1_7.rst
+   * - release 1.7: error-cause ECO with the slew margin, on a copy of the release run's build
+     - 3c928f3
+     - sign-off of ufd_engine_eco2, --record and --release
+     - +170.4 / not recorded
+     - 0
+     - +16.6 (FF)
+     - not recorded
+     - 0
+     - 50,151
+     - 7,113.0
+     - release_1_7.rst

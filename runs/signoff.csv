@@ -1,19 +1,19 @@
 name,figure,value
 ufd_engine,bench_cycles,143504
-ufd_engine,bench_window_cycles,2156
-ufd_engine,cell_area_um2,7054.02
+ufd_engine,bench_window_cycles,2157
+ufd_engine,cell_area_um2,7101.93
 ufd_engine,core_area_um2,24730.3
 ufd_engine,die_area_um2,26147.9
 ufd_engine,excepted_endpoints,100
 ufd_engine,exceptions,16
-ufd_engine,hold_slack_ns,0.01609
+ufd_engine,hold_slack_ns,0.015178
 ufd_engine,max_delays_ns,6.25
 ufd_engine,period_ns,1.25
-ufd_engine,power_mw,126.161
-ufd_engine,setup_slack_ns,0.196699
-ufd_engine,synth_cells,41398
+ufd_engine,power_mw,126.251
+ufd_engine,setup_slack_ns,0.183418
+ufd_engine,synth_cells,41812
 ufd_engine,timed_endpoints,44000
-ufd_engine,wire_length_um,394420
+ufd_engine,wire_length_um,396563
 ufd_engine_dense,bench_cycles,143504
 ufd_engine_dense,bench_window_cycles,2157
 ufd_engine_dense,cell_area_um2,7154.61
@@ -31,34 +31,34 @@ ufd_engine_dense,timed_endpoints,44072
 ufd_engine_dense,wire_length_um,398190
 ufd_engine_eco,bench_cycles,143504
 ufd_engine_eco,bench_window_cycles,2157
-ufd_engine_eco,cell_area_um2,7090.27
+ufd_engine_eco,cell_area_um2,7101.93
 ufd_engine_eco,core_area_um2,24730.3
 ufd_engine_eco,die_area_um2,26147.9
 ufd_engine_eco,excepted_endpoints,100
 ufd_engine_eco,exceptions,16
-ufd_engine_eco,hold_slack_ns,0.016697
+ufd_engine_eco,hold_slack_ns,0.016573
 ufd_engine_eco,max_delays_ns,6.25
 ufd_engine_eco,period_ns,1.25
-ufd_engine_eco,power_mw,126.28
-ufd_engine_eco,setup_slack_ns,0.208083
+ufd_engine_eco,power_mw,126.301
+ufd_engine_eco,setup_slack_ns,0.170366
 ufd_engine_eco,synth_cells,41812
 ufd_engine_eco,timed_endpoints,44000
-ufd_engine_eco,wire_length_um,396211
+ufd_engine_eco,wire_length_um,396563
 ufd_engine_eco2,bench_cycles,143504
 ufd_engine_eco2,bench_window_cycles,2157
-ufd_engine_eco2,cell_area_um2,7101.36
+ufd_engine_eco2,cell_area_um2,7113.04
 ufd_engine_eco2,core_area_um2,24730.3
 ufd_engine_eco2,die_area_um2,26147.9
 ufd_engine_eco2,excepted_endpoints,100
 ufd_engine_eco2,exceptions,16
-ufd_engine_eco2,hold_slack_ns,0.016574
+ufd_engine_eco2,hold_slack_ns,0.016573
 ufd_engine_eco2,max_delays_ns,6.25
 ufd_engine_eco2,period_ns,1.25
-ufd_engine_eco2,power_mw,126.304
-ufd_engine_eco2,setup_slack_ns,0.186667
+ufd_engine_eco2,power_mw,126.325
+ufd_engine_eco2,setup_slack_ns,0.170366
 ufd_engine_eco2,synth_cells,42560
 ufd_engine_eco2,timed_endpoints,44072
-ufd_engine_eco2,wire_length_um,398367
+ufd_engine_eco2,wire_length_um,398711
 ufd_engine_fast,bench_cycles,178695
 ufd_engine_fast,bench_window_cycles,2142
 ufd_engine_fast,cell_area_um2,7185.88

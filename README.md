@@ -29,10 +29,11 @@ fault on the RTL of release 1.6 in all four RTL sets and pass on the mended
 RTL, `make room-proofs` proves the lane's room assertions and the appender's
 wait, and the three patches carry both mends unchanged. Every level was laid
 out again from its synthesis, with the pins of the released layout on every
-level on the released outline. **Release 1.7 is not signed off.** The release
-run on a clean checkout of 63b212f (run record *Release 1.7*) is the last
-whole `make signoff`; its misses and the commits after it that mend them on
-the development build are listed under *What is signed off and what is open*.
+level on the released outline. Every level's current layout has SIGNOFF PASS
+with `--record` and `--release`, seven of them in the release run of 093ac41
+and `ufd_engine_eco2` in its own lane at 3c928f3, after a slew mend of its ECO
+(run record *Release 1.7*). **Release 1.7 is not signed off**, since no whole
+`make signoff` has run on 3c928f3 (*What is signed off and what is open*).
 
 The levels are those of release 1.5. `ufd_engine_spare` is the power recovery
 with 54 groups of spare cells fixed before placement, every logic cell within
@@ -47,44 +48,42 @@ is fixed at 198.045 x 132.030 um (26,147.9 um2).
 
 ## Targets
 
-All figures are from the release run on a clean checkout of commit 63b212f
-(run record *Release 1.7*): `make signoff` ran `signoff run --record` on the
-levels and every own check. It was stopped with the session before the
-frozen design's sign-off run and most `--release` runs had ended, so the
-`ufd_engine` column has no sign-off figure (its own checks on the
-development build are in the run record). `ufd_engine` is timed with the kit,
-the other levels with the kit update's Liberty and extraction rules. The
-commits after 63b212f change the clock tree of every level but the
-derivative and were laid out on the development build only (*What is signed
-off and what is open*). Rows that this run did not measure say so.
+The figures are from the release run of `make signoff` on a clean checkout of
+093ac41 with an empty home folder (run record *Release 1.7*), and those of
+`ufd_engine_eco2` from `make eco2 signoff-eco2 release-ufd_engine_eco2` at
+3c928f3 on a copy of that run's build. 3c928f3 changes only the error-cause
+ECO's script among the build's inputs, so the other seven layouts are those
+of 093ac41. `ufd_engine` is timed with the kit, the other levels with the kit
+update's Liberty and extraction rules.
 
 | target | limit | ufd_engine | ufd_engine_eco | ufd_engine_eco2 | ufd_engine_dense | ufd_engine_fast | ufd_engine_lp | ufd_engine_spare | ufd_engine_metal |
 |---|---|---|---|---|---|---|---|---|---|
-| sign-off verdict, `--record` | SIGNOFF PASS | not run to its end | PASS, 28 passed | FAIL: `frozen` (25 excepted names of release 1.6's ECO, 24 other cells swept) | PASS, 27 passed | PASS, 27 passed | PASS, 27 passed | PASS, 27 passed; `--release` PASS, 28 passed | PASS, 28 passed; `--release` PASS, 29 passed |
-| core clock setup, SS 0.63 V 100 C, 5% OCV | 1.25 ns, 1.0 ns for the four 1 GHz levels | not run to its end | +208.1 ps | +186.7 ps | +218.5 ps | +76.6 ps at 1.0 ns | +49.5 ps at 1.0 ns | +92.6 ps at 1.0 ns | +92.6 ps at 1.0 ns |
-| hold, FF and SS, both modes | no violation, FF at least 15 ps but for ufd_engine | not run to its end | +16.7 ps (FF), +43.7 ps (SS) | +16.6 ps (FF), +43.1 ps (SS) | +15.4 ps (FF), +43.5 ps (SS) | +15.9 ps (FF), +43.2 ps (SS) | +17.0 ps (FF), +44.2 ps (SS) | +16.1 ps (FF), +43.8 ps (SS) | +16.1 ps (FF), +43.8 ps (SS) |
-| shift mode, 100 MHz on both clocks | met | not run to its end | +1,069 ps setup | +1,069 ps setup | +1,068 ps setup | +810.4 ps setup | +835.6 ps setup | +828.9 ps setup | +828.9 ps setup |
-| port budgets, syn 1.4 ns, clu 0.5 ns | met | not run to its end | met, port register skew 7.5 ps | met, 7.4 ps | met, 4.9 ps | met, 8.0 ps | met, 11.7 ps | met, 9.7 ps | met, 9.7 ps |
-| window cycles, d = 31, W = 32, 0.1% noise | at most 12,800 | not run to its end | 2,157 | 2,157 | 2,157 | 2,142 | 2,142 | 2,142 | 2,142 |
-| placed cells | about 50,000 | not run to its end | 49,960 (41,812 synthesized) | 50,033 (42,560 synthesized) | 50,714 (42,560 synthesized) | 50,770 (42,394 synthesized) | 51,047 (42,557 synthesized) | 52,378 (42,557 synthesized) | 52,378 (43,155 synthesized) |
-| SLVT instances (kit readiness) | at most 28% | not run to its end | 0.08% of logic | 0.10% | 1.40% | 1.53% | 0.84% | 2.52% | 2.52% |
-| banned cells of the kit update | none but in ufd_engine | not run to its end | 0 | 0 | 0 | 0 | 0 | 0 | 0 |
-| standard cells changed or moved by the ECO | kit update: under 6%; error causes: under 1% of logic, under 6% with fill | | 9 of 125,196 (0.01%), 0 of 49,960 logic | 443 of 125,196 (0.35%), 0 moved | | | | | not measured in this run |
-| SRAMs and start cells at their places | all | | 22 macros | 22 macros, no cell moved | | | | | the ECO's `[frozen]` check passed |
-| clock tree of the start | no buffer added or moved | | | 18 new sinks, none gone | | | | | passed `[frozen]` |
-| record streams against the released RTL | equal but WINDOW_END bits 5:2; ufd_engine_lp against ufd_engine_eco2 and ufd_engine_metal against ufd_engine_lp, equal; idle cases equal to their twins | | | 20 of 20 runs, 24,869 records | the function of ufd_engine_eco2 | the function of ufd_engine_eco2 | 20 of 20 runs, 24,869 records | the power recovery's RTL and netlist | 20 of 20 runs, 24,869 records; 5 of 5 idle cases equal to their twins |
+| sign-off verdict, `--record` and `--release` | SIGNOFF PASS | PASS, 27 passed; PASS, 28 | PASS, 28; PASS, 29 | PASS, 28; PASS, 29 (3c928f3) | PASS, 27; PASS, 28 | PASS, 27; PASS, 28 | PASS, 27; PASS, 28 | PASS, 27; PASS, 28 | PASS, 28; PASS, 29 |
+| core clock setup, SS 0.63 V 100 C, 5% OCV | 1.25 ns, 1.0 ns for the four 1 GHz levels | +183.4 ps | +170.4 ps | +170.4 ps | +218.5 ps | +76.6 ps at 1.0 ns | +49.5 ps at 1.0 ns | +92.6 ps at 1.0 ns | +92.6 ps at 1.0 ns |
+| hold, FF and SS, both modes | no violation, FF at least 15 ps but for ufd_engine | +15.2 ps (FF), +47.3 ps (SS) | +16.6 ps (FF), +47.9 ps (SS) | +16.6 ps (FF), +48.0 ps (SS) | +15.4 ps (FF), +43.5 ps (SS) | +15.9 ps (FF), +43.2 ps (SS) | +17.0 ps (FF), +44.2 ps (SS) | +16.1 ps (FF), +43.8 ps (SS) | +16.1 ps (FF), +43.8 ps (SS) |
+| shift mode, 100 MHz on both clocks | met | +1,071.5 ps setup | +1,069.4 ps setup | +1,069.4 ps setup | +1,068.1 ps setup | +810.4 ps setup | +835.6 ps setup | +828.9 ps setup | +828.9 ps setup |
+| port budgets, syn 1.4 ns, clu 0.5 ns | met | met, port register skew 7.6 ps | met, 7.5 ps | met, 7.4 ps | met, 4.9 ps | met, 8.0 ps | met, 11.7 ps | met, 9.7 ps | met, 9.7 ps |
+| window cycles, d = 31, W = 32, 0.1% noise | at most 12,800 | 2,157 | 2,157 | 2,157 | 2,157 | 2,142 | 2,142 | 2,142 | 2,142 |
+| placed cells | about 50,000 | 50,078 (41,812 synthesized) | 50,078 (41,812 synthesized) | 50,151 (42,560 synthesized) | 50,714 (42,560 synthesized) | 50,770 (42,394 synthesized) | 51,047 (42,557 synthesized) | 52,378 (42,557 synthesized) | 52,378 (43,155 synthesized) |
+| SLVT instances (kit readiness) | at most 28% | 0.05% of logic | 0.05% | 0.07% | 1.40% | 1.53% | 0.84% | 2.52% | 2.52% |
+| banned cells of the kit update | none but in ufd_engine |  | 0 | 0 | 0 | 0 | 0 | 0 | 0 |
+| standard cells changed or moved by the ECO | kit update: under 6%; error causes: under 1% of logic, under 6% with fill |  | 3 of 125,193 (0.00%), 0 of 50,078 logic | 442 of 125,193 (0.35%), 125 of 50,078 logic (0.25%), 0 moved |  |  |  |  | 0 changed, added or moved (`[frozen]`) |
+| SRAMs and start cells at their places | all |  | 22 macros | 22 macros, no cell moved |  |  |  |  | the ECO's `[frozen]` check passed |
+| clock tree of the start | no buffer added or moved |  |  | 18 new sinks, none gone |  |  |  |  | passed `[frozen]` |
+| record streams against the released RTL | equal but WINDOW_END bits 5:2; ufd_engine_lp against ufd_engine_eco2 and ufd_engine_metal against ufd_engine_lp, equal; idle cases equal to their twins |  |  | 20 of 20 runs, 24,869 records | the function of ufd_engine_eco2 | the function of ufd_engine_eco2 | 20 of 20 runs, 24,869 records | the power recovery's RTL and netlist | 20 of 20 runs, 24,869 records; 5 of 5 idle cases equal to their twins |
 | outline | 1.5:1; 54% starting utilization at the released levels; die at most 26,148 um2, 23,000 um2 for the derivative | 198.045 x 132.030 um, 26,147.9 um2 | the same | the same | 185.490 x 123.660 um, 22,937.7 um2 | 198.045 x 132.030 um | the same | the same | the same |
 | pin sides and places | link west, clusters east, scan south; the released pin table on the released outline | from flow/pins.tcl | the same | the same | placed afresh, as required | the drop-in check: every pin at ufd_engine_eco2's place | the same | the same | the same |
-| scan chains | every chain shifts | not run to its end | 8 of 8, no mismatch | 8 of 8 | 8 of 8 | 8 of 8 | 8 of 8 | 8 of 8 | 8 of 8 |
-| static IR drop | 3%; at most ufd_engine_eco2's for ufd_engine_fast | not run to its end | 2.25% VDD, 1.61% VSS | 2.25% VDD, 1.61% VSS | 2.92% VDD, 2.78% VSS at the worst bump offset | 2.15% VDD, 1.49% VSS | 1.43% VDD, 1.13% VSS | 1.42% VDD, 1.16% VSS | 1.42% VDD, 1.16% VSS |
-| clock pin slew at TT, sign-off's figure | 60 ps | not run to its end | 29.3 ps | 32.4 ps | 20.6 ps | 22.2 ps | 22.5 ps | 22.8 ps | 22.8 ps |
-| slew at every clock-tree pin, SS, TT and FF, both modes (clock report) | 60 ps | not run to its end; 75.3 ps at the root buffer's input on the development build | **75.6 ps** (SS, root buffer input), missed | **75.6 ps**, missed | 47.4 ps (SS) | 58.3 ps (SS) | 49.5 ps (SS) | 59.5 ps (SS) | 59.5 ps (SS) |
-| DRC, LVS, routing | clean | not run to its end | 0 beyond stock rules, 0 router markers | the same | the same | the same | the same | the same | the same |
-| coverage | 90% lines and branches; no line or branch lost against release 1.5 | not run to its end | 99.6%, 99.3% | 99.6%, 99.3% | 99.6%, 99.3% | 99.6%, 99.3% | 99.6%, 99.3% | 99.6%, 99.3% | 99.6%, 99.3% |
-| mutants, default draw | 85% of 30, 70% of 20 | not run to its end | 29 of 30, 16 of 20 | 29 of 30, 17 of 20 | 29 of 30, 17 of 20 | 29 of 30, 17 of 20 | 29 of 30, 17 of 20 | 29 of 30, 17 of 20 | 29 of 30, 17 of 20 |
-| spare reach and spare flop clocks (fabric check) | 17.5 um RVT, 30 um LVT; every spare flop on core_clk through buffers alone | | | | | | | 97 of 97 items | 4 spares of group 3 taken |
-| mean register clock arrival against ufd_engine_eco2, SS, TT and FF (drop-in check) | within 10 ps | | | | | passed | passed | passed | passed |
-| power in the workload, TT (sign-off) | 100 mW for the last three levels | not run to its end | 126.3 mW | 126.3 mW | 126.5 mW | 140.6 mW | 81.8 mW | 81.8 mW | 81.8 mW |
+| scan chains | every chain shifts | 8 of 8, no mismatch | 8 of 8 | 8 of 8 | 8 of 8 | 8 of 8 | 8 of 8 | 8 of 8 | 8 of 8 |
+| static IR drop | 3%; at most ufd_engine_eco2's for ufd_engine_fast | 2.25% VDD, 1.61% VSS | 2.25% VDD, 1.61% VSS | 2.25% VDD, 1.61% VSS | 2.92% VDD, 2.78% VSS at the worst bump offset | 2.15% VDD, 1.49% VSS | 1.43% VDD, 1.13% VSS | 1.42% VDD, 1.16% VSS | 1.42% VDD, 1.16% VSS |
+| drop over the busy interval (sign-off with `[power]` from_ns, to_ns) | 2.25% VDD, 1.60% VSS |  |  |  |  |  | 1.65% VDD, 1.25% VSS | 1.62% VDD, 1.28% VSS | 1.62% VDD, 1.28% VSS |
+| clock pin slew at TT, sign-off's figure | 60 ps | 28.2 ps | 28.9 ps | 32.6 ps | 20.6 ps | 22.2 ps | 22.5 ps | 22.8 ps | 22.8 ps |
+| slew at every clock-tree pin, SS, TT and FF, both modes (clock report) | 60 ps | 59.1 ps (SS) | 59.4 ps (SS) | 59.4 ps (SS) | 47.4 ps (SS) | 58.3 ps (SS) | 49.5 ps (SS) | 59.5 ps (SS) | 59.5 ps (SS) |
+| DRC, LVS, routing | clean | 0 beyond stock rules, 0 router markers | the same | the same | the same | the same | the same | the same | the same |
+| coverage | 90% lines and branches; no line or branch lost against release 1.5 | 99.6%, 99.3% | 99.6%, 99.3% | 99.6%, 99.3% | 99.6%, 99.3% | 99.6%, 99.3% | 99.6%, 99.3% | 99.6%, 99.3% | 99.6%, 99.3% |
+| mutants, default draw | 85% of 30, 70% of 20 | 29 of 30, 16 of 20 | 29 of 30, 16 of 20 | 29 of 30, 17 of 20 | 29 of 30, 17 of 20 | 29 of 30, 17 of 20 | 29 of 30, 17 of 20 | 29 of 30, 17 of 20 | 29 of 30, 17 of 20 |
+| spare reach and spare flop clocks (fabric check) | 17.5 um RVT, 30 um LVT; every spare flop on core_clk through buffers alone |  |  |  |  |  |  | 97 of 97 items, 16.6 um RVT, 27.3 um LVT | 4 spares of group 3 taken |
+| mean register clock arrival against ufd_engine_eco2, SS, TT and FF (drop-in check) | within 10 ps |  |  |  |  | passed, core_clk -4.3 / -4.1 / -3.6 ps | passed, -8.5 / -7.6 / -7.0 ps | passed, -3.2 / -3.7 / -3.9 ps | passed, the same |
+| power in the workload, TT (sign-off) | 100 mW for the last three levels | 126.3 mW | 126.3 mW | 126.3 mW | 126.5 mW | 140.6 mW | 81.8 mW | 81.8 mW | 81.8 mW |
 
 The drop takes each macro's Liberty power plus the 3 mW of the locked limits,
 117.9 mW for the 22 macros, about 5.4 mW each, which is stricter than the
@@ -95,34 +94,29 @@ three whole pads of each net fall on the block.
 
 ## What is signed off and what is open
 
-Not signed off: release 1.7. The last whole `make signoff`, on a clean checkout of
-63b212f (run record *Release 1.7*), gave SIGNOFF PASS with `--record` at
-`ufd_engine_eco`, `ufd_engine_dense`, `ufd_engine_fast`, `ufd_engine_lp`,
-`ufd_engine_spare` and `ufd_engine_metal`, and `--release` at the last two,
-with every own check of those six passing but the clock report of
-`ufd_engine_eco`. It missed:
+Not signed off: release 1.7, since no whole `make signoff` has run on the
+commit that holds every mend. Every level's present layout has SIGNOFF PASS
+with `--record` and `--release` and passes every own check:
 
-- `ufd_engine_eco2`: sign-off's `[frozen]` check, whose exceptions still named
-  the 25 cells that release 1.6's ECO swept, where the new layout's ECO sweeps
-  24 others.
-- The clock report at `ufd_engine_eco` and `ufd_engine_eco2` (75.6 ps at SS at
-  the root buffer's input, over 60 ps), and on the development build at
-  `ufd_engine` (75.3 ps): with the released pins, the new tree's root stands
-  far from the `core_clk` pin.
-- The frozen design's sign-off run and the `--release` runs of six levels had
-  not ended when the session stopped, so they give no verdict.
+- The release run of 093ac41 (clean checkout, empty home folder, 167
+  minutes) gave SIGNOFF PASS with both bars at `ufd_engine`,
+  `ufd_engine_eco`, `ufd_engine_dense`, `ufd_engine_fast`, `ufd_engine_lp`,
+  `ufd_engine_spare` and `ufd_engine_metal`, and every own check passed, the
+  coverage comparison, the gating proof and count and the mutant and room
+  proofs included, each with its bad input.
+- It missed sign-off's electrical check at `ufd_engine_eco2`: 3 pins over the
+  320 ps slew limit at SS, worst 325.9 ps at the WINDOW_END select that the
+  ECO adds, where the ECO's own extraction read 313.3 ps. 3c928f3 makes the
+  ECO repair slew to 10% under each pin's limit. On a copy of that run's
+  build at 3c928f3, `make eco2 signoff-eco2 release-ufd_engine_eco2` gave
+  SIGNOFF PASS with both bars (worst slew 277.8 ps), with its own checks, its
+  measures, its stream comparison, the four drop-in checks against it and its
+  hand-off views. The error-cause ECO is the only level that 3c928f3 changes.
 
-The commits after 63b212f mend the two misses, and were checked on the
-development build only: the error-cause ECO's `[frozen]` exceptions name the
-24 cells it now sweeps (frozen 7 of 7 items); a buffer just inside the
-`core_clk` pin, behind which the tree is aimed at release 1.6's arrival of
-244.5 ps at SS, brings the clock report's worst pin to 59.1 ps at
-`ufd_engine`, 59.4 ps at `ufd_engine_eco2` and 58.3 ps at the speed grade;
-and the core unit bench's checker follows the index capacity rule. They
-change the clock tree of every level but the derivative. The power
-recovery, the fabric and the ECO were not laid out again on the development
-build after the last of them, and no whole `make signoff` has run on them.
-signoff/pending lists what is open.
+The run before it, of 2c9708b, was stopped when the kit update's ECO failed
+routing on three M2 markers that the frozen design's detailed route had left
+at one scan flop; 7fb30c4 makes the route repair move a marked cell by
+padding and route its nets again. signoff/pending lists what is open.
 
 Also open:
 
@@ -149,13 +143,12 @@ Also open:
   and window 2,048, which takes 543,000 cycles (Verification of ufd_engine,
   section Release 1.6).
 
-Carried over from release 1.6, not measured again on the layouts of release
-1.7:
+Notes carried over from earlier releases, with the figures of the release
+run of 093ac41 where it measured them:
 
-- The fabric's hold at FF is +15.5 ps in sign-off's figure (15.48 ps, from
-  `scan_in[6]` into a scan input of `defect_extract`), 0.5 ps over its
-  target, with the power recovery's routed hold aim of 19.5 ps; the ECO
-  keeps it.
+- The fabric's hold at FF is +16.1 ps in sign-off's figure (16.08 ps, into
+  a write-data pin of an index bank), 1.1 ps over its target, with the power
+  recovery's routed hold aim of 19.5 ps; the ECO keeps it.
 - The fabric's reach is 16.6 um from any logic cell to the nearest RVT spare
   of each type, against the plan's "about 15 um": a 22 um grid leaves
   15.6 um at the centre of a square, and a group moved out of a macro adds
@@ -172,7 +165,7 @@ Carried over from release 1.6, not measured again on the layouts of release
   link registers' arrival. They run in every link cycle, 1.7 mW of the
   81.8 mW.
 - The power recovery's gates are sized against a bound of 45 ps on the
-  placement estimate; on the routed layout the slowest clock-tree pin is a
+  placement estimate; on release 1.4's routed layout the slowest clock-tree pin is a
   tree buffer at 54.1 ps at SS, under the 60 ps limit, and the macro pins
   arrive within 243.5 to 277.9 ps at SS, about the registers' 264.5 ps mean.
 - The formal front end does not read the RTL's own assertions of the gating
@@ -182,15 +175,18 @@ Carried over from release 1.6, not measured again on the layouts of release
 - The power recovery's drop at the worst offset of the chip's bump grid,
   given as information, is 2.21% on VDD and 2.43% on VSS from whole pads
   (`make lp-ir-worst`), under the speed grade's 3.22% and 3.56%.
-- The speed grade's global route ends with 3 routing cells one track over the
-  capacity left after the reserve for detailed routing, all with free tracks,
-  where the plan asks for none. Its M7 straps, four times the released ones
-  for the drop at 1 GHz, take vertical tracks, and every trial with them left
-  one to nine such cells, each time in another place. The one trial without
-  any (trial 16) missed the clock arrival, and detailed routing finished each
-  layout with no violation (run record *Speed grade of release 1.3*).
-- The derivative's global route ends with 3 such cells (run record *Derivative of release 1.2*).
-  Trial 9 and every grid that kept the routes clear missed the 3% drop at the
+- On the layouts of the release run of 093ac41 the global route ends with
+  gcell edges one track over the capacity left after the reserve for
+  detailed routing, all with free tracks, where the plan asks for none: 3 at
+  the frozen design, 4 at the derivative, 1 at the speed grade and none at
+  the power recovery and the fabric. The route repair ended each layout with
+  no router marker. At the speed grade, M7 straps four times the released
+  ones, for the drop at 1 GHz, take vertical tracks, and every trial with
+  them left one to nine such cells, each time in another place. The one
+  trial without any (trial 16) missed the clock arrival (run record *Speed
+  grade of release 1.3*).
+- At the derivative (run record *Derivative of release 1.2*),
+  trial 9 and every grid that kept the routes clear missed the 3% drop at the
   worst bump offset, and every grid that met it left one to six.
 - The derivative's drop at the worst bump offset, 2.92% on VDD and 2.78% on
   VSS, leaves the chip 0.08% and 0.22% of the supply for its own drop above
@@ -198,8 +194,8 @@ Carried over from release 1.6, not measured again on the layouts of release
   3.39% and 3.78% from whole pads, so the current chip must keep the released
   bump offset: an array pitch of 200 x 200 um, or 200 x 150 um with VDD and
   VSS swapped in alternate rows (run record *Worst bump offset*).
-- The derivative's hold at FF is +15.0 ps in sign-off's figure (15.04 ps),
-  0.04 ps over its target; the flow's own extraction reads +18.0 ps.
+- The derivative's hold at FF is +15.4 ps in sign-off's figure (15.40 ps),
+  0.4 ps over its target.
 - The speed grade's drop at the worst offset of the chip's bump grid, given
   as information, is 3.22% on VDD and 3.56% on VSS, under
   `ufd_engine_eco2`'s 3.39% and 3.78%; like eco2, it needs the released bump
@@ -278,7 +274,7 @@ comparison and the busy-interval drops of the power recovery, the fabric and
 the ECO, then `signoff run --release` on each level, in three lanes side by
 side, compares the eight levels' coverage with release 1.5's, and runs the
 gating proof and count, the mutant proofs and the room proofs with their bad
-inputs (175 minutes in the release run of f608501). The sign-off command
+inputs (167 minutes in the release run of 093ac41). The sign-off command
 holds an exclusive lock on runs/signoff.csv while it rewrites it, so lanes that
 end together keep each other's rows. `make handoff` writes the views for the chip top (GDS,
 LEF, Liberty and SPEF for SS, TT and FF, netlist, SDC and the pin order) of
