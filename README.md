@@ -213,9 +213,10 @@ run of 093ac41 where it measured them:
   20 and the plan's 30.
 - The SRAM views are typical only, so every figure on SRAM paths, the macro
   power and the drop are estimates.
-- The error-cause ECO costs 55 ps of setup at SS on the WINDOW_END select of
-  cluster_out, whose copied gates are small. The path meets timing with
-  135 ps to spare, so the repair, which only mends misses, left it.
+- The error-cause ECO's copied gates on the WINDOW_END select of
+  cluster_out are small, and its repair mends only misses and slew within
+  10% of the limit. At 3c928f3 the select is no longer among the worst paths
+  at SS, where the level's setup equals the kit-update ECO's +170.4 ps.
 - The kit update's ECO found only three banned fillers, since the frozen flow
   barred the banned logic cells from the start (run record *Kit-update ECO, ufd_engine_eco*).
 - The error-cause ECO finds the changed logic by comparing functions over
