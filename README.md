@@ -215,8 +215,9 @@ run of 093ac41 where it measured them:
   power and the drop are estimates.
 - The error-cause ECO's copied gates on the WINDOW_END select of
   cluster_out are small, and its repair mends only misses and slew within
-  10% of the limit. At 3c928f3 the select is no longer among the worst paths
-  at SS, where the level's setup equals the kit-update ECO's +170.4 ps.
+  10% of the limit. At 3c928f3 the select is not among the five worst paths
+  of the flow's report at SS, and the level's setup in sign-off equals the
+  kit-update ECO's +170.4 ps.
 - The kit update's ECO found only three banned fillers, since the frozen flow
   barred the banned logic cells from the start (run record *Kit-update ECO, ufd_engine_eco*).
 - The error-cause ECO finds the changed logic by comparing functions over
