@@ -173,9 +173,9 @@ The markers were the frozen design's. Its detailed route had ended with
 ``3 violations are left after 6 rounds; this layout does not close``, the
 route repair had not touched the net, and both ECOs inherited them
 (``router_violations 3`` in the kit update's summary, and the same 3 after
-each of the error-cause ECO's two routing passes). Net ``_10401_`` ends on pin A1 of ``_46997_`` (OAI31xp67), which
-abuts the scan flop, and the wire's end on M2 stood too close to the flop's
-pin shapes at their shared edge. The checks of the development build after
+each of the error-cause ECO's two routing passes). Net ``_10401_`` ends on
+pin A1 of ``_46997_`` (OAI31xp67), which abuts the scan flop, and the wire's
+end on M2 stood too close to the flop's pin shapes at their shared edge. The checks of the development build after
 d21f20e had covered the clock report and ``[frozen]`` but not routing. The
 three levels of other lineages ended their route repair with no marker.
 
@@ -201,8 +201,9 @@ locked, puts the fill back, and routes their nets and the marked nets again
      - 0, routing and ``[frozen]`` (7 of 7, the same 24 swept cells) passed
 
 The clock report passed at ``ufd_engine`` and ``ufd_engine_eco2``. The routed
-DEFs of the derivative, the speed grade, the power recovery, the fabric and
-the ECO came out byte for byte equal to those of the run of 2c9708b. The error-cause ECO's repair chose other sizes on its WINDOW_END
+DEFs of the derivative, the speed grade and the power recovery, laid out
+again under the new stage, came out byte for byte equal to those of the run
+of 2c9708b. The error-cause ECO's repair chose other sizes on its WINDOW_END
 select path, whose slack at SS in the flow's report fell from 101.6 ps to
 35.1 ps.
 
@@ -232,7 +233,8 @@ design and its two ECOs had no router marker.
      - SIGNOFF PASS, 29 passed
    * - ``ufd_engine_eco2``
      - SIGNOFF FAIL, electrical
-     - passed, frozen 7 of 7, stream comparison 20 of 20 runs
+     - passed, measures 123 of 50,078 logic cells, stream comparison 20 of
+       20 runs
      - SIGNOFF FAIL, electrical
    * - ``ufd_engine_dense``
      - SIGNOFF PASS, 27 passed
