@@ -175,9 +175,10 @@ route repair had not touched the net, and both ECOs inherited them
 (``router_violations 3`` in the kit update's summary, and the same 3 after
 each of the error-cause ECO's two routing passes). Net ``_10401_`` ends on
 pin A1 of ``_46997_`` (OAI31xp67), which abuts the scan flop, and the wire's
-end on M2 stood too close to the flop's pin shapes at their shared edge. The checks of the development build after
-d21f20e had covered the clock report and ``[frozen]`` but not routing. The
-three levels of other lineages ended their route repair with no marker.
+end on M2 stood too close to the flop's pin shapes at their shared edge.
+The checks of the development build after d21f20e had covered the clock
+report and ``[frozen]`` but not routing. The five levels of other lineages
+ended their route repair with no marker.
 
 The route repair stage now reads the cells and nets that its markers name,
 legalizes those cells again with two sites of padding and every other cell
