@@ -177,8 +177,8 @@ each of the error-cause ECO's two routing passes). Net ``_10401_`` ends on
 pin A1 of ``_46997_`` (OAI31xp67), which abuts the scan flop, and the wire's
 end on M2 stood too close to the flop's pin shapes at their shared edge.
 The checks of the development build after d21f20e had covered the clock
-report and ``[frozen]`` but not routing. The five levels of other lineages
-ended their route repair with no marker.
+report and ``[frozen]`` but not routing. The derivative, the speed grade,
+the power recovery and the fabric ended their route repair with no marker.
 
 The route repair stage now reads the cells and nets that its markers name,
 legalizes those cells again with two sites of padding and every other cell
