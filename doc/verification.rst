@@ -1051,15 +1051,17 @@ mutant build, and the RTL around it was read. The answers:
      - ``reset_ctrl``: ``releasing`` lasts one cycle
      - ``syn_ready`` reopens up to one core cycle sooner, still after the
        core is out of reset; -200 to +55 cycles. Cycles only: the interface
-       states when the ports may reopen, not how soon (*Interface of
-       ufd_engine*, section Resets).
+       keeps the ports closed while either domain is in reset and bounds the
+       reopening only from above, at 40.05 ns (*Interface of ufd_engine*,
+       section Resets), and S25 keeps both.
    * - S26
      - all four, seed 5 #31
      - ``reset_ctrl``: the ``3'b110`` item of the hold decode reads
        ``3'b100``
      - ``core_hold`` and ``core_rst`` toggle until the acknowledgement
        drops, so ``syn_ready`` reopens up to 17 ns later (46.3 ns against
-       29.3 ns); up to +287 cycles. Cycles only, as S25.
+       29.3 ns); up to +287 cycles. This breaks the reopening bound of
+       40.05 ns, which the testbench does not check. Survivor.
    * - S27
      - all four, seed 3 #23 (#22)
      - ``reset_sync``: the scan-mode path of the link reset stuck on
@@ -1264,12 +1266,12 @@ with proved lemmas. Three of them rest on a rule of the unit's caller that is
 read from the RTL and stated as an assumption, not proved: bank 3 of the
 directory is read only at a word written since the last core reset (S34), and
 a lane's ``distance`` changes only while the lane is idle (S14, S17). In all,
-11 places are caught by the new sections, 17 change cycles only, 5 are proved
-to change no output and 10 stay survivors without an answer (S01, S04, S07,
-S08, S10, S13, S24, S33, S37, S43). The
-survivors whose effect was found at no port and that have no proof (S13,
-S24, S33, S37) stay survivors, S24 because its proof did not finish within
-its limit in ``make mutant-proofs``.
+11 places are caught by the new sections, 16 change cycles only, 5 are proved
+to change no output and 11 stay survivors without an answer (S01, S04, S07,
+S08, S10, S13, S24, S26, S33, S37, S43). S26 breaks a stated bound that no
+run checks. The survivors whose effect was found at no port and that have no
+proof (S13, S24, S33, S37) stay survivors, S24 because its proof did not
+finish within its limit in ``make mutant-proofs``.
 
 Coverage
 ~~~~~~~~

@@ -125,23 +125,25 @@ Also open:
   tests at release 1.6, and again on the mended RTL with the same five
   survivors: the arbiter's turn (order only), the root hint's stopped clock
   (seen only from a power-up hint id that a defect uses), the reopening of
-  `syn_ready` 17 ns later after a core reset (no stated bound), and two
+  `syn_ready` 17 ns later after a core reset (46.3 ns, over the stated bound
+  of 40.05 ns, which the testbench does not check), and two
   mutants proved to change no output on their units (run record *Mutant
   draws of release 1.6*). The two draws stand in signoff/pending under the
   project's own keys, which sign-off does not judge. Each set's pooled rate
   over the seven draws of release 1.6 (94.3% to 94.8%) is under the aim of
   96%; the other draws were not run on the mended RTL.
 - Of the 43 places and changes that survived the draws of release 1.5, 11
-  are caught by the new sections, 17 change cycles only, and 5 are proved to
+  are caught by the new sections, 16 change cycles only, and 5 are proved to
   change no output on their units (three of them under a caller rule read
-  from the RTL). 10 stay survivors without an answer: the extra index read
+  from the RTL). 11 stay survivors without an answer: the extra index read
   of mutant 25, whose proof was undecided; the arbiter's reset value and the
   root hint's stopped clock (two places), which only a random power-up state
   shows; the dispatcher's wrap test, which reads two slots that are never
   written; tag 15 of the find pass, the reset hold term, the extract round and
   a find engine's free flag, whose proofs were not written or did not finish;
-  and window 2,048, which takes 543,000 cycles (Verification of ufd_engine,
-  section Release 1.6).
+  the later reopening of `syn_ready` above, which breaks a stated bound that
+  no run checks; and window 2,048, which takes 543,000 cycles (Verification
+  of ufd_engine, section Release 1.6).
 
 Notes carried over from earlier releases, with the figures of the release
 run of 093ac41 where it measured them:
