@@ -426,7 +426,7 @@ grade of release 1.3 and of the release 1.3 run.
        earlier, and tries buffers behind the port buffer against the aim of
        244.5 ps at SS. The mean register arrival of each clock at SS, TT and
        FF must be within 10 ps of ``ufd_engine_eco2``'s.
-     - the arrivals of ``make dropin`` in the release run of 093ac41:
+     - the arrivals of ``make dropin`` in the release run of 78d317e:
        ``core_clk`` -4.3, -4.1 and -3.6 ps at SS, TT and FF, ``link_clk``
        within 0.1 ps (passes)
 

@@ -1240,7 +1240,7 @@ sees:
   later at SS, 8.0 ps at TT and 9.9 ps at FF, and the four 1 GHz levels
   follow it within 10 ps. The chip's tree and hold fixing at the
   ports must be checked against these figures, the flow's clock summaries of
-  the release run of 093ac41:
+  the release run of 78d317e:
 
 .. list-table::
    :header-rows: 1

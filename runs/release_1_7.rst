@@ -311,6 +311,77 @@ capacity left after the reserve, all with free tracks: 3 at the frozen
 design, 4 at the derivative and 1 at the speed grade. The route repair ended
 every layout with no router marker. They were left as they are.
 
+Release run of 78d317e
+----------------------
+
+``make signoff`` ran on a clean checkout of 78d317e with an empty home folder
+from 20:34 to 23:03 (8,929 s) and ended with exit 0. It is the first whole
+run on the sources that hold every mend of the release: 78d317e changes none
+of the build's inputs after 3c928f3.
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - ``--record``
+     - own checks
+     - ``--release``
+   * - ``ufd_engine``
+     - SIGNOFF PASS, 27 passed
+     - passed, clock report 59.1 ps at SS
+     - SIGNOFF PASS, 28 passed
+   * - ``ufd_engine_eco``
+     - SIGNOFF PASS, 28 passed
+     - passed, measures 3 of 125,193 cells, 0 of 50,078 logic cells
+     - SIGNOFF PASS, 29 passed
+   * - ``ufd_engine_eco2``
+     - SIGNOFF PASS, 28 passed
+     - passed, measures 125 of 50,078 logic cells and 442 of 125,193 with
+       fill, stream comparison 20 of 20 runs
+     - SIGNOFF PASS, 29 passed
+   * - ``ufd_engine_dense``
+     - SIGNOFF PASS, 27 passed
+     - passed, clock report 47.4 ps at SS
+     - SIGNOFF PASS, 28 passed
+   * - ``ufd_engine_fast``
+     - SIGNOFF PASS, 27 passed
+     - passed, drop-in -4.3 ps at SS
+     - SIGNOFF PASS, 28 passed
+   * - ``ufd_engine_lp``
+     - SIGNOFF PASS, 27 passed
+     - passed, drop-in -8.5 ps at SS, busy drop 1.65% and 1.25%
+     - SIGNOFF PASS, 28 passed
+   * - ``ufd_engine_spare``
+     - SIGNOFF PASS, 27 passed
+     - passed, fabric check 97 of 97, clock report 59.5 ps at SS
+     - SIGNOFF PASS, 28 passed
+   * - ``ufd_engine_metal``
+     - SIGNOFF PASS, 28 passed
+     - passed, idle comparison 5 of 5
+     - SIGNOFF PASS, 29 passed
+
+The coverage comparison (8 of 8 levels), the gating proof (4 of 4 groups)
+and count (22 macros), the mutant proofs (5 of 5) and the room proofs passed,
+and each bad input failed as it must::
+
+  gating proof: the index banks clocked a cycle ahead fail their group's assertion
+  gating count: root-table banks clocked in every cycle fail the uf_bank group alone
+  mutant proof: the caught mutant fails the row directory proof
+  room proofs: the unmended lane and appender fail
+
+The eight routed DEFs are byte for byte those of the run of 093ac41 and, for
+``ufd_engine_eco2``, of its lane at 3c928f3, and every sign-off figure of the
+README's table came out the same. The global routes end as in the run of
+093ac41, with 3, 4 and 1 gcell edges one track over the reserve at the frozen
+design, the derivative and the speed grade, all with free tracks, and the
+route repair ended every layout with no router marker.
+
+On the same build, ``make handoff`` (206 s) wrote the views of all eight
+levels and passed the keep-out check of every abstract, and ``make
+handoff-timing`` (47 s) found every port arc of the Liberty views within
+0.7 ps of the block's flat timing (the derivative's ``clu_data`` output at
+SS, 490.5 ps against 489.8 ps).
+
 What was not run
 ----------------
 
@@ -321,5 +392,5 @@ What was not run
 - The appender's second input, whose rows change only slots and cluster ids,
   is not a case, since ids are free at the ports.
 - No liveness bound is checked for a lane job that gives way to a row issue.
-- No whole ``make signoff`` has run on 3c928f3. Its sign-off rests on the run
-  of 093ac41 for seven levels and on the lane above for ``ufd_engine_eco2``.
+- The pictures in runs/ were not drawn again: they are of the run of
+  093ac41, whose DEFs the run of 78d317e repeats.

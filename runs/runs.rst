@@ -475,7 +475,7 @@ clocks and placement-estimated wires.
      - 50,078 (frozen design)
      - 7,101.9
      - release_1_7.rst
-   * - release 1.7: release run
+   * - release 1.7: release run, electrical missed at the error-cause ECO
      - 093ac41
      - sign-off of eight levels, --record and --release
      - +183.4 (frozen design) / not recorded
@@ -496,4 +496,15 @@ clocks and placement-estimated wires.
      - 0
      - 50,151
      - 7,113.0
+     - release_1_7.rst
+   * - release 1.7: release run
+     - 78d317e
+     - sign-off of eight levels, --record and --release; hand-off views
+     - +183.4 (frozen design) / not recorded
+     - 0
+     - +15.2 (FF, frozen design)
+     - 3 gcell edges one track over the reserve, all with free tracks (frozen design)
+     - 0
+     - 50,078 (frozen design)
+     - 7,101.9
      - release_1_7.rst

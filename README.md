@@ -29,11 +29,10 @@ fault on the RTL of release 1.6 in all four RTL sets and pass on the mended
 RTL, `make room-proofs` proves the lane's room assertions and the appender's
 wait, and the three patches carry both mends unchanged. Every level was laid
 out again from its synthesis, with the pins of the released layout on every
-level on the released outline. Every level's current layout has SIGNOFF PASS
-with `--record` and `--release`, seven of them in the release run of 093ac41
-and `ufd_engine_eco2` in its own lane at 3c928f3, after a slew mend of its ECO
-(run record *Release 1.7*). **Release 1.7 is not signed off**, since no whole
-`make signoff` has run on 3c928f3 (*What is signed off and what is open*).
+level on the released outline. **Release 1.7 is signed off:** one `make
+signoff` on a clean checkout of 78d317e gave SIGNOFF PASS with `--record` and
+`--release` at all eight levels, and every own check passed (run record
+*Release 1.7*).
 
 The levels are those of release 1.5. `ufd_engine_spare` is the power recovery
 with 54 groups of spare cells fixed before placement, every logic cell within
@@ -49,16 +48,13 @@ is fixed at 198.045 x 132.030 um (26,147.9 um2).
 ## Targets
 
 The figures are from the release run of `make signoff` on a clean checkout of
-093ac41 with an empty home folder (run record *Release 1.7*), and those of
-`ufd_engine_eco2` from `make eco2 signoff-eco2 release-ufd_engine_eco2` at
-3c928f3 on a copy of that run's build. 3c928f3 changes only the error-cause
-ECO's script among the build's inputs, so the other seven layouts are those
-of 093ac41. `ufd_engine` is timed with the kit, the other levels with the kit
-update's Liberty and extraction rules.
+78d317e with an empty home folder (run record *Release 1.7*). `ufd_engine` is
+timed with the kit, the other levels with the kit update's Liberty and
+extraction rules.
 
 | target | limit | ufd_engine | ufd_engine_eco | ufd_engine_eco2 | ufd_engine_dense | ufd_engine_fast | ufd_engine_lp | ufd_engine_spare | ufd_engine_metal |
 |---|---|---|---|---|---|---|---|---|---|
-| sign-off verdict, `--record` and `--release` | SIGNOFF PASS | PASS, 27 passed; PASS, 28 | PASS, 28; PASS, 29 | PASS, 28; PASS, 29 (3c928f3) | PASS, 27; PASS, 28 | PASS, 27; PASS, 28 | PASS, 27; PASS, 28 | PASS, 27; PASS, 28 | PASS, 28; PASS, 29 |
+| sign-off verdict, `--record` and `--release` | SIGNOFF PASS | PASS, 27 passed; PASS, 28 | PASS, 28; PASS, 29 | PASS, 28; PASS, 29 | PASS, 27; PASS, 28 | PASS, 27; PASS, 28 | PASS, 27; PASS, 28 | PASS, 27; PASS, 28 | PASS, 28; PASS, 29 |
 | core clock setup, SS 0.63 V 100 C, 5% OCV | 1.25 ns, 1.0 ns for the four 1 GHz levels | +183.4 ps | +170.4 ps | +170.4 ps | +218.5 ps | +76.6 ps at 1.0 ns | +49.5 ps at 1.0 ns | +92.6 ps at 1.0 ns | +92.6 ps at 1.0 ns |
 | hold, FF and SS, both modes | no violation, FF at least 15 ps but for ufd_engine | +15.2 ps (FF), +47.3 ps (SS) | +16.6 ps (FF), +47.9 ps (SS) | +16.6 ps (FF), +48.0 ps (SS) | +15.4 ps (FF), +43.5 ps (SS) | +15.9 ps (FF), +43.2 ps (SS) | +17.0 ps (FF), +44.2 ps (SS) | +16.1 ps (FF), +43.8 ps (SS) | +16.1 ps (FF), +43.8 ps (SS) |
 | shift mode, 100 MHz on both clocks | met | +1,071.5 ps setup | +1,069.4 ps setup | +1,069.4 ps setup | +1,068.1 ps setup | +810.4 ps setup | +835.6 ps setup | +828.9 ps setup | +828.9 ps setup |
@@ -94,29 +90,16 @@ three whole pads of each net fall on the block.
 
 ## What is signed off and what is open
 
-Not signed off: release 1.7, since no whole `make signoff` has run on the
-commit that holds every mend. Every level's present layout has SIGNOFF PASS
-with `--record` and `--release` and passes every own check:
-
-- The release run of 093ac41 (clean checkout, empty home folder, 167
-  minutes) gave SIGNOFF PASS with both bars at `ufd_engine`,
-  `ufd_engine_eco`, `ufd_engine_dense`, `ufd_engine_fast`, `ufd_engine_lp`,
-  `ufd_engine_spare` and `ufd_engine_metal`, and every own check passed, the
-  coverage comparison, the gating proof and count and the mutant and room
-  proofs included, each with its bad input.
-- It missed sign-off's electrical check at `ufd_engine_eco2`: 3 pins over the
-  320 ps slew limit at SS, worst 325.9 ps at the WINDOW_END select that the
-  ECO adds, where the ECO's own extraction read 313.3 ps. 3c928f3 makes the
-  ECO repair slew to 10% under each pin's limit. On a copy of that run's
-  build at 3c928f3, `make eco2 signoff-eco2 release-ufd_engine_eco2` gave
-  SIGNOFF PASS with both bars (worst slew 277.8 ps), with its own checks, its
-  measures, its stream comparison, the four drop-in checks against it and its
-  hand-off views. The error-cause ECO is the only level that 3c928f3 changes.
-
-The run before it, of 2c9708b, was stopped when the kit update's ECO failed
-routing on three M2 markers that the frozen design's detailed route had left
-at one scan flop; 7fb30c4 makes the route repair move a marked cell by
-padding and route its nets again. signoff/pending lists what is open.
+Signed off: release 1.7. The release run of `make signoff` on a clean
+checkout of 78d317e with an empty home folder (149 minutes, exit 0) gave
+SIGNOFF PASS with `--record` and `--release` at `ufd_engine`,
+`ufd_engine_eco`, `ufd_engine_eco2`, `ufd_engine_dense`, `ufd_engine_fast`,
+`ufd_engine_lp`, `ufd_engine_spare` and `ufd_engine_metal`. Every own check
+passed, the coverage comparison, the gating proof and count and the mutant
+and room proofs included, each with its bad input, and so did `make handoff`
+and `make handoff-timing` on that build. The eight routed DEFs are byte for
+byte those of the runs of 093ac41 and, for `ufd_engine_eco2`, of its lane at
+3c928f3 (run record *Release 1.7*). signoff/pending lists what is open.
 
 Also open:
 
@@ -146,7 +129,7 @@ Also open:
   of ufd_engine, section Release 1.6).
 
 Notes carried over from earlier releases, with the figures of the release
-run of 093ac41 where it measured them:
+run of 78d317e where it measured them:
 
 - The fabric's hold at FF is +16.1 ps in sign-off's figure (16.08 ps, into
   a write-data pin of an index bank), 1.1 ps over its target, with the power
@@ -177,7 +160,7 @@ run of 093ac41 where it measured them:
 - The power recovery's drop at the worst offset of the chip's bump grid,
   given as information, is 2.21% on VDD and 2.43% on VSS from whole pads
   (`make lp-ir-worst`), under the speed grade's 3.22% and 3.56%.
-- On the layouts of the release run of 093ac41 the global route ends with
+- On the layouts of the release run of 78d317e the global route ends with
   gcell edges one track over the capacity left after the reserve for
   detailed routing, all with free tracks, where the plan asks for none: 3 at
   the frozen design, 4 at the derivative, 1 at the speed grade and none at
@@ -277,7 +260,7 @@ comparison and the busy-interval drops of the power recovery, the fabric and
 the ECO, then `signoff run --release` on each level, in three lanes side by
 side, compares the eight levels' coverage with release 1.5's, and runs the
 gating proof and count, the mutant proofs and the room proofs with their bad
-inputs (167 minutes in the release run of 093ac41). The sign-off command
+inputs (149 minutes in the release run of 78d317e). The sign-off command
 holds an exclusive lock on runs/signoff.csv while it rewrites it, so lanes that
 end together keep each other's rows. `make handoff` writes the views for the chip top (GDS,
 LEF, Liberty and SPEF for SS, TT and FF, netlist, SDC and the pin order) of
