@@ -193,7 +193,7 @@ run of 78d317e where it measured them:
   as the plan put it: held east, it overflowed the routes over the keep-out
   (run record *Derivative of release 1.2*, trial 10).
 - The unit benches build with Verilator, not with the team's simulator.
-- CI takes 24.1 minutes (1,445 s) alone on a clean clone of 3c928f3, with
+- CI takes 23.8 minutes (1,429 s) alone on a clean clone of 5917334, with
   the function checks of the three RTL sets side by side, against an aim of
   20 and the plan's 30.
 - The SRAM views are typical only, so every figure on SRAM paths, the macro
@@ -244,8 +244,8 @@ RTL and sees release 1.4's RTL fail them, and runs `signoff --early` on the
 placed DEF of the two released configurations, the derivative, the speed
 grade, the power recovery and the fabric and on the synthesis of
 `ufd_engine_eco2` and `ufd_engine_metal`. The function checks of the released,
-the patched and the idle-beat RTL run side by side. CI's run of 3c928f3 on a
-clean checkout took 24.1 minutes alone.
+the patched and the idle-beat RTL run side by side. CI's run of 5917334 on a
+clean checkout took 23.8 minutes alone.
 
 `make gds` builds the routed, merged GDS, `make eco` the kit-update ECO on it,
 `make eco2` the error-cause ECO on that, `make dense` the derivative, `make
